@@ -538,3 +538,29 @@ for the feeder registers (C0 symbol registers and C1). A tile's gate is enabled
 when the lane is not muted, when a configuration access to that tile is in
 flight, or during reset. Every gate's test enable is ``scan_en``. ``mon_clk``
 clocks only the FIFO's write side and its input registers.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* **Record write and lookup on one SRAM.** The record write has the SRAM on
+  its cycle. A lookup waits for a cycle without a write and is never lost.
+* **Observation at its record's write or overwrite.** Free within the windows
+  given under "Record and monitor path", exact outside them.
+* **Configuration access and mute.** Packets act in their order. An access to
+  a muted tile reads and writes the tile's registers as for a running tile, and
+  the datapath does not move. A ``MUTE`` write and a later access to the same
+  tile each act at their own edges.
+* **Commit and traffic.** No block uses a mix of old and new coefficients.
+* **Two packets to one register.** They act in order. A read returns the value
+  left by every earlier packet.
+* **GAIN write and LMS apply at one tile edge.** The write wins, and the
+  epoch's sum is discarded.
+* **Observation and apply.** The top never sends ``lms_valid`` for epoch p at
+  the edge that applies p. Different epochs at one edge both act.
+* **Counter event and clear at one edge.** The clear wins, and the event of
+  that edge is not counted.
+* **Mute and lookup of the same lane.** Free within 48 cycles before the mute
+  bit changes, exact outside.
+* **Either reset and a transfer.** No port accepts a transfer while the logic
+  behind it is in reset. The first packet or block accepted after a core reset
+  is the one sampled at the edge after ``fr_ready`` rises.
