@@ -156,14 +156,14 @@ Second review
      - A record is held only if it was written after the later of the last
        core reset and the lane's last unmute. The top counts the records
        written since then for each lane, up to 256.
-     - Run ``stale_records``, and the reset runs.
+     - Run ``workload`` (a mute longer than 4096 records, then late samples for records from before it), and the reset runs.
    * - S4
      - medium
      - An epoch's sum left in the tile at a mute was added to a later epoch
        that shares its accumulator, so the gain moved by both.
      - Mute clears all eight accumulators. The specification states that sums
        not applied when a mute begins are lost.
-     - Run ``stale_records``.
+     - Run ``workload``.
    * - S5
      - medium
      - A packet sent in the cycle after ``rst_n`` rose met a configuration

@@ -1,0 +1,212 @@
+Verification plan
+=================
+
+The top-level testbench drives ``dpd_top`` from vectors and compares its
+outputs on every ``core_clk`` cycle. The vectors come from a bit-exact,
+cycle-level reference model of the top and its eight tiles, written from the
+specification alone. We keep the model, its self-test and the vector generator
+in ``model/``, and one Python file per run in ``tests/cases/``.
+
+Reference model
+---------------
+
+``model/dpd_model.py`` holds every register that the specification names: the
+C0 and C1 feeder, the selects and history, coefficient multiples, partial sums,
+targets, the two block-sum stages, the state, both product stages, the
+correction, the record outputs, the eight LMS accumulators, the gain and the
+register domain with ``mq1``, ``mq2`` and the datapath clock enable. The top
+part holds the reset synchronizers, ``fr_ready``, the configuration pipeline
+with its responses at t+10, ``MUTE`` and the counters, the record index, the
+record log and the apply strobe. The eight tiles are computed together with
+NumPy in int64, with saturation by clamping and arithmetic shifts, so a cycle
+costs about 0.15 ms.
+
+The monitor port is modelled at the edges of ``mon_clk`` with the bench's
+clocks: core edge k at 444 + 888k ps and monitor edge j at 2000 + 4000j ps.
+The lookup itself is modelled by its accept rule and not by a FIFO, because the
+specification fixes the outcome and leaves the timing free. Each accepted
+sample reaches its tile with its epoch, held target, held state and sample
+value, so the gain depends only on values and indices.
+
+The model is the judge of what the specification fixes. It raises an error,
+and the generator refuses the run, when the stimulus would make a compared
+value depend on a choice that the specification leaves open. A case can mark
+samples as open on purpose, as ``window_edge`` and the reset runs do.
+
+Vectors
+-------
+
+The vectors are built with::
+
+    python3 model/gen_vectors.py --out build/vectors
+
+Names of runs may follow to build only those. The generator is deterministic
+(seeds come from the run names) and writes ``core_in.hex``, ``mon_in.hex``,
+``core_exp.hex`` and ``meta.hex`` for each run. Fields are packed from bit 0
+and the spare top bits of each line are zero. All ten runs take about 6 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 58 20
+
+   * - run
+     - cycles
+     - stimulus
+     - findings
+   * - ``workload``
+     - 21,500
+     - Symbols on every cycle, register traffic, monitor latency 150 to
+       850 ns following ``dac_record_index``, latency probe after a 6-cycle
+       gap at edge 1506, full load from edge 1600 to 3600. All lanes are
+       then muted for 16,410 cycles (more than 4096 records), with the power
+       window from 3760 to 5260. After unmute, samples for the last 50
+       records before the mute must be dropped. A ``GAIN`` write lands on
+       the apply at edge 2120.
+     - R2, S3, S4
+   * - ``gaps``
+     - 900
+     - Gaps of 1 to 8 cycles and of 20 cycles, with random data on the
+       idle cycles.
+     - R1
+   * - ``window_edge``
+     - 2,600
+     - Samples from 56 cycles before to 8 cycles after a record's
+       overwrite, and around its write. Counters are read as sums.
+     - R2, R7
+   * - ``reset_core``
+     - 2,000
+     - Five core resets of 48 cycles, started 0 to 4 cycles after a
+       sample's first core edge. Packets at r+4 (ignored) and r+5.
+     - R3, S5
+   * - ``reset_mon``
+     - 2,400
+     - Five monitor resets of 12 cycles with a sample on every monitor
+       edge, preceded by 0 to 4 silent monitor cycles. ``STATUS`` is read
+       inside each reset.
+     - R3
+   * - ``reset_both``
+     - 3,400
+     - Both resets together, the core reset starting 4 cycles before to
+       4 cycles after the monitor reset. LMS steps after the last one.
+     - R3, S5
+   * - ``mute_phase``
+     - 1,800
+     - Lanes 0 to 3 muted and unmuted with the tile's first ``mute``
+       sample 0, 1, 2 and 3 cycles after a record strobe. Lanes 4 to 7 and
+       the monitor keep running.
+     - R4, S2
+   * - ``mute_access``
+     - 2,400
+     - Reads and writes of coefficients, ``COMMIT``, ``GAIN``,
+       ``DROOP_SHIFT`` and ``STATE`` of muted lanes 2 and 5, then unmute
+       and LMS steps on lane 2.
+     - R5, S2
+   * - ``dc_saturation``
+     - 1,700
+     - k = 15, coefficients of 511 (even lanes) and -512 (odd lanes), runs
+       of +3, -3 and +3 of 547, 400 and 200 cycles, gain 8000 driven into
+       saturation by the LMS.
+     - R6
+   * - ``config``
+     - 1,000
+     - Bad CRCs, units 9 to 14, taps 5 to 7, unused registers, a write to
+       ``STATE``, a read of unit 15, broadcast writes, commits during
+       traffic, 40 packets back to back, field widths and counter clears.
+     -
+
+The generator checks its own meta words: the full-load window has a valid DAC
+word on every lane and cycle, the muted window has none, the latency probe
+follows an idle gap, and the gain moves by an LMS step inside checked cycles
+of ``workload``, ``reset_both``, ``mute_access`` and ``dc_saturation``.
+
+What is compared
+----------------
+
+Every line is compared exactly (``fr_ready``, ``fr_rsp_valid``,
+``dac_record_valid``, ``dac_record_index``, every ``dac_valid`` and all 2048
+DAC bits) except these:
+
+* lines 0 to 3, before the power-up reset has reached the tiles;
+* lines a+2 and a+3 of every later core reset. The top's registers are reset
+  there, but the DAC ports are tile registers that still carry two blocks
+  taken before the reset.
+
+Every response is compared exactly except the counter reads of
+``window_edge``, where ``DROP_FULL``, ``DROP_LOOKUP`` and ``ACCEPTED`` are
+only compared as a sum (modes 2 and 3).
+
+Samples whose outcome is open carry the held target over four as their value,
+so a kept sample adds sgn(0) = 0 to its accumulator. The gain and the DAC
+words therefore stay fully compared in ``window_edge`` and after every reset.
+
+Observation windows
+-------------------
+
+A sample taken at monitor edge j may be looked up at any core edge from the
+first edge after it (L) to L + 48. Record i is written at an edge from u_i + 1
+to u_i + 4. The model takes the lookup range with 2 cycles of margin on each
+side and both write delays. A sample is exact only if its outcome is the same
+over that whole range. In practice this excludes samples taken within about
+52 cycles before a record's write or overwrite, and within 52 cycles before a
+change of the lane's ``MUTE`` bit. With a 256-record depth of 909 ns, a
+latency of up to about 860 ns is exact.
+
+A sample taken from the edge that samples ``rst_n`` low until 68 cycles after
+release is open in any case (ignored, dropped or accepted). The reset runs send
+samples there whose index lies 2048 records ahead, so they can only be ignored
+or dropped, and clear ``DROP_LOOKUP`` once the window has passed. A sample taken
+before a core reset whose lookup range reaches a+2 has no lasting effect,
+because the reset clears the counters, the accumulators and the gain.
+
+A counter read or clear at edge e is exact only if no sample that could count
+has its lookup range, plus 4 cycles for the count, across e. Bad CRCs are
+counted within 10 cycles of the packet. The bench's monitor pauses around every
+read of the sample counters.
+
+The accumulators saturate at 22 bits, so the order of lookups could change a
+sum. The model refuses a run in which the magnitudes added to one accumulator
+reach 2^21. It also refuses an ``LMS_MU`` write while a sample that could be
+accepted for that lane may still reach the tile, 12 cycles after its lookup.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves room, the model takes the reading below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - question
+     - reading in the model
+   * - Edge of ``lms_apply``
+     - The tile samples it at u_i + 16, as it samples ``rec_take`` at u_i.
+   * - ``obs_sample``
+     - Signed 10-bit, as all arithmetic is two's complement.
+   * - ``DROP_FULL``
+     - Stays 0, since one sample per ``mon_clk`` cycle never fills the FIFO.
+   * - Top register read
+     - Returns the value from before edge t+1. Increments and clears at one
+       edge are avoided.
+   * - Packets near a core reset
+     - Responses due after edge a+1 are lost, and no effect survives.
+   * - ``STATUS``
+     - 0 from 8 cycles after the monitor synchronizer holds its reset until
+       release. Open from the monitor reset until 64 cycles after release.
+   * - Write to ``STATUS``
+     - No outcome is stated, so the model refuses it.
+   * - ``LMS_ENABLE`` or ``DROOP_SHIFT`` written at an apply or state edge
+     - The value from before the edge is used.
+
+Self-test
+---------
+
+``python3 model/test_dpd_model.py`` checks Gray decoding, a single coefficient
+on a single symbol, round half up (0.5, -0.5, 1.5, -1.5), DAC saturation at
+127 and -128, the state at k = 15 saturating without wrap (R6), the CRC-8
+check value 0xF4 of "123456789" and the CRC of a ``MUTE`` write (0x7E, also
+worked by long division), a latency of 6 cycles, a droop lag of 6 blocks, the
+held window of a record and the apply epochs. One more test runs 120 cycles of
+random blocks with gaps through a tile and recomputes every DAC word with
+scalar code from the equations of the specification. The last run gave
+12 passed, 0 failed.

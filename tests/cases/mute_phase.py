@@ -1,0 +1,32 @@
+from dpd_model import GAIN, MUTE, RECORD_SPACING, RECORD_START, STATE, UNIT_TOP
+
+CYCLES = 1800
+
+
+def record_edge(number, release=48):
+    return release + RECORD_START + RECORD_SPACING * number
+
+
+def build(run):
+    ready = run.power_up()
+    run.symbols(ready, CYCLES)
+    run.configure(ready, mu=0)
+    run.monitor(200, CYCLES)
+
+    # Lane L is muted so that the tile first samples mute L cycles after a record strobe,
+    # and unmuted in the same way.
+    mask = 0
+    for lane, number in enumerate((150, 170, 190, 210)):
+        mask |= 1 << lane
+        run.write(record_edge(number) + lane - 3, UNIT_TOP, MUTE, mask)
+    run.read_counters(1000)
+    for lane, number in enumerate((250, 270, 290, 310)):
+        mask &= ~(1 << lane)
+        run.write(record_edge(number) + lane - 3, UNIT_TOP, MUTE, mask)
+
+    run.sequence(1010, [("r", lane, STATE) for lane in range(8)])
+    run.sequence(1400, [("r", lane, GAIN) for lane in range(8)])
+    run.read_counters(1420)
+    run.sequence(CYCLES - 60, [("r", lane, GAIN) for lane in range(8)])
+    run.read_counters(CYCLES - 40)
+    run.register_traffic(200, 640, lanes=range(4, 8))
