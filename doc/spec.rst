@@ -411,8 +411,9 @@ unknown.
 Top registers (unit 8)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A top register access sampled at edge t acts at edge t+1. Counters saturate at
-16,383; a write of any value clears one.
+A top register access sampled at edge t acts at edge t+1, and a read returns
+the value from before that edge. Counters saturate at 16,383; a write of any
+value clears one. A write to ``STATUS`` is an unknown address.
 
 .. list-table::
    :header-rows: 1
