@@ -328,7 +328,8 @@ high again. The internal core reset is active after edges a+1 to r, the tiles'
 ``rst_n`` is low after edges a+3 to r+2, and ``fr_ready`` is low after edges
 a+2 to r+3 and rises after edge r+4. Every register of the top's core domain
 takes its reset value at the edges that see the internal reset, so the top's
-outputs take their reset values after edge a+2.
+own outputs take their reset values after edge a+2. The DAC lanes are driven by
+the tiles' registers, which take their reset values after edge a+4.
 
 A symbol block or a packet sampled at edge t is taken only if ``fr_ready`` was
 1 after edge t-1. Anything sampled earlier is ignored and gets no response.
@@ -397,8 +398,9 @@ reset:
   that both are held, and only then set both pointers to zero. Writes resume
   once both sides are out of reset and the acknowledge has been withdrawn.
 
-The outcome of a sample is free (ignored, or looked up) from the edge that
-samples ``rst_n`` low until 64 cycles after ``fr_ready`` rises, and from the
+The outcome of a sample is free (ignored, or looked up) from 48 cycles before
+the edge that samples ``rst_n`` low until 64 cycles after ``fr_ready`` rises,
+because the read side's flush discards what is still in the FIFO, and from the
 edge that samples ``mon_rst_n`` low until 64 ``core_clk`` cycles after it is
 sampled high again when ``rst_n`` is low during that time. After a core reset
 the record index starts again at 0, so the monitor takes its indices from
@@ -440,7 +442,8 @@ Requests that meet
 * **Two packets to one register.** They act in order. A read returns the value
   left by every earlier packet.
 * **GAIN write and LMS apply at one tile edge.** The write wins, and the
-  epoch's sum is discarded.
+  epoch's sum is discarded. The apply acts one datapath edge after the tile
+  samples ``lms_apply``.
 * **Observation and apply.** The top never sends ``lms_valid`` for epoch p at
   the edge that applies p. Different epochs at one edge both act.
 * **Counter event and clear at one edge.** The clear wins, and the event of

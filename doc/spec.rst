@@ -20,7 +20,9 @@ floorplan, clocking and power grid are derived in the Zorilla-DPD floorplan.
 Tile function
 -------------
 
-The tile has ``TAPS`` = 5 taps. Its registers split into two clock domains of
+The tile has ``TAPS`` = 4 taps. Four taps were chosen after the first
+synthesis, because five gave about 62,000 cells per tile against the
+planned 25,000 (see the run record of the first tile placement). Its registers split into two clock domains of
 the same clock:
 
 * the register domain (``dpd_tile_regs``), clocked on every edge of ``clk``;
@@ -58,7 +60,7 @@ At every datapath edge u with M(u) = 0:
 * **C5, DAC word.** d[i] = sat_8((y[i] + corr + 8) >>> 4), where corr is the
   correction register's value before the edge. ``dac_valid`` <= ``v4``.
 
-The absolute value of y is at most 10 x 3 x 512 = 15,360 for five taps (18,432
+The absolute value of y is at most 8 x 3 x 512 = 12,288 for four taps (18,432
 for six), so no point of the FIR overflows 16 bits. The sum y + corr + 8 is
 formed in 18 bits.
 
@@ -96,21 +98,25 @@ at the same edge u.
 LMS
 ~~~
 
-At a datapath edge with M = 0 and ``lms_valid`` sampled at 1:
+The tile registers ``lms_valid``, ``lms_epoch``, ``lms_target``,
+``lms_state``, ``lms_sample``, ``lms_apply`` and ``lms_apply_epoch`` at every
+datapath edge (zero at a muted edge), so an observation or an apply sampled at
+datapath edge u acts at the next datapath edge, u+1, as follows. At that edge,
+with M = 0 and the registered ``lms_valid`` at 1:
 
 * e = ``lms_sample`` - (``lms_target`` >>> 2), in 15 bits
 * t = ``lms_state`` >>> (8 + mu), signed 16-bit, mu being ``LMS_MU``
 * acc[``lms_epoch``] <= sat_22(acc[``lms_epoch``] - sgn(e) x t)
 
-At a datapath edge with M = 0 and ``lms_apply`` sampled at 1, with
-p = ``lms_apply_epoch``:
+At that edge, with M = 0 and the registered ``lms_apply`` at 1, with p the
+registered ``lms_apply_epoch``:
 
 * if ``LMS_ENABLE`` is 1, gain <= sat_14(gain + (acc[p] >>> 8))
 * acc[p] <= 0
 
 The top never sends ``lms_valid`` and ``lms_apply`` for the same epoch at the
-same edge. A register write to ``GAIN`` at the same edge as an apply wins over
-the apply.
+same edge. A register write to ``GAIN`` at the edge where an apply acts wins
+over the apply.
 
 Top function
 ------------

@@ -7,7 +7,7 @@ import numpy as np
 LANES = 8
 POLARIZATIONS = 4
 SAMPLES = 32
-TAPS = 5
+TAPS = 4
 HISTORY = TAPS - 1
 EPOCH_SLOTS = 8
 GROUPS = 4
@@ -180,6 +180,8 @@ class Tiles:
         self.lms_enable = np.zeros(LANES, np.int64)
         self.mq1 = np.zeros(LANES, bool)
         self.mq2 = np.zeros(LANES, bool)
+        self.lms_held = []                                      # LMS input register: observations
+        self.apply_held = np.full(LANES, -1, np.int64)          # and the epoch to apply, -1 for none
         self.cfg_rdata = np.zeros(LANES, np.int64)
 
         # DATAPATH DOMAIN
@@ -280,13 +282,25 @@ class Tiles:
         running = datapath & ~mute & ~reset
         cleared = datapath & mute & ~reset
 
-        # LMS
-        acc, acc_load = self.acc, self.acc_load
-        if lms or apply_epoch is not None:
-            acc, acc_load = acc.copy(), acc_load.copy()
-        for lane, epoch, lms_target, lms_state, sample in lms:
+        # LMS INPUT REGISTER
+        # The tile registers its LMS inputs, so an observation or an apply
+        # sampled at one datapath edge acts at the next.
+        for lane, *_ in lms:
             if not running[lane]:
                 raise AssertionError("observation delivered to a stopped tile")
+        held_lms = [item for item in self.lms_held if running[item[0]]]
+        held_apply = np.where(running, self.apply_held, -1)
+        self.lms_held = [item for item in lms if running[item[0]]]
+        self.apply_held = np.where(running & (apply_epoch is not None),
+                                   -1 if apply_epoch is None else apply_epoch,
+                                   np.where(datapath, -1, self.apply_held))
+        lms = held_lms
+
+        # LMS
+        acc, acc_load = self.acc, self.acc_load
+        if lms or (held_apply >= 0).any():
+            acc, acc_load = acc.copy(), acc_load.copy()
+        for lane, epoch, lms_target, lms_state, sample in lms:
             error = sample - (lms_target >> 2)
             step = lms_state >> (8 + int(self.lms_mu[lane]))
             acc[lane, epoch] = clamp(int(acc[lane, epoch]) - sign(error) * step, 22)
@@ -296,15 +310,19 @@ class Tiles:
                                     "so its sum would depend on the order of lookups")
         gain = self.gain
         applied = np.zeros(LANES, bool)
-        if apply_epoch is not None:
+        applying = held_apply >= 0
+        if applying.any():
+            apply_epoch = int(held_apply[applying][0])
             if any(epoch == apply_epoch for _, epoch, _, _, _ in lms):
                 raise AssertionError("observation and apply for one epoch at one edge")
             moved = saturate(self.gain + (self.acc[:, apply_epoch] >> 8), 14)
-            take = running & (self.lms_enable == 1)
+            take = applying & (self.lms_enable == 1)
             applied = take & (moved != self.gain)
             gain = np.where(take, moved, gain)
-            acc[:, apply_epoch] = 0
-            acc_load[:, apply_epoch] = 0
+            acc[applying, apply_epoch] = 0
+            acc_load[applying, apply_epoch] = 0
+        else:
+            apply_epoch = None
 
         # REGISTER ACCESS
         shadow, active, droop_shift = self.shadow, self.active, self.droop_shift

@@ -1,25 +1,25 @@
 // Packet decode, top registers, tile access pipeline and responses.
 module dpd_cfg_engine (
-  input  logic            clk,
-  input  logic            reset,
-  input  logic            cfg_valid,         // C0
-  input  logic [31:0]     cfg_data,
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             cfg_valid,          // C0
+  input  logic [31:0]      cfg_data,
   input  logic [7:0][13:0] tile_rdata,
-  input  logic            monitor_ready,
-  input  logic            drop_full_pulse,
-  input  logic            drop_lookup_pulse,
-  input  logic            accepted_pulse,
-  output logic            fr_rsp_valid,
-  output logic [31:0]     fr_rsp_data,
-  output logic [7:0]      mute,
-  output logic [7:0]      access_window,
-  output logic [7:0]      tile_cfg_valid,
-  output logic [3:0]      column_cfg_write,  // shared by the two tiles of a column
-  output logic [3:0][4:0] column_cfg_addr,
+  input  logic             monitor_ready,
+  input  logic             drop_full_pulse,
+  input  logic             drop_lookup_pulse,
+  input  logic             accepted_pulse,
+  output logic             fr_rsp_valid,
+  output logic [31:0]      fr_rsp_data,
+  output logic [7:0]       mute,
+  output logic [7:0]       access_window,
+  output logic [7:0]       tile_cfg_valid,
+  output logic [3:0]       column_cfg_write,   // one per column, for both of its tiles
+  output logic [3:0][4:0]  column_cfg_addr,
   output logic [3:0][13:0] column_cfg_wdata
 );
 
-  localparam int TAPS = 5;  // must match the tile
+  localparam int TAPS = 4;  // must match the tile
   localparam int STAGES = 9;
 
   localparam logic [3:0] UNIT_TOP = 4'd8;
@@ -65,22 +65,22 @@ module dpd_cfg_engine (
   logic [13:0] crc_errors;
   logic [13:0] accepted;
 
-  logic [STAGES:1]           stage_valid;
-  response_t [STAGES:1]      stage;
-  logic [7:0]                access1_mask;
-  logic                      access1_write;
-  logic [4:0]                access1_addr;
-  logic [13:0]               access1_wdata;
-  logic [7:0]                access2_mask;
-  logic                      access2_write;
-  logic [4:0]                access2_addr;
-  logic [13:0]               access2_wdata;
-  logic [7:0]                read3_mask;
-  logic [7:0]                read4_mask;
-  logic [7:0][13:0]          read_capture;
-  logic [13:0]               read_merged;
-  response_t                 response_last;
-  logic [7:0]                crc_response;
+  logic [STAGES:1]      stage_valid;
+  response_t [STAGES:1] stage;
+  logic [7:0]           access1_mask;
+  logic                 access1_write;
+  logic [4:0]           access1_addr;
+  logic [13:0]          access1_wdata;
+  logic [7:0]           access2_mask;
+  logic                 access2_write;
+  logic [4:0]           access2_addr;
+  logic [13:0]          access2_wdata;
+  logic [7:0]           read3_mask;
+  logic [7:0]           read4_mask;
+  logic [7:0][13:0]     read_capture;
+  logic [13:0]          read_merged;
+  response_t            response_last;
+  logic [7:0]           crc_response;
 
   // DECODE
   assign write = cfg_data[31];

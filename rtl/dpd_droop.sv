@@ -21,7 +21,12 @@ module dpd_droop (
   logic [23:0]      save_carry;
   logic [24:0]      loop_sum;
   logic [23:0]      state_next;
-  logic [3:0][27:0] partial_product;  // state times gain bits 4p+3:4p
+  logic [14:0]      gain_extended;
+  logic [2:0]       digit_bits;
+  logic [6:0][24:0] row_next;
+  logic [6:0][24:0] row;
+  logic [6:0]       negate_next;
+  logic [6:0]       negate;
   logic [37:0]      product_sum;
   logic [15:0]      product;
 
@@ -85,22 +90,39 @@ module dpd_droop (
   end
 
   // GAIN TIMES STATE
-  // Four partial products on four-bit slices of the gain, the top one signed.
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      partial_product <= '0;
-    end else begin
-      partial_product[0] <= 28'($signed(state) * $signed({1'b0, gain[3:0]}));
-      partial_product[1] <= 28'($signed(state) * $signed({1'b0, gain[7:4]}));
-      partial_product[2] <= 28'($signed(state) * $signed({1'b0, gain[11:8]}));
-      partial_product[3] <= 28'($signed(state) * $signed(gain[13:12]));
+  // Radix-4 Booth rows: row r is d x s with d = -2g[2r+1] + g[2r] + g[2r-1]
+  // in -2..2. A negative row is stored inverted and its +1 kept aside.
+  assign gain_extended = {gain, 1'b0};
+
+  always_comb begin
+    for (int r = 0; r < 7; r++) begin
+      digit_bits = {gain_extended[2*r+2], gain_extended[2*r+1], gain_extended[2*r]};
+      case (digit_bits)
+        3'b001, 3'b010: row_next[r] = 25'(signed'(state));
+        3'b011: row_next[r] = {state, 1'b0};
+        3'b100: row_next[r] = ~{state, 1'b0};
+        3'b101, 3'b110: row_next[r] = ~25'(signed'(state));
+        default: row_next[r] = '0;
+      endcase
+      negate_next[r] = digit_bits[2] && digit_bits != 3'b111;
     end
   end
 
-  assign product_sum = 38'($signed(partial_product[0]))
-                     + 38'($signed({partial_product[1], 4'd0}))
-                     + 38'($signed({partial_product[2], 8'd0}))
-                     + 38'($signed({partial_product[3], 12'd0}));
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      row <= '0;
+      negate <= '0;
+    end else begin
+      row <= row_next;
+      negate <= negate_next;
+    end
+  end
+
+  always_comb begin
+    product_sum = '0;
+    for (int r = 0; r < 7; r++)
+      product_sum = product_sum + (38'($signed(row[r])) << (2 * r)) + (38'(negate[r]) << (2 * r));
+  end
 
   // Only bits 37:22 of the product are ever used.
   always_ff @(posedge clk) begin

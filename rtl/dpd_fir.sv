@@ -1,6 +1,6 @@
 // Complex FIR of the tile: symbol selects, coefficient multiples and target.
 module dpd_fir #(
-  parameter int TAPS = 5
+  parameter int TAPS = 4
 ) (
   input  logic                 clk,
   input  logic                 clear,

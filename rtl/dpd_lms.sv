@@ -14,6 +14,13 @@ module dpd_lms (
   output logic [13:0] apply_step        // acc >>> 8 of the applied epoch
 );
 
+  logic             valid_q;
+  logic [2:0]       epoch_q;
+  logic [15:0]      target_q;
+  logic [15:0]      state_q;
+  logic [9:0]       sample_q;
+  logic             apply_q;
+  logic [2:0]       apply_epoch_q;
   logic [7:0][21:0] accumulator;
   logic [14:0]      error;
   logic [15:0]      step;
@@ -22,13 +29,34 @@ module dpd_lms (
   logic [22:0]      updated;
   logic [21:0]      saturated;
 
+  // INPUT REGISTER
+  // The LMS inputs come from the top and are registered first, so the
+  // accumulate and apply start at a flop instead of the tile's pins.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      valid_q <= 1'b0;
+      apply_q <= 1'b0;
+    end else begin
+      valid_q <= lms_valid;
+      apply_q <= lms_apply;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    epoch_q <= lms_epoch;
+    target_q <= lms_target;
+    state_q <= lms_state_high;
+    sample_q <= lms_sample;
+    apply_epoch_q <= lms_apply_epoch;
+  end
+
   // SIGN ERROR AND STEP
-  assign error = 15'(signed'(lms_sample)) - 15'($signed(lms_target) >>> 2);
-  assign step = 16'($signed(lms_state_high) >>> lms_mu);
+  assign error = 15'(signed'(sample_q)) - 15'($signed(target_q) >>> 2);
+  assign step = 16'($signed(state_q) >>> lms_mu);
 
   // ACCUMULATE
   // A zero error leaves the sum as it is, so only the sign picks the direction.
-  assign selected = accumulator[lms_epoch];
+  assign selected = accumulator[epoch_q];
   assign updated = error[14] ? 23'(signed'(selected)) + 23'(signed'(step))
                              : 23'(signed'(selected)) - 23'(signed'(step));
 
@@ -44,16 +72,16 @@ module dpd_lms (
     if (clear) begin
       accumulator <= '0;
     end else begin
-      if (lms_valid && error != '0)
-        accumulator[lms_epoch] <= saturated;
-      if (lms_apply)
-        accumulator[lms_apply_epoch] <= '0;
+      if (valid_q && error != '0)
+        accumulator[epoch_q] <= saturated;
+      if (apply_q)
+        accumulator[apply_epoch_q] <= '0;
     end
   end
 
   // APPLY
-  assign apply_request = lms_apply && !clear;
-  assign applied = accumulator[lms_apply_epoch];
+  assign apply_request = apply_q && !clear;
+  assign applied = accumulator[apply_epoch_q];
   assign apply_step = 14'($signed(applied) >>> 8);
 
 endmodule

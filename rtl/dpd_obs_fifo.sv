@@ -192,7 +192,7 @@ module dpd_obs_fifo (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset && !request_core && read_enable && !empty) begin
+    if (!request_core && read_enable && !empty) begin
       out_lane <= storage[read_binary[2:0]].lane;
       out_index <= storage[read_binary[2:0]].index;
       out_sample <= storage[read_binary[2:0]].sample;

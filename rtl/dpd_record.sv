@@ -323,8 +323,10 @@ module dpd_record (
       end
     end
 
+    // The tag compare gates only the valids, so the SRAM data has a short
+    // path to the feed register.
     always_ff @(posedge clk) begin
-      if (accept) begin
+      if (found_valid) begin
         feed.epoch <= found.index[8:6];
         feed.target <= word[39:24];
         feed.state <= word[23:0];

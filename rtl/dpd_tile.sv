@@ -1,6 +1,6 @@
 // One lane of the predistorter: FIR, droop inverse, LMS and its registers.
 module dpd_tile #(
-  parameter int TAPS = 5
+  parameter int TAPS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Register domain of the tile, clocked on every edge of the tile clock.
 module dpd_tile_regs #(
-  parameter int TAPS = 5
+  parameter int TAPS = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -1,6 +1,6 @@
 from dpd_model import (
     ACCEPTED, COEF_A, COEF_B, COMMIT, CRC_ERRORS, DROOP_SHIFT, DROP_LOOKUP, GAIN, LMS_ENABLE, LMS_MU,
-    MUTE, STATE, STATUS, UNIT_ALL, UNIT_TOP,
+    MUTE, STATE, STATUS, TAPS, UNIT_ALL, UNIT_TOP,
 )
 
 CYCLES = 1000
@@ -14,14 +14,14 @@ def build(run):
 
     # READ BACK
     lane = 3
-    registers = [COEF_A + tap for tap in range(5)] + [COEF_B + tap for tap in range(5)]
+    registers = [COEF_A + tap for tap in range(TAPS)] + [COEF_B + tap for tap in range(TAPS)]
     registers += [COMMIT, DROOP_SHIFT, GAIN, LMS_MU, LMS_ENABLE, STATE]
     edge = run.sequence(150, [("r", lane, register) for register in registers])
     run.sequence(edge, [("r", UNIT_TOP, MUTE), ("r", UNIT_TOP, STATUS)])
 
     # UNKNOWN ADDRESSES
     unknown = [("r", unit, GAIN) for unit in range(9, 15)] + [("w", 12, GAIN, 5)]
-    unknown += [("r", 1, register) for register in (0x05, 0x06, 0x07, 0x0D, 0x0E, 0x0F, 0x16, 0x1F)]
+    unknown += [("r", 1, register) for register in (0x04, 0x05, 0x06, 0x07, 0x0C, 0x0D, 0x0E, 0x0F, 0x16, 0x1F)]
     unknown += [("w", 1, 0x07, 77), ("w", 1, STATE, 123), ("r", UNIT_ALL, GAIN),
                 ("r", UNIT_TOP, 0x06), ("r", UNIT_TOP, 0x1F), ("w", UNIT_TOP, 0x09, 1),
                 ("w", UNIT_ALL, 0x17, 3), ("w", UNIT_ALL, STATE, 3), ("r", 1, COEF_A + 2)]
@@ -53,9 +53,9 @@ def build(run):
     for step in range(40):
         lane = step % 8
         if step % 3 == 0:
-            items.append(("w", lane, COEF_B + 4, step - 20))
+            items.append(("w", lane, COEF_B + 3, step - 20))
         elif step % 3 == 1:
-            items.append(("r", lane, COEF_B + 4))
+            items.append(("r", lane, COEF_B + 3))
         else:
             items.append(("r", lane, STATE))
     run.sequence(400, items)
