@@ -35,19 +35,21 @@ module dpd_lms (
   always_ff @(posedge clk) begin
     if (clear) begin
       valid_q <= 1'b0;
+      epoch_q <= '0;
+      target_q <= '0;
+      state_q <= '0;
+      sample_q <= '0;
       apply_q <= 1'b0;
+      apply_epoch_q <= '0;
     end else begin
       valid_q <= lms_valid;
+      epoch_q <= lms_epoch;
+      target_q <= lms_target;
+      state_q <= lms_state_high;
+      sample_q <= lms_sample;
       apply_q <= lms_apply;
+      apply_epoch_q <= lms_apply_epoch;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    epoch_q <= lms_epoch;
-    target_q <= lms_target;
-    state_q <= lms_state_high;
-    sample_q <= lms_sample;
-    apply_epoch_q <= lms_apply_epoch;
   end
 
   // SIGN ERROR AND STEP
