@@ -4,8 +4,7 @@ Floorplan
 The design is hardened in two levels. The tile ``dpd_tile`` is a logic-only
 block that is placed eight times, two rows of four, and the top ``dpd_top``
 holds the feeders, the configuration engine, the monitor crossing and the
-record SRAMs around the tile array. This note gives the sizes, pins, clocking,
-grid and port budgets of each level, and how they were derived.
+record SRAMs around the tile array.
 
 Tile
 ----
@@ -13,8 +12,8 @@ Tile
 Size
 ~~~~
 
-The first synthesis of the full tile (five taps, scan not yet inserted) gave
-these figures. The scan swap then replaces every flop with an SDFH flop of the
+The synthesis of the full tile with four taps, before scan, gave these
+figures. The scan swap then replaces every flop with an SDFH flop of the
 same drive before the floorplan is sized, so the 58% of the specification
 counts the scan flops.
 
@@ -24,26 +23,27 @@ counts the scan flops.
    * - item
      - value
    * - cells after synthesis
-     - 61,498
+     - 53,154
    * - flops
-     - 4,472 (18% of the cell area)
+     - 4,238 (20% of the cell area)
    * - cell area after synthesis
-     - 7,224 um2
+     - 6,164 um2
    * - cell area with SDFH flops
-     - 7,550 um2
+     - 6,473 um2
    * - core at 58%
-     - 12,995 um2, 114.05 x 113.94 um
+     - 11,117 um2, 105.57 x 105.30 um
    * - die (1 um margin)
-     - 116.09 x 116.09 um
+     - 107.65 x 107.65 um
 
 The plan's estimate was 25,000 cells and about 85 um a side. The FIR's
-selection of coefficient multiples for 32 samples, two rails and five taps is
-most of the difference. We size everything that follows from the figures of
-the synthesis, and the top's array grows with the tile.
+selection of coefficient multiples for 32 samples and two rails is most of the
+difference, and five taps gave 61,498 cells and a 116 um tile. We size
+everything that follows from the figures of the synthesis, and the top's array
+grows with the tile.
 
 The core is square and is set by ``CORE_UTILIZATION`` 58 and
 ``CORE_ASPECT_RATIO`` 1. The core edge snaps to whole sites (0.054 um) and
-rows (0.27 um), which leaves the two sides 0.11 um apart.
+rows (0.27 um), which leaves the two sides 0.27 um apart.
 
 Pins
 ~~~~
@@ -62,13 +62,13 @@ belongs to no edge stops the floorplan.
    * - north
      - ``dac_valid``, ``dac_data[0]`` to ``dac_data[255]``
      - 257
-     - 0.444 um (9.2 tracks)
+     - 0.411 um (8.6 tracks)
    * - south
      - ``cfg_*``, ``rec_*``, ``mute``, ``rst_n``, ``sym_valid``,
        ``sym_data[0]`` to ``[127]`` with ``clk`` in the middle slot,
        ``lms_*``, ``scan_en``, ``scan_in``, ``scan_out``
      - 280
-     - 0.407 um (8.5 tracks)
+     - 0.377 um (7.9 tracks)
 
 DAC sample i then leaves above the symbols that feed it, since ``sym_data`` and
 ``dac_data`` both run in sample order from west to east. ``clk`` stands 0.2% of
@@ -120,14 +120,14 @@ insertion delay. The budgets follow from the top's budgets and from the
 distances in the array.
 
 * Inputs come from the top's feeder and configuration registers at the base of
-  each column. The farthest pins are those of the upper tile, about 130 um from
+  each column. The farthest pins are those of the upper tile, about 120 um from
   the south band over the lower tile. Clock-to-output of an LVT flop (about
   45 ps at SS), four repeaters on M7 and the wire take about 200 ps, so we give
   the top 400 ps (``-max``). The tile keeps 888.8 - 27 - 400 = 462 ps from its
   pin to its first register.
 * The DAC word must be at the top's north pin 355 ps before the edge, which is
   888.8 - 27 - 355 = 507 ps after the mean arrival. The lower tile's DAC nets
-  cross the upper tile, its channel and the 8 um strip, about 140 um. We give
+  cross the upper tile, its channel and the 8 um strip, about 130 um. We give
   the tile 212 ps for its output flop and route to its north pin, and the top
   the remaining 295 ps, so the tile's output delay is 888.8 - 27 - 212 = 650 ps
   (``-max``).
@@ -145,6 +145,230 @@ Scan
 The tile has six chains on ``core_clk``. Flops are cut into six strips of equal
 count from west to east after global placement, and each chain runs north
 through the west half of its strip and back south through the east half, so
-both ends are near the scan pins on the south edge. The first stitched run
-gave chains of 745 and 746 flops, against a limit of about 1,500. SDFH has
+both ends are near the scan pins on the south edge. The four-tap tile has
+chains of 706 and 707 flops, against a limit of about 1,500. SDFH has
 only an inverted output, so each stage inverts the shifted data.
+
+Top
+---
+
+Size
+~~~~
+
+The top's outline counts its own cells, the eight tile footprints and the eight
+SRAMs. The tile enters with the size of its LEF, and the top's cells with the
+figures of their first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - top's own cells after synthesis
+     - 13,359 (3,855 flops), 1,887 um2
+   * - tiles, 107.645 um square
+     - 8 x 11,587 um2 = 92,700 um2
+   * - SRAMs, 16.72 x 42 um
+     - 8 x 702 um2 = 5,618 um2
+   * - total
+     - 100,205 um2
+   * - core at 52% and 2:1
+     - 192,702 um2, 620.8 x 310.4 um
+   * - core in whole rows (1,150 rows, 11,500 sites)
+     - 621.00 x 310.50 um, 52.0%
+   * - die (8 rows above and below, 4.32 um at the sides)
+     - 629.64 x 314.82 um
+
+The margins keep the die at 2:1 as well, and 4.32 um is a multiple of both the
+site width and the M4 and M5 pitch, so the core's grid and the top's tracks
+line up. The scan flops of the top's own chains will add about 260 um2, which
+moves the utilization by 0.1 point. ``DIE_AREA`` and ``CORE_AREA`` are fixed in
+the flow settings, so the outline does not move with later syntheses of the
+top. A new tile size means a new outline, derived as above, and a new bump map.
+
+Array and macros
+~~~~~~~~~~~~~~~~
+
+The floorplan script finds the tiles and SRAMs by master name and takes the
+lane from the last number in each instance name.
+
+* The tiles form two rows of four, all R0, with lane 2p in the upper row and
+  lane 2p+1 in the lower row of column p. A tile's x stands on a 0.432 um grid,
+  the least common multiple of the site (0.054 um) and the M5 pitch (0.048 um),
+  so its pins fall on the top's tracks, and its y stands on a row boundary.
+* The tile pitch is the largest that these grids allow under the tile plus
+  12 um, which leaves channels of 11.59 um between columns and 11.97 um between
+  rows. The array, 465.34 x 227.26 um, is centred across the core and ends
+  8.2 um below the core's north edge, which leaves the strip for the DAC port
+  buffers.
+* Below the array there is a 75.1 um band for the link receiver, the feeders,
+  the configuration engine and the clock gates. The side strips are 77.8 um
+  (west) and 77.9 um (east) wide.
+* The SRAMs stand flush with the core's west and east edges, lanes 0 to 3 on
+  the west in MY and lanes 4 to 7 on the east in R0, so every SRAM's pin edge
+  faces the array. Each column is spread over the core height with one SRAM
+  in each quarter, in lane order from the north. Their y is on a 2.16 um grid,
+  which is both a row boundary and an M4 track for their pins.
+* Rows are cut with a halo of half the tile channel plus one site
+  (5.85 um) across and 1.08 um above and below every macro. The vertical
+  channels therefore keep no rows, and any other row shorter than 14 um is cut,
+  because ASAP7 places no tap in such a row.
+* Soft blockages cover the channel between the tile rows, 10 um into each side
+  strip, and a 10 um deep patch below each vertical channel. Global placement
+  keeps logic out of these mouths, and repair buffers may still use them.
+
+Pins
+~~~~
+
+North and south pins stand on M5 and east and west pins on M4, each 0.024 x
+0.192 um and on a track. Both layers have a pitch of 0.048 um, so the north and
+south edges have 13,117 tracks each and the east and west edges 6,558.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - placement
+   * - north
+     - ``dacN_valid``, ``dacN_data``
+     - 2,056
+     - lanes 2p and 2p+1 above column p, in lane order, valid first, one pin
+       every 4 tracks (0.192 um), 98.6 um for each column
+   * - north
+     - ``dac_record_valid``, ``dac_record_index``
+     - 13
+     - middle of the edge, above the centre channel, every 4 tracks
+   * - south
+     - ``fr_data``
+     - 512
+     - polarization p under column p, one pin every 10 tracks (0.48 um),
+       61.0 um for each column
+   * - south
+     - ``fr_cfg_*``, ``fr_valid``, ``rst_n``, ``core_clk``, ``fr_ready``,
+       ``fr_rsp_*``
+     - 71
+     - middle of the edge, every 6 tracks (0.288 um), ``core_clk`` at the
+       centre with two free slots on each side
+   * - west
+     - ``obs_*``, ``mon_rst_n``, ``mon_clk``
+     - 28
+     - mid height between the SRAMs of lanes 1 and 2, every 6 tracks
+   * - east
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 103
+     - ``scan_en`` and then each chain's input and output side by side, every
+       50 tracks (2.4 um) over the middle 80% of the edge
+
+The busiest edge, the north, uses 16% of its tracks. The DAC spacing follows
+from the column width (2,242 tracks) over the 514 pins of two lanes, and the
+symbol spacing keeps each polarization within 60% of its column.
+
+Over the array the top routes on M7 (0.064 um pitch), 1,681 tracks for each
+column. The lower tile's 257 DAC nets cross the upper tile and the upper
+tile's 280 south pins are reached over the lower tile, which leaves most of
+those tracks to spare after the supply straps.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - where
+     - width
+     - pitch
+   * - M1, M2
+     - rails along the top's rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps in the top's logic areas
+     - 0.12 um
+     - 5.4 um
+   * - M5
+     - over each SRAM, crossing its M4 supply bars
+     - 0.12 um
+     - 2.16 um
+   * - M6
+     - straps in the top's logic areas and over the SRAMs
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - straps in the top's logic areas and over each tile, landing on the
+       tile's M6 supply pins
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - mesh over the core, VSS 1.2 um from the core edge and VDD 4 um further
+     - 1.6 um
+     - 8.0 um
+   * - M9
+     - mesh over the whole die, spaced as M8, and the supply pins
+     - 1.6 um
+     - 8.0 um
+
+Via arrays between M6 and M7 and between M7 and M8 use a cut pitch of 0.08 um,
+and those between M8 and M9 a cut pitch of 0.114 um. pdngen's default arrays
+break the deck's cut spacing on these layers. M8 and M9 get the extraction
+rules' resistance (8.4 and 8.9 mohm per square) in the flow, because the
+platform gives them none.
+
+The chip's bumps stand on a 50 um grid for each rail, VDD and VSS offset by
+25 um in both directions, with 16 um pads: 72 bumps of each rail. A bump feeds
+every M9 strap of its rail under its pad, at four points along each strap,
+which gives 648 source points on VDD and 600 on VSS. The sign-off configuration
+holds this map, and ``make top-bumps`` writes it again from the die size.
+
+Port budgets and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port delay counts from the mean clock arrival at the top's registers
+(``at_mean_arrival``).
+
+* ``fr_*`` inputs leave 888.8 - 27 - 400 = 462 ps to the C0 register, so the
+  input registers stand under their pins.
+* ``dac*`` outputs must arrive 355 ps before the edge. The tile takes 212 ps of
+  the 507 ps, and the top keeps 295 ps for the DAC net across the upper tile and
+  the port buffer.
+* Scan ports carry 400 ps in both modes. Chain 50 is timed on ``mon_clk``.
+
+Each path between ``core_clk`` and ``mon_clk`` is bounded by
+``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period, 888.8 ps,
+with its hold check false. Each exception names the source registers' clock
+pins and the first-stage D pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - destination
+     - why it is safe
+   * - ``rst_n``, ``mon_rst_n`` ports
+     - reset synchronizers in ``u_clock_ctrl``
+     - asynchronous pins, two flops each
+   * - ``write_gray``
+     - ``u_write_gray_sync`` (core_clk)
+     - Gray code, one bit moves per step
+   * - ``read_gray``
+     - ``u_read_gray_sync`` (mon_clk)
+     - Gray code, one bit moves per step
+   * - ``storage``
+     - ``out_lane``, ``out_index``, ``out_sample``
+     - a word is read two edges or more after the synchronized pointer shows it
+   * - synchronized core reset
+     - ``u_core_reset_sync`` (mon_clk)
+     - a level
+   * - ``request``, ``ack``
+     - ``u_request_sync``, ``u_ack_sync``
+     - levels, each held until the other side answers
+   * - ``drop_toggle``, ``status_open``
+     - ``u_drop_sync``, ``u_status_sync``
+     - one toggle per drop, and a level
+
+The flow reads the same SDC without a mode. There ``scan_en`` is left free so
+that shift paths get hold repair, and its own paths are false, because both
+sign-off modes hold it constant and its 550 um net cannot meet the functional
+period.

@@ -92,14 +92,18 @@ and the spare top bits of each line are zero. All ten runs take about 6 s.
    * - ``mute_phase``
      - 1,800
      - Lanes 0 to 3 muted and unmuted with the tile's first ``mute``
-       sample 0, 1, 2 and 3 cycles after a record strobe. Lanes 4 to 7 and
-       the monitor keep running.
+       sample 0, 1, 2 and 3 cycles after a record strobe, then muted for a
+       single edge at each of these phases. Lanes 4 to 7 and the monitor
+       keep running.
      - R4, S2
    * - ``mute_access``
-     - 2,400
+     - 2,700
      - Reads and writes of coefficients, ``COMMIT``, ``GAIN``,
        ``DROOP_SHIFT`` and ``STATE`` of muted lanes 2 and 5, then unmute
-       and LMS steps on lane 2.
+       and LMS steps on lane 2. From edge 1000 lanes 0 to 3 get constant
+       symbols with k = 0, and noise-free samples of chosen records give
+       lane 2 steps in epochs 4 and 5 and lane 0 steps in epoch 5, each
+       one after a step of lane 1.
      - R5, S2
    * - ``dc_saturation``
      - 1,700
@@ -112,6 +116,7 @@ and the spare top bits of each line are zero. All ten runs take about 6 s.
      - Bad CRCs, units 9 to 14, taps 5 to 7, unused registers, a write to
        ``STATE``, a read of unit 15, broadcast writes, commits during
        traffic, 40 packets back to back, field widths and counter clears.
+       Lane 0 gets ``LMS_MU`` = 6 and an odd Q coefficient at tap 0.
      -
 
 The generator checks its own meta words: the full-load window has a valid DAC

@@ -1,0 +1,57 @@
+export DESIGN_NAME     = dpd_top
+export DESIGN_NICKNAME = dpd_top
+export PLATFORM        = asap7
+
+# SOURCES
+# The tile enters as its Liberty cell. Its own RTL stays out, because the slang frontend gives a
+# black-boxed module's instances a stray parameter that the cell lacks.
+TILE_ONLY_RTL = rtl/dpd_tile.sv rtl/dpd_tile_regs.sv rtl/dpd_fir.sv rtl/dpd_droop.sv rtl/dpd_lms.sv
+export VERILOG_FILES      ?= $(filter-out $(TILE_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
+export SYNTH_HDL_FRONTEND  = slang
+export SYNTH_BLACKBOXES    = dpd_tile
+export SDC_FILE            = constraints/dpd_top.sdc
+
+# MACROS
+# The tile's views come from its own database (make top-tile-views).
+export TILE_VIEWS      ?= build/dpd_top/tile_views
+export SRAM_LEF         = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SRAM_LIB         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS  = $(TILE_VIEWS)/dpd_tile.lef $(SRAM_LEF)
+export ADDITIONAL_LIBS  = $(TILE_VIEWS)/dpd_tile_slow.lib $(SRAM_LIB)
+
+# CORNERS
+# Synthesis maps at SS. LVT comes first, so flops and clock buffers are LVT, and SLVT is left
+# to repair. The SRAM has a typical view only, so it stands in both corners.
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/dpd_tile_slow.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/dpd_tile_fast.lib $(SRAM_LIB)
+
+# SYNTHESIS
+# Adders go to ABC as gates, and ABC's area script (which maps for delay) gets the period. The
+# stock half-adder map left the 12-bit record index as a ripple chain 100 ps over the period.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# FLOORPLAN
+# 2:1 die and core at 52% starting utilization, derived in the floorplan notes.
+export DIE_AREA            = 0 0 629.64 314.82
+export CORE_AREA           = 4.32 2.16 625.32 312.66
+export FOOTPRINT_TCL       = flow/dpd_top/floorplan.tcl
+export POST_FLOORPLAN_TCL  = flow/dpd_top/pins.tcl
+export TAPCELL_TCL         = flow/dpd_top/tapcell.tcl
+export PDN_TCL             = flow/dpd_top/pdn.tcl
+export LAYER_PARASITICS_FILE = flow/dpd_top/layer_rc.tcl
+
+# PLACEMENT
+export PLACE_DENSITY     = 0.55
+# The tiles cover most of the die, and the congestion estimate counts their blocked layers as
+# overflow, so routability mode only loops. Global routing judges congestion instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_DETAIL_PLACE_TCL  = flow/dpd_top/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/place_report.tcl

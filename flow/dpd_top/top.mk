@@ -1,0 +1,83 @@
+# TOP LEVEL FLOW
+# Each ORFS run of the top lives in its own folder, build/dpd_top/$(TOP_RUN).
+TOP_RUN        ?= main
+TOP_WORK        = build/dpd_top/$(TOP_RUN)
+TOP_RESULTS     = $(TOP_WORK)/results/asap7/dpd_top/base
+TOP_TILE_VIEWS ?= build/dpd_top/tile_views
+TOP_THREADS    ?= 6
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) *_ASAP7_75t_SL
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/dpd_top/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	NUM_CORES=$(TOP_THREADS)
+
+.PHONY: top-synth top-floorplan top-place top-early top-image top-bumps top-tile-views
+
+# Each stage reruns when the content of its inputs, or the stage before it, has changed.
+TOP_COMMON = flow/dpd_top/config.mk flow/dpd_top/layer_rc.tcl constraints/dpd_top.sdc \
+	$(TOP_TILE_VIEWS)/dpd_tile.lef $(TOP_TILE_VIEWS)/dpd_tile_slow.lib $(TOP_TILE_VIEWS)/dpd_tile_fast.lib
+
+top-synth: $(TOP_TILE_VIEWS)/dpd_tile.lef
+	@scripts/stage.sh $(TOP_WORK)/synth.done $(TOP_COMMON) $(sort $(wildcard rtl/*.sv)) "=$(TOP_SYNTH_DONT_USE)" -- \
+	  bash -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth'
+
+top-floorplan: top-synth
+	@scripts/stage.sh $(TOP_WORK)/floorplan.done $(TOP_WORK)/synth.done $(TOP_COMMON) \
+	  flow/dpd_top/floorplan.tcl flow/dpd_top/pins.tcl flow/dpd_top/tapcell.tcl flow/dpd_top/pdn.tcl "=$(TOP_DONT_USE)" -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-floorplan
+
+top-place: top-floorplan
+	@scripts/stage.sh $(TOP_WORK)/place.done $(TOP_WORK)/floorplan.done $(TOP_COMMON) flow/dpd_top/supply_connect.tcl flow/common/place_report.tcl -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place
+
+top-early: top-place
+	signoff run signoff/dpd_top.toml -j $(TOP_THREADS) --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early-top
+
+top-image:
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_IMAGE=$(TOP_WORK)/dpd_top_placed.png QT_QPA_PLATFORM=offscreen \
+	openroad -threads $(TOP_THREADS) -no_init -exit flow/dpd_top/image.tcl
+
+# The bump map in the top's sign-off configuration follows the die in config.mk.
+top-bumps:
+	python3 flow/dpd_top/bump_sources.py flow/dpd_top/config.mk signoff/dpd_top.toml
+
+# TILE VIEWS
+# The tile's LEF and one Liberty file for each corner, written by generate_abstract from a copy
+# of the tile's current database. Each corner runs in a session of its own, because with several
+# corners loaded every view gets the slow clock-to-output. The copy of the tile's SDC drops
+# set_driving_cell, which write_timing_model would otherwise count into every arc.
+# Before the tile's clock tree its clock net is unbuffered, and write_timing_model gives it a
+# clock tree path of several ns that the top subtracts from every output arc. Views from such a
+# database serve floorplanning only, and the tree path is taken out of them.
+TOP_TILE_RESULTS = build/dpd_tile/results/asap7/dpd_tile/base
+TOP_TILE_STAGES  = 3_3_place_gp 3_place 4_cts 5_route 6_final
+TOP_TILE_ODB    ?= $(lastword $(wildcard $(foreach stage,$(TOP_TILE_STAGES),$(TOP_TILE_RESULTS)/$(stage).odb)))
+TOP_TILE_SDC    ?= $(firstword $(wildcard $(basename $(TOP_TILE_ODB)).sdc) $(TOP_TILE_RESULTS)/2_floorplan.sdc)
+TOP_TILE_STAGE   = $(basename $(notdir $(TOP_TILE_ODB)))
+TOP_TILE_COPY    = $(TOP_TILE_VIEWS)/results/asap7/dpd_tile/base
+
+top-tile-views: $(TOP_TILE_VIEWS)/dpd_tile.lef
+
+$(TOP_TILE_VIEWS)/dpd_tile.lef: $(TOP_TILE_ODB)
+	@test -n "$(TOP_TILE_ODB)" || { echo "top-tile-views: the tile has no placed database yet"; exit 1; }
+	rm -rf $(TOP_TILE_VIEWS)
+	mkdir -p $(TOP_TILE_COPY)
+	cp $(TOP_TILE_ODB) $(TOP_TILE_COPY)/$(TOP_TILE_STAGE).odb
+	grep -v '^set_driving_cell' $(TOP_TILE_SDC) > $(TOP_TILE_COPY)/$(TOP_TILE_STAGE).sdc
+	for corner in slow typ fast; do \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/dpd_tile/config.mk \
+			WORK_HOME=$(TOP_TILE_VIEWS) FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) \
+			ABSTRACT_SOURCE=$(TOP_TILE_STAGE) CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
+			do-generate_abstract || exit 1; \
+	done
+	cp $(TOP_TILE_COPY)/dpd_tile.lef $(TOP_TILE_COPY)/dpd_tile_slow.lib $(TOP_TILE_COPY)/dpd_tile_typ.lib \
+		$(TOP_TILE_COPY)/dpd_tile_fast.lib $(TOP_TILE_VIEWS)/
+	if [ $(firstword $(subst _, ,$(TOP_TILE_STAGE))) -lt 4 ]; then \
+		perl -0pi -e 's/\s*timing\(\) \{\s*timing_sense : positive_unate;\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{[^}]*\}\s*cell_fall\(scalar\) \{[^}]*\}\s*\}//g' \
+			$(TOP_TILE_VIEWS)/dpd_tile_*.lib; \
+	fi

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/ci/logs
+rm -rf "$logs"
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# The tile flow runs beside the bench checks.
+make --no-print-directory tile-gpl > "$logs/tile-gpl.log" 2>&1 &
+tile_flow=$!
+
+# FUNCTION
+step vectors make --no-print-directory vectors
+step tile-function signoff run signoff/dpd_tile.toml --only lock,design,bench --out build/ci/tile
+step top-function signoff run signoff/dpd_top.toml --only lock,design,bench --out build/ci/top
+
+# TILE THROUGH GLOBAL PLACEMENT
+start=$SECONDS
+if wait $tile_flow; then
+  passed=$((passed + 1))
+  echo "PASS tile-gpl ($((SECONDS - start)) s after the bench checks)"
+else
+  failed=$((failed + 1))
+  echo "FAIL tile-gpl, last lines of $logs/tile-gpl.log:"
+  tail -n 15 "$logs/tile-gpl.log" | sed 's/^/    /'
+fi
+
+tile_results=build/dpd_tile/results/asap7/dpd_tile/base
+tile_libs=$(ls "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_SS_nldm_*.lib* | tr '\n' ' ')
+
+# A constraint that matches nothing is only a warning while the SDC is read.
+gate() {
+  local log=$logs/tile-gate-openroad.log
+  GATE_ODB=$tile_results/3_3_place_gp.odb GATE_SDC=constraints/dpd_tile.sdc GATE_LIBS="$tile_libs" \
+    openroad -exit -no_init -no_splash -threads 4 scripts/check_flow_gate.tcl > "$log" 2>&1
+  local status=$?
+  GATE_ODB=$tile_results/2_floorplan.odb GATE_GRID=1 \
+    openroad -exit -no_init -no_splash -threads 4 scripts/check_flow_gate.tcl >> "$log" 2>&1 || status=1
+  cat "$log"
+  if grep -E "WARNING STA-[0-9]+.*(not found|no match|matches nothing)" "$log"; then
+    echo "FAIL constraints/matches: the SDC names an object that does not exist"
+    return 1
+  fi
+  return $status
+}
+step tile-gate gate
+step tile-early make --no-print-directory tile-early TILE_EARLY_ODB=$tile_results/3_3_place_gp.odb
+step check-floorplan make --no-print-directory check-floorplan
+step check-floorplan-selftest make --no-print-directory check-floorplan-selftest
+
+# TOP
+step top-early make --no-print-directory top-early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

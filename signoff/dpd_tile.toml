@@ -1,0 +1,33 @@
+include = "signoff/dpd_tile.limits.toml"
+design = "designs/dpd_tile.json"
+
+[files]
+synth = "build/dpd_tile/results/asap7/dpd_tile/base/1_2_yosys.v"
+odb = "build/dpd_tile/results/asap7/dpd_tile/base/6_final.odb"
+gds = "build/dpd_tile/results/asap7/dpd_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_tile.sdc"]
+
+# Port budgets of the tile, derived from the top's budgets in the floorplan notes.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "SDFH flops replace the plain flops before floorplanning, and the chains are stitched after global placement"
+
+# The top's bench around the tile holds the record SRAMs, so their model is needed here.
+[[macro]]
+name = "fakeram_256x64"
