@@ -215,3 +215,90 @@ held window of a record and the apply epochs. One more test runs 120 cycles of
 random blocks with gaps through a tile and recomputes every DAC word with
 scalar code from the equations of the specification. The last run gave
 12 passed, 0 failed.
+
+Mutants
+-------
+
+``signoff run`` with ``--only mutants`` draws 30 mutants over all modules and
+20 in control logic at each level. Every survivor of the default draw got a
+run that fails with it, or stays with the reason that no run can show it.
+With the runs above the tile catches 30 of 30 and 20 of 20, and the top 27 of
+30 and 17 of 20. Each targeted change was also applied by hand to a copy of
+the RTL, and the run named below failed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - level
+     - mutant
+     - caught by, or reason
+   * - tile
+     - ``dpd_droop.sv`` line 83: the copy of the state is not cleared
+     - ``mute_phase``. A mute of a single edge gives one clearing edge and
+       then a running one, so the uncleared copy reaches the correction and
+       the DAC words. A longer mute clears it twice.
+   * - tile
+     - ``dpd_fir.sv`` line 143: the I partial sum of sample 6 is not
+       cleared
+     - ``mute_phase``. After a single-edge mute the running edge moves the
+       partial sum into the target, and DAC sample 6 shows it.
+   * - tile
+     - ``dpd_tile_regs.sv`` line 90: bit 2 of ``LMS_MU`` stuck at 0
+     - ``config``, which writes 6 to lane 0 and reads it back.
+   * - tile
+     - ``dpd_fir.sv`` line 35: bit 0 of the -3 term of sample 3, Q rail,
+       tap 0
+     - ``config``. The default coefficients are all even, so lane 0 gets
+       -9 at tap 0 of the Q rail, and the LSB of the target reaches the
+       rounding of the DAC word.
+   * - tile
+     - ``dpd_lms.sv`` line 78: bit 3 of the epoch 5 sum loads at a step of
+       any epoch
+     - ``mute_access``. Lane 0 steps alternately into epoch 4 by 48 and
+       into epoch 5 by 136. Each epoch 4 step writes the same bit 3 into
+       the epoch 5 sum, whose true bit 3 changes at every step, so the sum
+       drifts by 8 per step and the gain after the apply at edge 2632 is
+       one off.
+   * - top
+     - ``dpd_sram.sv`` line 13: state bit 10 inverted in lane 2's SRAM
+     - ``mute_access``. Lane 2 has a constant state with bit 10 set,
+       ``LMS_MU`` = 0 and about 60 samples of one error sign in each of
+       epochs 4 and 5, so each step is 4 too small and the gain is one off.
+   * - top
+     - ``dpd_clock_gate.sv`` line 9: test enable of tile 0's root gate
+       inverted, so the gate never closes
+     - Equivalent at the ports. The root gate closes only after ``MUTE``
+       has been set for five edges, when the tile's own gate already holds
+       the datapath and both mute flops hold 1. Every access opens the root
+       gate for its edge. On the extra edges only ``cfg_rdata`` moves, with
+       the column's shared address, and the access that reads it loads it
+       again.
+   * - top
+     - ``dpd_link_rx.sv`` line 31: the C0 packet valid is not reset
+     - Equivalent. It lets in only the packet sampled at edge a+2, while
+       ``fr_ready`` is still 1, and every register that uses that packet at
+       a+3 is itself in reset. ``reset_core`` with packets added at a+2 and
+       a+3 passed against the changed RTL.
+   * - top
+     - ``dpd_record.sv`` line 191: side 1's ``last_address`` loads at every
+       edge
+     - Equivalent. ``slot_address`` changes only at the edge before
+       ``slot_now``, so both versions load the same value. A reset between
+       the two edges leaves another address, but it also clears every
+       lane's count, so no lookup uses the address before the next slot
+       loads it.
+   * - top
+     - ``dpd_obs_fifo.sv`` line 203: the seen drop toggle stuck at 0;
+       ``dpd_cfg_engine.sv`` line 147: ``DROP_FULL`` does not saturate
+     - Unreachable at the specified clocks. The FIFO takes at most one
+       sample per ``mon_clk`` cycle (4.5 core cycles) and is read on three
+       core cycles of four, so it never fills and ``DROP_FULL`` stays 0.
+   * - top
+     - ``dpd_obs_fifo.sv`` line 102: the monitor side leaves the zeroed
+       state without waiting for its own reset to end
+     - Not visible where the outcome is fixed. It differs only when both
+       resets overlap and the core reset ends first. Writes and ``STATUS``
+       then reopen a few ``mon_clk`` cycles earlier after the monitor
+       reset, where the interface leaves samples free and the model leaves
+       ``STATUS`` open for 64 cycles.

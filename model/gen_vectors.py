@@ -23,6 +23,7 @@ NONE = 0xFFFFFFFF
 RSP_MODES = {"none": 0, "exact": 1, "sum": 2, "sum_end": 3}
 CODE_PLUS3 = 0b1010             # I and Q rails both at +3
 CODE_MINUS3 = 0b0000
+RAIL_CODE = {-3: 0b00, -1: 0b01, 1: 0b11, 3: 0b10}
 MIN_RESET = 48
 MIN_MON_RESET = 12
 
@@ -91,6 +92,10 @@ class Run:
             self.codes[start:end] = CODE_PLUS3
         elif pattern == "minus3":
             self.codes[start:end] = CODE_MINUS3
+
+    def constant(self, start, end, level_i, level_q, polarizations=range(POLARIZATIONS)):
+        self.fr_valid[start:end] = True
+        self.codes[start:end, list(polarizations)] = RAIL_CODE[level_i] | RAIL_CODE[level_q] << 2
 
     def gap(self, edge, length):
         self.fr_valid[edge:edge + length] = False
@@ -175,6 +180,11 @@ class Run:
     def stale(self, start, end, numbers, lanes=range(LANES), plant_gain=1600):
         self.traffic.append(Traffic("stale", start, end, lanes, numbers=numbers, plant_gain=plant_gain,
                                     noise=0))
+
+    def numbered(self, start, end, turns, plant_gain=1600):
+        """Noise-free samples of records drawn from (first, last), the (lane, range) turns in order."""
+        self.traffic.append(Traffic("numbered", start, end, [lane for lane, _ in turns], turns=list(turns),
+                                    plant_gain=plant_gain, noise=0))
 
     def pause(self, start, end):
         self.pauses.append((start, end))
@@ -324,6 +334,15 @@ class MonitorSource:
             lane = traffic.lanes[int(self.rng.integers(len(traffic.lanes)))]
             ahead = max(0, (first - era - RECORD_START) // RECORD_SPACING) + INDEX_MODULO // 2
             return lane, ahead % INDEX_MODULO, int(self.rng.integers(-512, 512)), True
+
+        if traffic.kind == "numbered":
+            turns = traffic.options["turns"]
+            lane, (low, high) = turns[traffic.turn % len(turns)]
+            traffic.turn += 1
+            if not self._lane_clear(lane, first, last):
+                return None
+            number = int(self.rng.integers(low, high + 1))
+            return lane, number % INDEX_MODULO, self._plant(era, number, lane, traffic), False
 
         lanes = [lane for lane in traffic.lanes if self._lane_clear(lane, first, last)]
         if not lanes:

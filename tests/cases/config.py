@@ -46,7 +46,9 @@ def build(run):
                        ("w", 5, COEF_A, 0x3E05), ("r", 5, COEF_A), ("w", 5, COMMIT, 0),
                        ("w", UNIT_TOP, MUTE, 0x3F00), ("r", UNIT_TOP, MUTE),
                        ("w", 6, LMS_ENABLE, 0x3FFE), ("r", 6, LMS_ENABLE),
-                       ("w", 0, GAIN, 0x2000), ("r", 0, GAIN)])
+                       ("w", 0, GAIN, 0x2000), ("r", 0, GAIN),
+                       ("w", 0, LMS_MU, 0x3FF6), ("r", 0, LMS_MU),
+                       ("w", 0, COEF_B, 0x3FF7), ("r", 0, COEF_B), ("w", 0, COMMIT, 0)])
 
     # BACK TO BACK
     items = []

@@ -2,7 +2,7 @@ from dpd_model import (
     COEF_A, COEF_B, COMMIT, DROOP_SHIFT, GAIN, LMS_ENABLE, LMS_MU, MUTE, STATE, UNIT_ALL, UNIT_TOP,
 )
 
-CYCLES = 2400
+CYCLES = 2700
 MUTED = 0b00100100
 
 
@@ -29,8 +29,21 @@ def build(run):
     run.sequence(910, [("r", 2, GAIN), ("r", 5, GAIN)])
     run.write(1200, UNIT_ALL, COMMIT, 0)
 
+    # STEADY LMS STEPS
+    # Constant symbols and k = 0 hold the state of lanes 0 to 3, so every sample below gives
+    # its lane the same step, and the sums depend on their low bits. Lane 2's state has bit 10
+    # set. Lane 0 alternates between epoch 4 with a step of 48 and epoch 5 with 136, so bit 3
+    # of the epoch 5 sum changes at every other step and that of epoch 4 never does.
+    run.constant(1000, 1300, 1, 3, polarizations=(0,))
+    run.constant(1300, CYCLES, 3, 1, polarizations=(0,))
+    run.constant(1000, CYCLES, 3, 1, polarizations=(1,))
+    run.sequence(990, [("w", lane, DROOP_SHIFT, 0) for lane in range(4)])
+    run.numbered(1340, 1600, [(2, (290, 319))], plant_gain=8000)
+    run.numbered(1600, 2190, [(0, (325, 383)), (0, (292, 310)), (2, (320, 383))], plant_gain=8000)
+    run.numbered(2190, 2300, [(2, (325, 383))], plant_gain=8000)
+
     run.register_traffic(960, CYCLES - 100)
-    run.read_counters(1600)
+    run.read_counters(1320)
     run.sequence(CYCLES - 60, [("r", lane, GAIN) for lane in range(8)])
     run.read_counters(CYCLES - 40)
     run.require_gain_change(2200, CYCLES)

@@ -24,6 +24,12 @@ def build(run):
         mask &= ~(1 << lane)
         run.write(record_edge(number) + lane - 3, UNIT_TOP, MUTE, mask)
 
+    # Lanes 0 to 3 are then muted for a single edge, which the datapath sees as one clearing
+    # edge followed by a running one.
+    for phase, number in enumerate((330, 345, 360, 375)):
+        edge = run.write(record_edge(number) + phase - 3, UNIT_TOP, MUTE, 0x0F)
+        run.write(edge, UNIT_TOP, MUTE, 0)
+
     run.sequence(1010, [("r", lane, STATE) for lane in range(8)])
     run.sequence(1400, [("r", lane, GAIN) for lane in range(8)])
     run.read_counters(1420)
