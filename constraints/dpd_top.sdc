@@ -99,6 +99,13 @@ set_input_delay {*}$monitor_outside -min 0 $monitor_scan_input
 set_output_delay {*}$monitor_outside -max 400 $monitor_scan_output
 set_output_delay {*}$monitor_outside -min 0 $monitor_scan_output
 
+# Outside shift, scan_out carries the last flop of each chain and nothing reads it.
+# The tiles' chains end up to 600 um from the east edge, so their setup is judged
+# in shift mode alone. Hold stays checked in every mode.
+if { $mode != "shift" } {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # CROSSINGS
 # Every path between core_clk and mon_clk ends on the first stage of a two-flop
 # synchronizer, or on a register that is read only after a synchronized pointer lets it.

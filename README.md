@@ -9,7 +9,7 @@ ASAP7 at 1.125 GHz as one tile (`dpd_tile`, placed eight times) and a top
 crossing and the record SRAMs.
 
 The design is not signed off. The figures below come from the runs named in
-the last column, and the placed tile is the furthest stage reached so far.
+the last column, and the tile's clock tree is the furthest stage reached so far.
 
 ## Targets and results
 
