@@ -99,10 +99,12 @@ set_input_delay {*}$monitor_outside -min 0 $monitor_scan_input
 set_output_delay {*}$monitor_outside -max 400 $monitor_scan_output
 set_output_delay {*}$monitor_outside -min 0 $monitor_scan_output
 
-# Outside shift, scan_out carries the last flop of each chain and nothing reads it.
-# The tiles' chains end up to 600 um from the east edge, so their setup is judged
-# in shift mode alone. Hold stays checked in every mode.
+# Outside shift, every scan flop takes D, so scan_in is not read and scan_out
+# carries the last flop of each chain to nobody. The tiles' chains start and end up
+# to 600 um from the east edge, and the tile's timing view has no scan_en condition,
+# so their setup is judged in shift mode alone. Hold stays checked in every mode.
 if { $mode != "shift" } {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 

@@ -27,9 +27,11 @@ make --no-print-directory tile-gpl > "$logs/tile-gpl.log" 2>&1 &
 tile_flow=$!
 
 # FUNCTION
+step model-selftest python3 model/test_dpd_model.py
+step bench-selftest tests/bench_selftest/run.sh
 step vectors make --no-print-directory vectors
-step tile-function signoff run signoff/dpd_tile.toml --only lock,design,bench --out build/ci/tile
-step top-function signoff run signoff/dpd_top.toml --only lock,design,bench --out build/ci/top
+step tile-function signoff run signoff/dpd_tile.toml --only lock,design,bench,mutants --out build/ci/tile
+step top-function signoff run signoff/dpd_top.toml --only lock,design,bench,mutants --out build/ci/top
 
 # TILE THROUGH GLOBAL PLACEMENT
 start=$SECONDS
