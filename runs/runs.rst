@@ -30,3 +30,47 @@ Areas are standard-cell areas from the flow's reports.
      - not routed
      - 7,224 (synthesis)
      - tile_place_1.rst
+   * - tile 2
+     - eb83388
+     - dpd_tile, 4 taps
+     - clock tree (placed: -22.2 / -2,367)
+     - -0.2
+     - not recorded
+     - +10.0
+     - not routed
+     - not routed
+     - 6,164 (synthesis)
+     - tile_place_2.rst
+   * - top 1
+     - 750c10a (working tree)
+     - dpd_top
+     - detailed placement
+     - -533.0
+     - -4,492
+     - -19.1
+     - not routed
+     - not routed
+     - 1,887 own (synthesis)
+     - top_place.rst
+   * - top 2
+     - 424d0a3
+     - dpd_top
+     - detailed placement
+     - -179.9
+     - -2,097
+     - -12.3
+     - not routed
+     - not routed
+     - 1,887 own (synthesis)
+     - top_place.rst
+   * - top 3
+     - 26285df
+     - dpd_top
+     - detailed placement
+     - +98.4
+     - 0
+     - -37.0
+     - not routed
+     - not routed
+     - 1,887 own (synthesis)
+     - top_place.rst

@@ -1,31 +1,55 @@
 # Zorilla-DPD
 
 Zorilla-DPD is the transmit shaping path of a two-wavelength, dual-polarization
-16QAM transmitter: it turns 32 PAM4 symbol pairs per cycle and polarization into
+16QAM transmitter. It turns 32 PAM4 symbol pairs per cycle and polarization into
 eight lanes of 32 signed 8-bit DAC samples per cycle, with a four-tap complex
 FIR, a droop inverse and an LMS-tracked gain in each lane. It is hardened on
 ASAP7 at 1.125 GHz as one tile (`dpd_tile`, placed eight times) and a top
 (`dpd_top`) that holds the feeders, the configuration engine, the monitor
-crossing and the record SRAMs.
+crossing and the eight record SRAMs.
 
-The design is not signed off. The figures below come from the runs named in
-the last column, and the tile's clock tree is the furthest stage reached so far.
+![Placed top: eight tiles in two rows, SRAM columns on the sides](runs/top_placed.png)
+
+The picture is the placed top of run top 3 (commit 26285df), with the supply
+mesh hidden. The standard cells of the top's own logic sit in the south band
+and are too small to show at this scale.
+
+**The design is not signed off.** Both levels are placed at full size; the
+tile also has a clock tree. Nothing is routed yet, so no whole `signoff run`
+has been made, and every open item is listed in `signoff/pending`. Timing
+below is at SS (0.63 V, 100 C) with 5% OCV, on the flow's wire estimate and
+ideal clocks unless a clock tree is named; the top is timed with the tile's
+Liberty views from its clock-tree database, so its figures are estimates.
 
 ## Targets and results
 
-| target | limit | measured | where |
+| target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock | 888.8 ps at SS, 0.63 V, 100 C with 5% OCV | tile, estimated wires: WNS -22.2 ps and TNS -2,367 ps after placement (ideal clocks), WNS -0.2 ps after the clock tree and repair | `make tile-place`, `make tile-cts` |
-| hold | 8 ps uncertainty at SS and FF | tile after the clock tree and repair, estimated wires: +10.0 ps | `make tile-cts` |
-| throughput | 32 samples per cycle per lane (36 GSa/s) | 32 per cycle in the RTL bench | `signoff run --only bench` |
-| symbol-to-DAC latency | at most 14 cycles | 6 cycles in the RTL bench | `signoff run --only bench` |
-| idle power | at most 15% of full load | not yet measured | |
-| SLVT share | at most 32% of cells | 0% of the placed tile's 53,161 cells (before repair) | `make tile-place` |
-| tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | `make check-floorplan` |
-| tile scan chains | 6, at most about 1,500 flops each | 6 chains of 706 to 707 flops | `make check-floorplan` |
-| top outline | 2:1, 52% starting utilization, channels at most 12 um | not yet measured | |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | not yet measured | |
-| routing layers | tile to M6, top to M7, supply on M8 and M9 | tile pins at most on M6 | `make check-floorplan` |
+| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: WNS -22.2 ps placed, -0.2 ps after the clock tree (estimated wires); top: WNS +98.4 ps placed | tile 2 (eb83388), top 3 (26285df) |
+| hold | 8 ps uncertainty, SS and FF | tile: +10.0 ps after the clock tree; top: -37.0 ps at FF before any hold repair | tile 2, top 3 |
+| throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, 26285df |
+| symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, 26285df |
+| idle power | at most 15% of full load, standard cells | not measured (needs routed netlists) | |
+| SLVT share | at most 32% of cells | tile: 0% placed, about 0.1% after the clock tree; no script yet | tile 2 |
+| tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | tile 2 |
+| top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.0% | top 3 |
+| channels between tiles | at most 12 um | 11.59 um between columns, 11.97 um between rows | top 3 |
+| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 to 707 flops; top's own chains not inserted yet | tile 2 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | not measured (needs routed levels) | |
+| routing layers | tile to M6, top to M7, supply on M8 and M9 | set in both flows; nothing routed yet | |
+| cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps); top 13,359 | tile 2, top 3 |
+
+The tile is twice the planned size. Four taps, the smallest count that the
+specification accepts, came nearest to it (run tile 1 has the five-tap figure).
+The run table and the record of each run are in `runs/`.
+
+## Documents
+
+- `doc/spec.rst`: the specification of the tile's function and clock gating
+- `doc/interface.rst`: ports, registers, packets, resets and what happens when requests meet
+- `doc/floorplan.rst`: sizes, pins, grid and port budgets of both levels
+- `doc/verification.rst`: the testbench runs, what each covers, and the mutants
+- `doc/design_review.rst`: the findings of the plan reviews and what covers each
 
 ## Building
 
@@ -39,21 +63,22 @@ content of its inputs has changed.
 | `make tile-synth` | tile synthesis |
 | `make tile-gpl` | tile through global placement, with the scan chains stitched |
 | `make tile-place` | tile through detailed placement |
-| `make tile-cts` | tile clock tree, with timing repaired against the built tree |
+| `make tile-cts` | tile through its clock tree and repair |
 | `make tile-early` | early sign-off of the tile's constraints on its placed database |
-| `make top-synth`, `make top-place`, `make top-early` | the same for the top |
+| `make top-synth`, `make top-place`, `make top-early` | the same for the top, with the tile's views |
 | `make check-floorplan` | floorplan and scan targets on the tile's databases |
 | `make check-floorplan-selftest` | shows that the floorplan check refuses wrong targets |
 | `make ci` | everything that CI runs |
 
 The test command is `make ci`. It prints one line for each check and ends with
-`N passed, M failed`. From an empty build folder it took about 15 minutes on
-15 cores.
+`N passed, M failed`. It takes about 25 minutes on 15 cores from an empty
+build folder.
 
 ## Tools
 
-- `signoff`, installed on the machine, which judges every level
+- `signoff`, installed on the machine, which is the project's sign-off: only
+  its SIGNOFF PASS counts as signed off
 - OpenROAD-flow-scripts at `$FLOW_HOME`, with OpenROAD and its ASAP7 platform
 - Yosys (with `read_slang` built in)
-- Verilator
+- Verilator, and Icarus Verilog for the bench's self-test
 - Python 3 with NumPy
