@@ -3,7 +3,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 STAGE := scripts/stage.sh
 
-.PHONY: all vectors ci check-floorplan check-floorplan-selftest clean-tile
+.PHONY: all vectors four-state ci check-floorplan check-floorplan-selftest clean-tile
 all: tile-place top-place
 
 # VECTORS
@@ -29,7 +29,7 @@ TILE_COMMON = $(TILE_CONFIG) constraints/dpd_tile.sdc designs/dpd_tile.json "=$(
 # SLVT stays out of synthesis and is left to repair.
 TILE_SYNTH_DONT_USE = $(TILE_DONT_USE) *_ASAP7_75t_SL
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-early
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-early
 tile-synth:
 	@$(STAGE) $(TILE_WORK)/synth.done $(TILE_COMMON) $(TILE_RTL) "=$(TILE_SYNTH_DONT_USE)" -- \
 	  bash -c '$(TILE_ORFS) clean_synth && $(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth'
@@ -50,6 +50,20 @@ tile-place: tile-gpl
 tile-cts: tile-place
 	@$(STAGE) $(TILE_WORK)/cts.done $(TILE_WORK)/place.done $(TILE_COMMON) flow/common/post_cts.tcl -- \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-cts
+
+# Routing is judged at global route first: detailed routing starts only from a
+# global route without overflow.
+tile-grt: tile-cts
+	@$(STAGE) $(TILE_WORK)/grt.done $(TILE_WORK)/cts.done $(TILE_COMMON) -- \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-5_1_grt
+
+tile-route: tile-grt
+	@$(STAGE) $(TILE_WORK)/route.done $(TILE_WORK)/grt.done $(TILE_COMMON) -- \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+tile-final: tile-route
+	@$(STAGE) $(TILE_WORK)/final.done $(TILE_WORK)/route.done $(TILE_COMMON) -- \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish
 
 # Early sign-off judges the constraints on the database that the flow placed.
 TILE_EARLY_ODB ?= $(TILE_RESULTS)/3_place.odb
@@ -93,5 +107,10 @@ top-synth top-place top-early:
 endif
 
 # CI
+# FOUR-STATE RUN
+four-state:
+	scripts/four_state.sh
+	scripts/four_state.sh --selftest
+
 ci:
 	@scripts/ci.sh

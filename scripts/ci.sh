@@ -28,6 +28,8 @@ tile_flow=$!
 
 # FUNCTION
 step model-selftest python3 model/test_dpd_model.py
+step four-state scripts/four_state.sh
+step four-state-selftest scripts/four_state.sh --selftest
 step bench-selftest tests/bench_selftest/run.sh
 step vectors make --no-print-directory vectors
 step tile-function signoff run signoff/dpd_tile.toml --only lock,design,bench,mutants --out build/ci/tile
