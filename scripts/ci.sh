@@ -66,6 +66,20 @@ gate() {
 }
 step tile-gate gate
 step tile-early make --no-print-directory tile-early TILE_EARLY_ODB=$tile_results/3_3_place_gp.odb
+vt_mix() {
+  VT_ODB=$tile_results/3_3_place_gp.odb openroad -exit -no_init -no_splash -threads 2 scripts/vt_mix.tcl
+}
+# A negative limit fails on any database, so the failing branch is seen to work.
+vt_mix_selftest() {
+  local output
+  if output=$(VT_LIMIT_PCT=-1 VT_ODB=$tile_results/3_3_place_gp.odb openroad -exit -no_init -no_splash -threads 2 scripts/vt_mix.tcl 2>&1); then
+    echo "$output"
+    return 1
+  fi
+  echo "$output" | grep "^FAIL vt_mix: SLVT"
+}
+step vt-mix vt_mix
+step vt-mix-selftest vt_mix_selftest
 step check-floorplan make --no-print-directory check-floorplan
 step check-floorplan-selftest make --no-print-directory check-floorplan-selftest
 

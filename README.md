@@ -30,7 +30,7 @@ Liberty views from its clock-tree database, so its figures are estimates.
 | throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, 26285df |
 | symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, 26285df |
 | idle power | at most 15% of full load, standard cells | not measured (needs routed netlists) | |
-| SLVT share | at most 32% of cells | tile: 0% placed, about 0.1% after the clock tree; no script yet | tile 2 |
+| SLVT share | at most 32% of cells | tile: 0% placed, 0.26% after the clock tree (`scripts/vt_mix.tcl`); top not measured | tile 2 |
 | tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | tile 2 |
 | top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.0% | top 3 |
 | channels between tiles | at most 12 um | 11.59 um between columns, 11.97 um between rows | top 3 |
@@ -68,6 +68,8 @@ content of its inputs has changed.
 | `make top-synth`, `make top-place`, `make top-early` | the same for the top, with the tile's views |
 | `make check-floorplan` | floorplan and scan targets on the tile's databases |
 | `make check-floorplan-selftest` | shows that the floorplan check refuses wrong targets |
+| `make four-state` | four-state Icarus run of the top, and its self-test on a broken copy |
+| `make tile-grt`, `make tile-route`, `make tile-final` | tile global route, detailed route, and final reports and GDS |
 | `make ci` | everything that CI runs |
 
 The test command is `make ci`. It prints one line for each check and ends with
