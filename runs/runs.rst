@@ -74,3 +74,14 @@ Areas are standard-cell areas from the flow's reports.
      - not routed
      - 1,887 own (synthesis)
      - top_place.rst
+   * - tile 2 (route)
+     - eb83388
+     - dpd_tile, 4 taps
+     - global route
+     - -1.0
+     - not recorded
+     - +10.0
+     - 0
+     - not routed
+     - 6,164 (synthesis)
+     - tile_place_2.rst

@@ -51,3 +51,40 @@ location after global placement.
 Not run: routing, extraction, the shift mode beyond the early constraint
 check, and ``signoff`` beyond ``--early``, which passed every item that it
 judges (lock, taps, constraints, exceptions, sdc).
+
+Global route
+------------
+
+The clock-tree database was then routed globally (``make tile-grt``, same
+commit of the RTL, flow of commit 26285df with the routing targets added).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - usage
+     - overflow
+   * - M2
+     - 47.7%
+     - 0
+   * - M3
+     - 48.1%
+     - 0
+   * - M4
+     - 20.6%
+     - 0
+   * - M5
+     - 14.5%
+     - 0
+   * - M6
+     - 2.3%
+     - 0
+
+Total wire length was 340,348 um. With global-route parasitics the repair
+started from WNS -70.5 ps (561 endpoints, worst ``u_lms.accumulator[162]``)
+and ended at a core_clk slack of -0.98 ps, with 66 hold buffers added::
+
+    [INFO FLW-0009] Clock core_clk slack -0.979
+
+The tile has no overflow and timing is within a picosecond, so detailed
+routing was started from this database.
