@@ -93,7 +93,9 @@ Polarization p feeds lanes 2p and 2p+1.
 ``scan_in`` and ``scan_out`` carry 51 chains: bits [6L+5:6L] are the six chains
 of the tile of lane L, bits 48 and 49 the top's own ``core_clk`` chains, and bit
 50 the top's ``mon_clk`` chain. ``scan_out`` is driven low in the RTL, and the
-chains are stitched after placement.
+chains are stitched after placement. With ``scan_en`` low every scan flop takes
+its functional input, so ``scan_in`` is not read and ``scan_out`` has no
+meaning. Both are timed for setup in shift mode only.
 
 Tile ports
 ----------
