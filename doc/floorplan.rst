@@ -1,5 +1,5 @@
-Floorplan
-=========
+Zorilla-DPD floorplan
+=====================
 
 The design is hardened in two levels. The tile ``dpd_tile`` is a logic-only
 block that is placed eight times, two rows of four, and the top ``dpd_top``
