@@ -62,8 +62,8 @@ tile-route: tile-grt
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 tile-final: tile-route
-	@$(STAGE) $(TILE_WORK)/final.done $(TILE_WORK)/route.done $(TILE_COMMON) -- \
-	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish
+	@$(STAGE) $(TILE_WORK)/final.done $(TILE_WORK)/route.done $(TILE_COMMON) "=finish and gds" -- \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish do-gds
 
 # Early sign-off judges the constraints on the database that the flow placed.
 TILE_EARLY_ODB ?= $(TILE_RESULTS)/3_place.odb
