@@ -3,7 +3,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 STAGE := scripts/stage.sh
 
-.PHONY: all vectors four-state ci check-floorplan check-floorplan-selftest clean-tile
+.PHONY: all vectors four-state signoff-tile ci check-floorplan check-floorplan-selftest clean-tile
 all: tile-place top-place
 
 # VECTORS
@@ -29,7 +29,7 @@ TILE_COMMON = $(TILE_CONFIG) constraints/dpd_tile.sdc designs/dpd_tile.json "=$(
 # SLVT stays out of synthesis and is left to repair.
 TILE_SYNTH_DONT_USE = $(TILE_DONT_USE) *_ASAP7_75t_SL
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-early
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-early
 tile-synth:
 	@$(STAGE) $(TILE_WORK)/synth.done $(TILE_COMMON) $(TILE_RTL) "=$(TILE_SYNTH_DONT_USE)" -- \
 	  bash -c '$(TILE_ORFS) clean_synth && $(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth'
@@ -64,6 +64,19 @@ tile-route: tile-grt
 tile-final: tile-route
 	@$(STAGE) $(TILE_WORK)/final.done $(TILE_WORK)/route.done $(TILE_COMMON) "=finish and gds" -- \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish do-gds
+
+# The last setup misses are fixed on the routed database by a Vt swap, which
+# moves no wire. The stage writes its own database, DEF, netlist and GDS.
+TILE_ECO_ARGS = ECO_IN_ODB=$(TILE_RESULTS)/6_final.odb ECO_SPEF=$(TILE_RESULTS)/6_final.spef \
+  ECO_OUT_ODB=$(TILE_RESULTS)/7_eco.odb ECO_OUT_DEF=$(TILE_RESULTS)/7_eco.def ECO_OUT_V=$(TILE_RESULTS)/7_eco.v
+TILE_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+tile-eco: tile-final
+	@$(STAGE) $(TILE_WORK)/eco.done $(TILE_WORK)/final.done flow/dpd_tile/eco.tcl constraints/dpd_tile.sdc -- \
+	  bash -c '$(TILE_ECO_ARGS) openroad -exit -no_init -no_splash -threads 8 flow/dpd_tile/eco.tcl > $(TILE_WORK)/eco.log 2>&1 && \
+	  KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=dpd_tile -rd in_def=$(CURDIR)/$(TILE_RESULTS)/7_eco.def \
+	    -rd in_files="$(TILE_GDS_FILES)" -rd seal_file="" -rd out_file=$(CURDIR)/$(TILE_RESULTS)/7_eco.gds \
+	    -rd tech_file=$(CURDIR)/$(TILE_WORK)/objects/asap7/dpd_tile/base/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(TILE_WORK)/eco.log 2>&1'
 
 # Early sign-off judges the constraints on the database that the flow placed.
 TILE_EARLY_ODB ?= $(TILE_RESULTS)/3_place.odb
@@ -107,6 +120,11 @@ top-synth top-place top-early:
 endif
 
 # CI
+# SIGN-OFF
+# A whole run of the command on the tile's database after its ECO.
+signoff-tile: tile-eco
+	signoff run signoff/dpd_tile.toml --out build/signoff/dpd_tile
+
 # FOUR-STATE RUN
 four-state:
 	scripts/four_state.sh

@@ -85,3 +85,14 @@ Areas are standard-cell areas from the flow's reports.
      - not routed
      - 6,164 (synthesis)
      - tile_place_2.rst
+   * - tile 3
+     - eb83388 (flow of the landing commit)
+     - dpd_tile, 4 taps
+     - routed, ECO, SIGNOFF PASS
+     - +8.3 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 6,736 (placed)
+     - tile_signoff_1.rst

@@ -3,8 +3,8 @@ design = "designs/dpd_tile.json"
 
 [files]
 synth = "build/dpd_tile/results/asap7/dpd_tile/base/1_2_yosys.v"
-odb = "build/dpd_tile/results/asap7/dpd_tile/base/6_final.odb"
-gds = "build/dpd_tile/results/asap7/dpd_tile/base/6_final.gds"
+odb = "build/dpd_tile/results/asap7/dpd_tile/base/7_eco.odb"
+gds = "build/dpd_tile/results/asap7/dpd_tile/base/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -31,3 +31,9 @@ reason = "SDFH flops replace the plain flops before floorplanning, and the chain
 # The top's bench around the tile holds the record SRAMs, so their model is needed here.
 [[macro]]
 name = "fakeram_256x64"
+
+# The LMS takes lms_state >>> (8 + mu) and lms_target >>> 2, so these bits carry nothing into the tile.
+[[allow]]
+what = "unread_input"
+names = ["lms_state[0]", "lms_state[1]", "lms_state[2]", "lms_state[3]", "lms_state[4]", "lms_state[5]", "lms_state[6]", "lms_state[7]", "lms_target[0]", "lms_target[1]"]
+reason = "the LMS step is lms_state >>> (8 + mu) and the error uses lms_target >>> 2, so the low bits are never read"
