@@ -14,34 +14,36 @@ The picture is the placed top of run top 3 (commit 26285df), with the supply
 mesh hidden. The standard cells of the top's own logic sit in the south band
 and are too small to show at this scale.
 
-**The design is not signed off.** Both levels are placed at full size; the
-tile also has a clock tree. Nothing is routed yet, so no whole `signoff run`
-has been made, and every open item is listed in `signoff/pending`. Timing
-below is at SS (0.63 V, 100 C) with 5% OCV, on the flow's wire estimate and
-ideal clocks unless a clock tree is named; the top is timed with the tile's
-Liberty views from its clock-tree database, so its figures are estimates.
+**The design is not signed off.** The tile `dpd_tile` is routed and gives
+SIGNOFF PASS (run tile 3). The top is placed but not routed, so no whole
+`signoff run` of the top has been made, and every open item of the top and of
+the project's own checks is listed in `signoff/pending`. Figures of the top are
+at SS (0.63 V, 100 C) with 5% OCV, on the flow's wire estimate and ideal
+clocks, and use the tile's Liberty views from its clock-tree database, so they
+are estimates.
 
 ## Targets and results
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: WNS -22.2 ps placed, -0.2 ps after the clock tree (estimated wires); top: WNS +98.4 ps placed | tile 2 (eb83388), top 3 (26285df) |
-| hold | 8 ps uncertainty, SS and FF | tile: +10.0 ps after the clock tree; top: -37.0 ps at FF before any hold repair | tile 2, top 3 |
+| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +8.3 ps signed off (routed, extracted); top: WNS +98.4 ps placed | tile 3 (6252765), top 3 (26285df) |
+| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: -37.0 ps at FF before any hold repair | tile 3, top 3 |
 | throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, 26285df |
 | symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, 26285df |
-| idle power | at most 15% of full load, standard cells | not measured (needs routed netlists) | |
-| SLVT share | at most 32% of cells | tile: 0% placed, 0.26% after the clock tree (`scripts/vt_mix.tcl`); top not measured | tile 2 |
+| idle power | at most 15% of full load, standard cells | not measured; the tile's full workload is 7.07 mW at TT | tile 3 |
+| SLVT share | at most 32% of cells | tile: 0.26% after the clock tree plus 15 cells of the ECO (`scripts/vt_mix.tcl`); top not measured | tile 2, tile 3 |
 | tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | tile 2 |
 | top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.0% | top 3 |
 | channels between tiles | at most 12 um | 11.59 um between columns, 11.97 um between rows | top 3 |
 | scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 to 707 flops; top's own chains not inserted yet | tile 2 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | not measured (needs routed levels) | |
-| routing layers | tile to M6, top to M7, supply on M8 and M9 | set in both flows; nothing routed yet | |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.085% VDD, 0.075% VSS; top not measured | tile 3 |
+| routing layers | tile to M6, top to M7, supply on M8 and M9 | tile: no net above M6, no router violation; top not routed | tile 3 |
 | cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps); top 13,359 | tile 2, top 3 |
 
 The tile is twice the planned size. Four taps, the smallest count that the
 specification accepts, came nearest to it (run tile 1 has the five-tap figure).
-The run table and the record of each run are in `runs/`.
+The run table and the record of each run are in `runs/`, and `runs/signoff.csv`
+holds the figures of the tile's passing run.
 
 ## Documents
 
@@ -70,6 +72,8 @@ content of its inputs has changed.
 | `make check-floorplan-selftest` | shows that the floorplan check refuses wrong targets |
 | `make four-state` | four-state Icarus run of the top, and its self-test on a broken copy |
 | `make tile-grt`, `make tile-route`, `make tile-final` | tile global route, detailed route, and final reports and GDS |
+| `make tile-eco` | Vt-swap ECO on the routed tile, with its own database and GDS |
+| `make signoff-tile` | a whole `signoff run` of the tile |
 | `make ci` | everything that CI runs |
 
 The test command is `make ci`. It prints one line for each check and ends with
