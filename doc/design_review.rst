@@ -103,8 +103,8 @@ First review
      - Each bump feeds every M9 strap point under its 16 um pad, the SRAMs
        stand in one column per side, and the budget is split 0.5% for the tile
        and 2.5% for the top.
-     - ``signoff`` ir at both levels with the bump sources. Not run yet: the
-       levels are placed but not routed.
+     - ``signoff`` ir at both levels with the bump sources. The tile's run
+       gave 0.085% (run tile 3); the top is not routed yet.
    * - R9
      - medium
      - Only the Gray write pointer and resets were bounded. The FIFO data words,
