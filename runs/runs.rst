@@ -96,3 +96,14 @@ Areas are standard-cell areas from the flow's reports.
      - 0
      - 6,736 (placed)
      - tile_signoff_1.rst
+   * - top 4
+     - f909590
+     - dpd_top
+     - detailed placement
+     - +118.6
+     - 0
+     - -36.9
+     - not routed
+     - not routed
+     - 1,887 own (synthesis)
+     - top_place.rst

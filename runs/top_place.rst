@@ -60,3 +60,7 @@ Open after run top 3:
 * hold at FF into the SRAM data pins (-37.0 ps) waits for the clock tree and
   its repair
 * about 70 nets over the 320 ps slew limit after placement
+
+Run top 4 (commit f909590) is the same top with the tile's views written from its
+routed database (run tile 3) instead of its clock-tree database. Setup WNS at
+SS became +118.6 ps with TNS 0, and hold at FF before repair -36.9 ps.

@@ -19,15 +19,15 @@ SIGNOFF PASS (run tile 3). The top is placed but not routed, so no whole
 `signoff run` of the top has been made, and every open item of the top and of
 the project's own checks is listed in `signoff/pending`. Figures of the top are
 at SS (0.63 V, 100 C) with 5% OCV, on the flow's wire estimate and ideal
-clocks, and use the tile's Liberty views from its clock-tree database, so they
-are estimates.
+clocks, and use the tile's Liberty views from its routed database; they are
+estimates until the top has its own clock tree and routing.
 
 ## Targets and results
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +8.3 ps signed off (routed, extracted); top: WNS +98.4 ps placed | tile 3 (6252765), top 3 (26285df) |
-| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: -37.0 ps at FF before any hold repair | tile 3, top 3 |
+| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +8.3 ps signed off (routed, extracted); top: WNS +118.6 ps placed, with the routed tile's views | tile 3 (6252765), top 4 (f909590) |
+| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: -36.9 ps at FF before any hold repair | tile 3, top 4 |
 | throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, 26285df |
 | symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, 26285df |
 | idle power | at most 15% of full load, standard cells | not measured; the tile's full workload is 7.07 mW at TT | tile 3 |
