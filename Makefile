@@ -119,6 +119,9 @@ top-synth top-place top-early:
 	@echo "$@: flow/dpd_top/top.mk is missing, so the top flow cannot run"; exit 1
 endif
 
+# HAND-OFF VIEWS
+include flow/views.mk
+
 # CI
 # SIGN-OFF
 # A whole run of the command on the tile's database after its ECO.

@@ -81,15 +81,15 @@ set_input_delay {*}$monitor_outside -max 2000 $observation_inputs
 set_input_delay {*}$monitor_outside -min 0 $observation_inputs
 
 # SCAN PORTS
-# Chains 0 to 49 shift on core_clk and chain 50 on mon_clk.
+# Chains 0 to 50 shift on core_clk and chain 51 on mon_clk.
 set core_scan_inputs [get_ports scan_en]
 set core_scan_outputs {}
-for {set chain 0} {$chain < 50} {incr chain} {
+for {set chain 0} {$chain < 51} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set monitor_scan_input [get_ports {scan_in[50]}]
-set monitor_scan_output [get_ports {scan_out[50]}]
+set monitor_scan_input [get_ports {scan_in[51]}]
+set monitor_scan_output [get_ports {scan_out[51]}]
 set_input_delay {*}$core_outside -max 400 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 400 $core_scan_outputs

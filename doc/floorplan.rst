@@ -257,7 +257,7 @@ south edges have 13,117 tracks each and the east and west edges 6,558.
      - mid height between the SRAMs of lanes 1 and 2, every 6 tracks
    * - east
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - 103
+     - 105
      - ``scan_en`` and then each chain's input and output side by side, every
        50 tracks (2.4 um) over the middle 80% of the edge
 
@@ -269,6 +269,17 @@ Over the array the top routes on M7 (0.064 um pitch), 1,681 tracks for each
 column. The lower tile's 257 DAC nets cross the upper tile and the upper
 tile's 280 south pins are reached over the lower tile, which leaves most of
 those tracks to spare after the supply straps.
+
+Scan
+~~~~
+
+The top has three chains on ``core_clk`` (``scan_in`` bits 48 to 50) and one on
+``mon_clk`` (bit 51). The flops become SDFH in a stage of their own right after
+synthesis, so that the floorplan reads the SDC onto the scan flops by name, and
+they are stitched by location after global placement as in the tile. The 30
+synchronizer flops stay plain flops and out of the chains, so no chain ends on
+a first stage. The first stitched run gave three ``core_clk`` chains of 1,196
+flops and a ``mon_clk`` chain of 237, against the limit of about 1,500.
 
 Power grid
 ~~~~~~~~~~
@@ -333,7 +344,7 @@ Every port delay counts from the mean clock arrival at the top's registers
 * ``dac*`` outputs must arrive 355 ps before the edge. The tile takes 212 ps of
   the 507 ps, and the top keeps 295 ps for the DAC net across the upper tile and
   the port buffer.
-* Scan ports carry 400 ps in both modes. Chain 50 is timed on ``mon_clk``.
+* Scan ports carry 400 ps in both modes. Chain 51 is timed on ``mon_clk``.
 
 Each path between ``core_clk`` and ``mon_clk`` is bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period, 888.8 ps,

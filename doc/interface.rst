@@ -80,7 +80,7 @@ Top ports
      - 2.0 ns in
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 51, 51
+     - 1, 52, 52
      - both
      - east
      - 400 ps in and out
@@ -90,9 +90,9 @@ polarization occupies bits [4i+3:4i] of that field, the I rail in the lower two
 bits and the Q rail in the upper two, and symbol 0 is the earliest in time.
 Polarization p feeds lanes 2p and 2p+1.
 
-``scan_in`` and ``scan_out`` carry 51 chains: bits [6L+5:6L] are the six chains
-of the tile of lane L, bits 48 and 49 the top's own ``core_clk`` chains, and bit
-50 the top's ``mon_clk`` chain. ``scan_out`` is driven low in the RTL, and the
+``scan_in`` and ``scan_out`` carry 52 chains: bits [6L+5:6L] are the six chains
+of the tile of lane L, bits 48 to 50 the top's own ``core_clk`` chains, and bit
+51 the top's ``mon_clk`` chain. ``scan_out`` is driven low in the RTL, and the
 chains are stitched after placement. With ``scan_en`` low every scan flop takes
 its functional input, so ``scan_in`` is not read and ``scan_out`` has no
 meaning. Both are timed for setup in shift mode only.

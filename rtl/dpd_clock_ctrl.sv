@@ -26,6 +26,7 @@ module dpd_clock_ctrl (
   logic [7:0] mute_pipe3;
   logic [7:0] mute_pipe4;
   logic       feeder_enable;
+  logic [7:0] root_enable;
 
   // RESET SYNCHRONIZERS
   dpd_sync u_core_reset_sync (
@@ -80,21 +81,32 @@ module dpd_clock_ctrl (
   // A tile gate closes only after MUTE has been set for five edges, so the
   // tile sees its own mute and stops its datapath first. It opens on the
   // first edge after MUTE is cleared and for every tile access.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      gate_enable <= '1;
+      root_enable <= '1;
       feeder_enable <= 1'b1;
     end else begin
-      gate_enable <= ~(mute & tile_mute & mute_pipe2 & mute_pipe3 & mute_pipe4) | access_window;
+      root_enable <= ~(mute & tile_mute & mute_pipe2 & mute_pipe3 & mute_pipe4) | access_window;
       feeder_enable <= !(&mute);
     end
+  end
+
+  // The gates sample their enables near the root, so their registers stand
+  // beside them and drive nothing else. The record reads this copy.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      gate_enable <= '1;
+    else
+      gate_enable <= ~(mute & tile_mute & mute_pipe2 & mute_pipe3 & mute_pipe4) | access_window;
   end
 
   // ROOT CLOCK GATES
   for (genvar lane = 0; lane < 8; lane++) begin : gen_tile_gate
     dpd_clock_gate u_gate (
       .clk        (core_clk),
-      .enable     (gate_enable[lane]),
+      .enable     (root_enable[lane]),
       .test_enable(scan_en),
       .gated_clk  (tile_clk[lane])
     );

@@ -34,8 +34,8 @@ module dpd_top (
   input  logic [11:0]  obs_index,
   input  logic [9:0]   obs_sample,
   input  logic         scan_en,
-  input  logic [50:0]  scan_in,
-  output logic [50:0]  scan_out
+  input  logic [51:0]  scan_in,
+  output logic [51:0]  scan_out
 );
 
   logic              core_reset;
@@ -278,11 +278,11 @@ module dpd_top (
 
   // SCAN
   // The top's own chains are stitched after placement.
-  assign scan_out[50:48] = '0;
+  assign scan_out[51:48] = '0;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0] unused_scan;
+  logic [3:0] unused_scan;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign unused_scan = scan_in[50:48];
+  assign unused_scan = scan_in[51:48];
 
 endmodule

@@ -32,8 +32,8 @@ step four-state scripts/four_state.sh
 step four-state-selftest scripts/four_state.sh --selftest
 step bench-selftest tests/bench_selftest/run.sh
 step vectors make --no-print-directory vectors
-step tile-function signoff run signoff/dpd_tile.toml --only lock,design,bench,mutants --out build/ci/tile
-step top-function signoff run signoff/dpd_top.toml --only lock,design,bench,mutants --out build/ci/top
+step tile-function signoff run signoff/dpd_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/tile
+step top-function signoff run signoff/dpd_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top
 
 # TILE THROUGH GLOBAL PLACEMENT
 start=$SECONDS

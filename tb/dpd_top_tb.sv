@@ -55,7 +55,7 @@ module dpd_top_tb;
   wire [2047:0] dac_data;                      // lane L in [256L+255:256L]
   wire dac_record_valid;
   wire [11:0] dac_record_index;
-  wire [50:0] scan_out;
+  wire [51:0] scan_out;
 
   dpd_top dut (
     .core_clk         (core_clk),
@@ -92,7 +92,7 @@ module dpd_top_tb;
     .obs_index        (obs_index),
     .obs_sample       (obs_sample),
     .scan_en          (1'b0),
-    .scan_in          (51'b0),
+    .scan_in          (52'b0),
     .scan_out         (scan_out)
   );
 

@@ -27,6 +27,9 @@ set others {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
+  if { [$master isBlock] } {
+    continue
+  }
   if { ![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive flavour] } {
     if { [$master isSequential] && ![string match ICG* $master_name] } {
       lappend others "[$inst getName] ($master_name)"

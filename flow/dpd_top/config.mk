@@ -10,6 +10,7 @@ export VERILOG_FILES      ?= $(filter-out $(TILE_ONLY_RTL),$(sort $(wildcard rtl
 export SYNTH_HDL_FRONTEND  = slang
 export SYNTH_BLACKBOXES    = dpd_tile
 export SDC_FILE            = constraints/dpd_top.sdc
+export CONSTRAINTS_SDC     = $(SDC_FILE)
 
 # MACROS
 # The tile's views come from its own database (make top-tile-views).
@@ -36,6 +37,13 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 
+# SCAN
+# Flops become SDFH right after synthesis (make top-synth) and are stitched by location after
+# global placement. Synchronizer flops stay out of the chains, so no chain ends on a first stage.
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_EXCLUDE          = *_sync.*
+export SCAN_CHAINS           = core_clk 48 3 mon_clk 51 1
+
 # FLOORPLAN
 # 2:1 die and core at 52% starting utilization, derived in the floorplan notes.
 export DIE_AREA            = 0 0 629.64 314.82
@@ -53,5 +61,22 @@ export PLACE_DENSITY     = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/dpd_top/clock_gates.tcl
 export PRE_DETAIL_PLACE_TCL  = flow/dpd_top/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/place_report.tcl
+
+# CLOCK TREE
+# SRAM clock pins are taken off the net ahead of the tree and hung on the register tree after
+# it. Timing is repaired after the SDC is read again with the tree built.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = flow/dpd_top/pre_cts.tcl
+export POST_CTS_TCL           = flow/dpd_top/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING AND FINISH
+# The tile's GDS is the one that it was signed off with, after its ECO. The fakeram has no GDS.
+export ADDITIONAL_GDS      = build/dpd_tile/results/asap7/dpd_tile/base/7_eco.gds
+export GDS_ALLOW_EMPTY     = fakeram.*
+export SKIP_REPORT_METRICS = 1

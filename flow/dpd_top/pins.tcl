@@ -108,7 +108,7 @@ place_row west $names $die_center_y 6
 # EAST EDGE
 # Scan enable, then each chain's input and output side by side, over the middle 80% of the edge.
 set names [list scan_en]
-for {set chain 0} {$chain < 51} {incr chain} {
+for {set chain 0} {$chain < 52} {incr chain} {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 lassign [track_pattern M4 y] origin m4_step

@@ -16,24 +16,48 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	NUM_CORES=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-early top-image top-bumps top-tile-views
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-image top-bumps top-tile-views
 
 # Each stage reruns when the content of its inputs, or the stage before it, has changed.
 TOP_COMMON = flow/dpd_top/config.mk flow/dpd_top/layer_rc.tcl constraints/dpd_top.sdc \
 	$(TOP_TILE_VIEWS)/dpd_tile.lef $(TOP_TILE_VIEWS)/dpd_tile_slow.lib $(TOP_TILE_VIEWS)/dpd_tile_fast.lib
 
 top-synth: $(TOP_TILE_VIEWS)/dpd_tile.lef
-	@scripts/stage.sh $(TOP_WORK)/synth.done $(TOP_COMMON) $(sort $(wildcard rtl/*.sv)) "=$(TOP_SYNTH_DONT_USE)" -- \
-	  bash -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth'
+	@scripts/stage.sh $(TOP_WORK)/synth.done $(TOP_COMMON) $(sort $(wildcard rtl/*.sv)) "=$(TOP_SYNTH_DONT_USE)" \
+	  flow/common/scan_swap.tcl flow/common/scan_swap_stage.tcl -- \
+	  bash -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth && \
+	    $(TOP_ORFS) run RUN_SCRIPT=flow/common/scan_swap_stage.tcl RUN_LOG_NAME_STEM=1_4_scan_swap'
 
 top-floorplan: top-synth
 	@scripts/stage.sh $(TOP_WORK)/floorplan.done $(TOP_WORK)/synth.done $(TOP_COMMON) \
-	  flow/dpd_top/floorplan.tcl flow/dpd_top/pins.tcl flow/dpd_top/tapcell.tcl flow/dpd_top/pdn.tcl "=$(TOP_DONT_USE)" -- \
+	  flow/dpd_top/floorplan.tcl flow/dpd_top/pins.tcl flow/dpd_top/tapcell.tcl \
+	  flow/dpd_top/pdn.tcl "=$(TOP_DONT_USE)" -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-floorplan
 
 top-place: top-floorplan
-	@scripts/stage.sh $(TOP_WORK)/place.done $(TOP_WORK)/floorplan.done $(TOP_COMMON) flow/dpd_top/supply_connect.tcl flow/common/place_report.tcl -- \
+	@scripts/stage.sh $(TOP_WORK)/place.done $(TOP_WORK)/floorplan.done $(TOP_COMMON) flow/common/scan_stitch.tcl \
+	  flow/dpd_top/clock_gates.tcl \
+	  flow/dpd_top/supply_connect.tcl flow/common/place_report.tcl -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place
+
+top-cts: top-place
+	@scripts/stage.sh $(TOP_WORK)/cts.done $(TOP_WORK)/place.done $(TOP_COMMON) flow/dpd_top/pre_cts.tcl \
+	  flow/dpd_top/post_cts.tcl flow/common/post_cts.tcl -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-cts
+
+# Detailed routing starts only from a global route without overflow.
+top-grt: top-cts
+	@scripts/stage.sh $(TOP_WORK)/grt.done $(TOP_WORK)/cts.done $(TOP_COMMON) -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_1_grt
+
+top-route: top-grt
+	@scripts/stage.sh $(TOP_WORK)/route.done $(TOP_WORK)/grt.done $(TOP_COMMON) -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	@scripts/stage.sh $(TOP_WORK)/final.done $(TOP_WORK)/route.done $(TOP_COMMON) \
+	  build/dpd_tile/results/asap7/dpd_tile/base/7_eco.gds "=finish and gds" -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds
 
 top-early: top-place
 	signoff run signoff/dpd_top.toml -j $(TOP_THREADS) --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early-top
@@ -55,9 +79,9 @@ top-bumps:
 # clock tree path of several ns that the top subtracts from every output arc. Views from such a
 # database serve floorplanning only, and the tree path is taken out of them.
 TOP_TILE_RESULTS = build/dpd_tile/results/asap7/dpd_tile/base
-TOP_TILE_STAGES  = 3_3_place_gp 3_place 4_cts 5_route 6_final
+TOP_TILE_STAGES  = 3_3_place_gp 3_place 4_cts 5_route 6_final 7_eco
 TOP_TILE_ODB    ?= $(lastword $(wildcard $(foreach stage,$(TOP_TILE_STAGES),$(TOP_TILE_RESULTS)/$(stage).odb)))
-TOP_TILE_SDC    ?= $(firstword $(wildcard $(basename $(TOP_TILE_ODB)).sdc) $(TOP_TILE_RESULTS)/2_floorplan.sdc)
+TOP_TILE_SDC    ?= $(firstword $(wildcard $(basename $(TOP_TILE_ODB)).sdc $(TOP_TILE_RESULTS)/6_final.sdc) $(TOP_TILE_RESULTS)/2_floorplan.sdc)
 TOP_TILE_STAGE   = $(basename $(notdir $(TOP_TILE_ODB)))
 TOP_TILE_COPY    = $(TOP_TILE_VIEWS)/results/asap7/dpd_tile/base
 
@@ -69,6 +93,9 @@ $(TOP_TILE_VIEWS)/dpd_tile.lef: $(TOP_TILE_ODB)
 	mkdir -p $(TOP_TILE_COPY)
 	cp $(TOP_TILE_ODB) $(TOP_TILE_COPY)/$(TOP_TILE_STAGE).odb
 	grep -v '^set_driving_cell' $(TOP_TILE_SDC) > $(TOP_TILE_COPY)/$(TOP_TILE_STAGE).sdc
+	if [ -f $(TOP_TILE_RESULTS)/6_final.spef ] && [ $(firstword $(subst _, ,$(TOP_TILE_STAGE))) -ge 6 ]; then \
+		cp $(TOP_TILE_RESULTS)/6_final.spef $(TOP_TILE_COPY)/$(TOP_TILE_STAGE).spef; \
+	fi
 	for corner in slow typ fast; do \
 		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/dpd_tile/config.mk \
 			WORK_HOME=$(TOP_TILE_VIEWS) FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) \

@@ -21,7 +21,7 @@ module dpd_top_x_tb;
   logic [7:0][255:0] dac_data;
   logic         dac_record_valid;
   logic [11:0]  dac_record_index;
-  logic [50:0]  scan_out;
+  logic [51:0]  scan_out;
   integer       cycle;
   integer       unknown = 0;
 
