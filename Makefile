@@ -128,6 +128,20 @@ include flow/views.mk
 signoff-tile: tile-eco
 	signoff run signoff/dpd_tile.toml --out build/signoff/dpd_tile
 
+# A whole rebuild of both levels to GDS, the ECO included, with the command at each level,
+# the hand-off views and the project's own checks on the final netlists. It takes hours.
+.PHONY: signoff signoff-top scan-shift
+signoff:
+	scripts/full_run.sh
+
+signoff-top: top-final
+	signoff run signoff/dpd_top.toml --out build/signoff/dpd_top
+
+scan-shift:
+	scripts/scan_shift.sh tile
+	scripts/scan_shift.sh --selftest tile
+	scripts/scan_shift.sh top
+
 # FOUR-STATE RUN
 four-state:
 	scripts/four_state.sh

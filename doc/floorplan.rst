@@ -281,6 +281,38 @@ synchronizer flops stay plain flops and out of the chains, so no chain ends on
 a first stage. The first stitched run gave three ``core_clk`` chains of 1,196
 flops and a ``mon_clk`` chain of 237, against the limit of about 1,500.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the middle of the south edge. The nine root gates (one
+for each tile and one for the feeders) stand in one row four rows above the
+pin, and each drives its own trunk. The tree builder then makes three trees:
+one for the gates at the root, one for the top's ungated registers and one
+behind the feeder gate. Three steps follow the tree, all in
+``flow/dpd_top/post_cts.tcl``.
+
+* The SRAM clock pins are taken off the clock net before the tree is built,
+  because the tree builder would give the SRAMs a macro tree of their own,
+  clocked far ahead of the record registers. After the tree each pin joins
+  the leaf net of the register tree with the earliest estimated arrival,
+  counting 2 ps for each um of new wire.
+* The gate enable registers move beside their gates, with the cells between
+  them, and take the nearest leaf of the register tree. A gate samples its
+  enable near the root, several hundred ps ahead of the register tree, and
+  has a setup time of about 80 ps at the slow corner. The record reads a
+  second copy of each enable, so the gates' copy drives nothing else.
+* Each tile trunk gets BUFx4 stages until the tile's clock pin leads the mean
+  arrival at the top's registers by the tile's own insertion delay, the mean
+  of the minimum and maximum clock tree paths in the tile's slow view
+  (229.9 ps). The tiles' flops then line up with the top's. The tree builder
+  leaves these nets alone, because each has a single sink.
+
+The tree's clock wires are estimated on M5 (``set_wire_rc -clock``). Timing is
+repaired only after the SDC has been read again with the tree built. The top's
+registers spread over about 300 ps between the south band and the north strip,
+which the chains cross, so hold repair is allowed 60% of the instances as
+buffers, and the HB delay cells are freed for it.
+
 Power grid
 ~~~~~~~~~~
 

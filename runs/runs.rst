@@ -107,3 +107,36 @@ Areas are standard-cell areas from the flow's reports.
      - not routed
      - 1,887 own (synthesis)
      - top_place.rst
+   * - top 6
+     - c6903cf (working tree)
+     - dpd_top
+     - clock tree, repair stopped (RSZ-0060)
+     - not reached
+     - not reached
+     - -157.2
+     - not routed
+     - not routed
+     - not recorded
+     - top_cts.rst
+   * - top 10
+     - working tree after c6903cf
+     - dpd_top
+     - clock tree
+     - +0.2
+     - 0
+     - +7.2
+     - not routed
+     - not routed
+     - not recorded
+     - top_cts.rst
+   * - top 10 (route)
+     - working tree after c6903cf
+     - dpd_top
+     - global route
+     - +0.15
+     - 0
+     - -6.65
+     - 0
+     - not routed
+     - not recorded
+     - top_cts.rst

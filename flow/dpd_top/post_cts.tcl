@@ -71,6 +71,27 @@ foreach inst [$block getInsts] {
   }
   lassign [$gate getLocation] gate_x gate_y
   $inst setLocation $gate_x [expr { $gate_y + $row_height }]
+
+  # The cells between the register and the gate, an inverter at least since SDFH has only
+  # QN, move with it.
+  set net [[$gate findITerm ENA] getNet]
+  for { set depth 0 } { $depth < 6 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [$driver getInst] == $inst } {
+      break
+    }
+    set cell [$driver getInst]
+    $cell setLocation $gate_x [expr { $gate_y + 2 * $row_height }]
+    set net "NULL"
+    foreach pin [$cell getITerms] {
+      if { [$pin isInputSignal] && [$pin getNet] != "NULL" } {
+        set net [$pin getNet]
+      }
+    }
+    if { $net == "NULL" } {
+      break
+    }
+  }
   set best ""
   dict for {net_name driver} $leaf_drivers {
     lassign [pin_center $driver] x y
