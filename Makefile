@@ -3,7 +3,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 STAGE := scripts/stage.sh
 
-.PHONY: all vectors four-state signoff-tile ci check-floorplan check-floorplan-selftest clean-tile
+.PHONY: all vectors four-state signoff-tile ci check-floorplan check-floorplan-top check-floorplan-selftest clean-tile
 all: tile-place top-place
 
 # VECTORS
@@ -93,6 +93,11 @@ CHECK_FLOORPLAN = openroad -exit -no_init -no_splash -threads 4 scripts/check_fl
 check-floorplan: tile-gpl
 	$(TILE_CHECK) CHECK_TARGETS=flow/dpd_tile/floorplan_targets.tcl $(CHECK_FLOORPLAN)
 
+TOP_CHECK = CHECK_FLOORPLAN_ODB=build/dpd_top/main/results/asap7/dpd_top/base/2_1_floorplan.odb \
+  CHECK_PLACED_ODB=build/dpd_top/main/results/asap7/dpd_top/base/3_3_place_gp.odb
+check-floorplan-top: top-place
+	$(TOP_CHECK) CHECK_TARGETS=flow/dpd_top/floorplan_targets.tcl $(CHECK_FLOORPLAN)
+
 # The check must refuse targets that the layout breaks: scan pins asked for on
 # the north edge, and a utilization of 52%. Each must fail on its own item.
 check-floorplan-selftest: tile-gpl
@@ -130,7 +135,7 @@ signoff-tile: tile-eco
 
 # A whole rebuild of both levels to GDS, the ECO included, with the command at each level,
 # the hand-off views and the project's own checks on the final netlists. It takes hours.
-.PHONY: signoff signoff-top scan-shift
+.PHONY: signoff signoff-top scan-shift flat-timing idle-power
 signoff:
 	scripts/full_run.sh
 
@@ -141,6 +146,16 @@ scan-shift:
 	scripts/scan_shift.sh tile
 	scripts/scan_shift.sh --selftest tile
 	scripts/scan_shift.sh top
+
+# Each flat session holds both levels, about 13 GB, so at most two run at a time.
+flat-timing:
+	scripts/flat_timing.sh
+	scripts/flat_timing.sh --selftest
+
+# The workload on both final netlists, about half an hour, most of it the Verilator build.
+idle-power:
+	scripts/idle_power.sh
+	scripts/idle_power.sh --selftest
 
 # FOUR-STATE RUN
 four-state:

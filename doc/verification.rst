@@ -302,3 +302,51 @@ the RTL, and the run named below failed with it.
        then reopen a few ``mon_clk`` cycles earlier after the monitor
        reset, where the interface leaves samples free and the model leaves
        ``STATUS`` open for 64 cycles.
+
+Checks on the final netlists
+----------------------------
+
+These scripts cover what the sign-off command does not. Each prints one line
+per item and a last line with PASS or FAIL, and each was seen to fail on a
+broken input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - script
+     - what it does
+     - its failing input
+   * - ``scripts/scan_shift.sh tile|top``
+     - Icarus on the final netlist with the kit's cell models, ``scan_en``
+       high and both clocks at 10 ns. Every chain shifts a pattern longer
+       than itself, and each ``scan_out`` must repeat its own ``scan_in``
+       after the length in the stitch report, inverted when that length is
+       odd. The netlist is traced from each ``scan_out`` back to its
+       ``scan_in`` as well, and the flop count and order must match.
+     - ``--selftest tile``: one stage skipped, two chains' inputs swapped and
+       one stage tied low, in a copy of the tile's netlist
+   * - ``scripts/flat_timing.sh``
+     - OpenSTA with the top's and the eight tiles' final netlists and their
+       SPEF files (``read_spef -path`` for each tile), one session for each
+       mode and corner, with the top's SDC. It reports slack, insertion
+       delay at the top's registers, the SRAMs and each tile, skew across the
+       levels, and the worst paths across the tile boundary against the
+       tile's port budgets of 400 ps in and 650 ps out. In shift mode the
+       constant on ``scan_en`` is put on the scan flops' SE pins, because
+       OpenSTA passes no edge through a clock gate whose SE is held at 1.
+     - ``--selftest``: a tile SPEF with one net removed
+   * - ``scripts/idle_power.sh``
+     - the idle-power ratio: activity of the workload run on the final
+       netlists, standard-cell power at TT with the SPEF files, muted window
+       over full-load window
+     - ``--selftest``: the two windows exchanged
+   * - ``scripts/vt_mix.tcl``
+     - SLVT share of the standard cells of a database
+     - a limit of -1%
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, aspect, pin sides and order, macro orientation, channels,
+       chains and routing layers, on the floorplan and placed databases of
+       each level
+     - the tile's scan pins asked for on the north edge, and 52% utilization
+

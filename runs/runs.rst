@@ -3,7 +3,8 @@ Runs
 
 One line for each run that decided something. Timing is at SS with 5% OCV;
 before the clock tree it uses ideal clocks and the flow's parasitic estimate.
-Areas are standard-cell areas from the flow's reports.
+Areas are standard-cell areas from the flow's reports. The RTL is frozen at
+f93bcf1; runs after it change only the flow and the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +120,7 @@ Areas are standard-cell areas from the flow's reports.
      - not recorded
      - top_cts.rst
    * - top 10
-     - working tree after c6903cf
+     - f93bcf1
      - dpd_top
      - clock tree
      - +0.2
@@ -130,7 +131,7 @@ Areas are standard-cell areas from the flow's reports.
      - not recorded
      - top_cts.rst
    * - top 10 (route)
-     - working tree after c6903cf
+     - f93bcf1
      - dpd_top
      - global route
      - +0.15

@@ -5,8 +5,7 @@ The top was taken through scan stitching and its clock tree with the tile's
 views from its signed-off ECO database (``7_eco``, with the routed SPEF), one
 corner in each session. Timing is at SS with 5% OCV and propagated clocks, on
 the flow's placement estimate with clock wires on M5. Runs 5 to 9 were made on
-the working tree between c6903cf's parent and c6903cf, run 10 on the commit
-that holds this record.
+the working tree between 6ccbb7a and f93bcf1, and run 10 on f93bcf1.
 
 .. list-table::
    :header-rows: 1

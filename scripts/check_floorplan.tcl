@@ -28,7 +28,8 @@ foreach name {CHECK_TARGETS CHECK_FLOORPLAN_ODB CHECK_PLACED_ODB} {
 # A targets file sets: flow_config, aspect, utilization, utilization_tolerance,
 # max_routing_layer, supply_layer, pin_sides, ordered_pins, middle_pins,
 # macro_orient, channel_macros, max_channel, scan_chains, max_chain_length,
-# unscanned_flops.
+# unscanned_flops, and scan_bits (the scan_in bits of the level's own chains, all
+# when empty).
 set ordered_pins {}
 set middle_pins {}
 set macro_orient {}
@@ -37,6 +38,7 @@ set max_channel 0
 set scan_chains 0
 set max_chain_length 0
 set unscanned_flops 0
+set scan_bits {}
 source $::env(CHECK_TARGETS)
 
 set settings {}
@@ -56,10 +58,23 @@ proc setting { key } {
   return "(unset)"
 }
 
-verdict [expr { [setting CORE_UTILIZATION] == $utilization }] flow/utilization \
-  "CORE_UTILIZATION [setting CORE_UTILIZATION], target $utilization"
-verdict [expr { [setting CORE_ASPECT_RATIO] == 1.0 / $aspect }] flow/aspect \
-  "CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO] (height over width), target width $aspect times the height"
+# A flow that fixes CORE_AREA is held to the area's own shape, and its utilization is
+# judged with the floorplan's cells in that rectangle.
+set core_setting [setting CORE_AREA]
+if { [llength $core_setting] == 4 && [setting CORE_UTILIZATION] eq "(unset)" } {
+  lassign $core_setting x0 y0 x1 y1
+  set setting_width [expr { $x1 - $x0 }]
+  set setting_height [expr { $y1 - $y0 }]
+  verdict [near [expr { $setting_width / $setting_height }] $aspect 0.01] flow/aspect \
+    [format "CORE_AREA %.3f x %.3f um, ratio %.4f, target %.2f" $setting_width $setting_height \
+      [expr { $setting_width / $setting_height }] $aspect]
+} else {
+  set setting_width 0
+  verdict [expr { [setting CORE_UTILIZATION] == $utilization }] flow/utilization \
+    "CORE_UTILIZATION [setting CORE_UTILIZATION], target $utilization"
+  verdict [expr { [setting CORE_ASPECT_RATIO] == 1.0 / $aspect }] flow/aspect \
+    "CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO] (height over width), target width $aspect times the height"
+}
 verdict [expr { [setting MAX_ROUTING_LAYER] == $max_routing_layer }] flow/routing_layer \
   "MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER], target $max_routing_layer"
 if { $scan_chains > 0 } {
@@ -97,6 +112,12 @@ set used [expr { 100.0 * $cell_area / ($core_width * $core_height) }]
 verdict [near $used $utilization $utilization_tolerance] floorplan/utilization \
   [format "%.1f um2 of cells in %.1f um2 of core, %.2f%%, target %s +- %s" \
     $cell_area [expr { $core_width * $core_height }] $used $utilization $utilization_tolerance]
+if { $setting_width > 0 } {
+  set setting_used [expr { 100.0 * $cell_area / ($setting_width * $setting_height) }]
+  verdict [near $setting_used $utilization $utilization_tolerance] flow/utilization \
+    [format "%.1f um2 of cells in CORE_AREA of %.1f um2, %.2f%%, target %s +- %s" $cell_area \
+      [expr { $setting_width * $setting_height }] $setting_used $utilization $utilization_tolerance]
+}
 
 # PLACED DATABASE
 read_db $::env(CHECK_PLACED_ODB)
@@ -293,7 +314,10 @@ if { $scan_chains > 0 } {
   set chained 0
   set broken {}
   foreach port [$block getBTerms] {
-    if { ![regexp {^scan_in(\[\d+\])?$} [$port getName]] } {
+    if { ![regexp {^scan_in(?:\[(\d+)\])?$} [$port getName] -> bit] } {
+      continue
+    }
+    if { [llength $scan_bits] > 0 && [lsearch -exact $scan_bits $bit] < 0 } {
       continue
     }
     set net [$port getNet]

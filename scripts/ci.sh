@@ -85,6 +85,7 @@ step check-floorplan-selftest make --no-print-directory check-floorplan-selftest
 
 # TOP
 step top-early make --no-print-directory top-early
+step check-floorplan-top make --no-print-directory check-floorplan-top
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -44,9 +44,12 @@ step views make --no-print-directory views
 
 # OWN CHECKS
 step scan-shift-tile scripts/scan_shift.sh tile
+step scan-shift-selftest scripts/scan_shift.sh --selftest tile
 step scan-shift-top scripts/scan_shift.sh top
 step flat-timing scripts/flat_timing.sh
+step flat-timing-selftest scripts/flat_timing.sh --selftest
 step idle-power scripts/idle_power.sh
+step idle-power-selftest scripts/idle_power.sh --selftest
 step vt-mix-tile env VT_ODB=build/dpd_tile/results/asap7/dpd_tile/base/7_eco.odb \
   openroad -exit -no_init -no_splash -threads 2 scripts/vt_mix.tcl
 step vt-mix-top env VT_ODB=build/dpd_top/main/results/asap7/dpd_top/base/6_final.odb \

@@ -23,3 +23,10 @@ set middle_pins {core_clk rst_n}
 set macro_orient {dpd_tile R0 fakeram_256x64 {MY R0}}
 set channel_macros dpd_tile
 set max_channel 12
+
+# SCAN
+# Bits 0 to 47 pass straight to the tiles' own chains.
+set scan_chains 4
+set scan_bits {48 49 50 51}
+set max_chain_length 1500
+set unscanned_flops 30

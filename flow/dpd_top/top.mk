@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	NUM_CORES=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-image top-bumps top-tile-views
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-early top-image top-bumps top-tile-views
 
 # Each stage reruns when the content of its inputs, or the stage before it, has changed.
 TOP_COMMON = flow/dpd_top/config.mk flow/dpd_top/layer_rc.tcl constraints/dpd_top.sdc \
@@ -59,11 +59,28 @@ top-final: top-route
 	  build/dpd_tile/results/asap7/dpd_tile/base/7_eco.gds "=finish and gds" -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds
 
+# The last slew, capacitance, setup and hold misses are repaired on the routed database,
+# with only the touched nets routed again. The stage writes its own database, netlist, SPEF
+# and GDS.
+TOP_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
+	build/dpd_tile/results/asap7/dpd_tile/base/7_eco.gds
+top-eco: top-final
+	@scripts/stage.sh $(TOP_WORK)/eco.done $(TOP_WORK)/final.done $(TOP_COMMON) flow/dpd_top/eco.tcl -- \
+	  bash -c '$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+	  GDS_ALLOW_EMPTY="fakeram.*" KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=dpd_top \
+	    -rd in_def=$(CURDIR)/$(TOP_RESULTS)/7_eco.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" \
+	    -rd out_file=$(CURDIR)/$(TOP_RESULTS)/7_eco.gds \
+	    -rd tech_file=$(CURDIR)/$(TOP_WORK)/objects/asap7/dpd_top/base/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_WORK)/eco_gds.log 2>&1'
+
 top-early: top-place
 	signoff run signoff/dpd_top.toml -j $(TOP_THREADS) --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early-top
 
+# The picture of the routed top, or of another stage with TOP_IMAGE_STAGE.
+TOP_IMAGE_STAGE ?= 6_final
 top-image:
-	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_IMAGE=$(TOP_WORK)/dpd_top_placed.png QT_QPA_PLATFORM=offscreen \
+	TOP_ODB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb TOP_IMAGE=$(TOP_WORK)/dpd_top_$(TOP_IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	openroad -threads $(TOP_THREADS) -no_init -exit flow/dpd_top/image.tcl
 
 # The bump map in the top's sign-off configuration follows the die in config.mk.

@@ -8,42 +8,55 @@ ASAP7 at 1.125 GHz as one tile (`dpd_tile`, placed eight times) and a top
 (`dpd_top`) that holds the feeders, the configuration engine, the monitor
 crossing and the eight record SRAMs.
 
-![Placed top: eight tiles in two rows, SRAM columns on the sides](runs/top_placed.png)
+![Routed top: eight tiles in two rows, SRAM columns on the sides](runs/top_routed.png)
 
-The picture is the placed top of run top 3 (commit 26285df), with the supply
-mesh hidden. The standard cells of the top's own logic sit in the south band
-and are too small to show at this scale.
+The picture is the routed top of run top 10 (commit f93bcf1), with the M8 and
+M9 supply mesh hidden. The top's own cells sit in the south band, in the side
+strips beside the SRAMs and in the channels.
 
-**The design is not signed off.** The tile `dpd_tile` is routed and gives
-SIGNOFF PASS (run tile 3). The top is placed but not routed, so no whole
-`signoff run` of the top has been made, and every open item of the top and of
-the project's own checks is listed in `signoff/pending`. Figures of the top are
-at SS (0.63 V, 100 C) with 5% OCV, on the flow's wire estimate and ideal
-clocks, and use the tile's Liberty views from its routed database; they are
-estimates until the top has its own clock tree and routing.
+**The design is not signed off.** The tile `dpd_tile` gives SIGNOFF PASS (run
+tile 3). The top `dpd_top` is routed with no router violation and has had a
+`signoff run` (run top 10) that was stopped before drc, power, sdc,
+constrained, exceptions, clocks, levels, goals and record had finished. Of the
+checks that it finished, slack failed (a setup miss of 10 ps, hold misses of up
+to 31 ps at FF) and electrical failed (slew over the library's limit on 465
+pins, one capacitance miss); each is listed in `signoff/pending`. The scripted
+ECO on the routed top that repairs them (`make top-eco`) is written but has not
+finished a run yet. A whole
+`make signoff` from a clean checkout has not been run yet; every stage it
+calls has been run here one by one.
 
 ## Targets and results
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +8.3 ps signed off (routed, extracted); top: WNS +118.6 ps placed, with the routed tile's views | tile 3 (6252765), top 4 (f909590) |
-| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: -36.9 ps at FF before any hold repair | tile 3, top 4 |
-| throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, 26285df |
-| symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, 26285df |
-| idle power | at most 15% of full load, standard cells | not measured; the tile's full workload is 7.07 mW at TT | tile 3 |
-| SLVT share | at most 32% of cells | tile: 0.26% after the clock tree plus 15 cells of the ECO (`scripts/vt_mix.tcl`); top not measured | tile 2, tile 3 |
+| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +8.3 ps, signed off; top: -10.0 ps on 6 endpoints (SRAM 4 read into the record); flat across both levels: -16.2 ps | tile 3 (6252765), top 10 (f93bcf1) |
+| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: -30.9 ps at FF on 109 endpoints; flat: -30.9 ps at FF | tile 3, top 10 |
+| throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, f93bcf1 |
+| symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, f93bcf1 |
+| idle power | at most 15% of full load, standard cells | 4.28% (11.80 mW muted over 275.63 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`) | top 10 with tile 3 |
+| SLVT share | at most 32% of cells | tile 0.53% (292 of 55,175), top 0.56% (126 of 22,489), `scripts/vt_mix.tcl` on the final databases | tile 3, top 10 |
 | tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | tile 2 |
-| top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.0% | top 3 |
-| channels between tiles | at most 12 um | 11.59 um between columns, 11.97 um between rows | top 3 |
-| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 to 707 flops; top's own chains not inserted yet | tile 2 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.085% VDD, 0.075% VSS; top not measured | tile 3 |
-| routing layers | tile to M6, top to M7, supply on M8 and M9 | tile: no net above M6, no router violation; top not routed | tile 3 |
-| cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps); top 13,359 | tile 2, top 3 |
+| top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.1% | top 10 |
+| channels between tiles | at most 12 um | 11.59 um between columns, 11.96 um between rows | top 10 |
+| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 3, top 10 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.085% VDD, 0.075% VSS; top: 1.91% in the flow's own final report; signoff's `ir` check passed | tile 3, top 10 |
+| routing layers | tile to M6, top to M7, supply on M8 and M9 | both routed with no router violation on their layers | tile 3, top 10 |
+| cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps), 55,175 placed; top 13,352 after synthesis (the eight tiles and SRAMs among them), 22,489 placed | tile 3, top 10 |
 
 The tile is twice the planned size. Four taps, the smallest count that the
 specification accepts, came nearest to it (run tile 1 has the five-tap figure).
-The run table and the record of each run are in `runs/`, and `runs/signoff.csv`
-holds the figures of the tile's passing run.
+The flat timing across both levels (`scripts/flat_timing.sh`) puts the tiles'
+registers 38 ps after the top's on average at SS, with tile 2 the latest. The
+run table and the record of each run are in `runs/`, and `runs/signoff.csv`
+holds the figures of the recorded runs.
+
+## RTL freeze
+
+The RTL is frozen at commit f93bcf1, whose last change gave the root clock
+gates their own enable registers. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and the remaining misses of
+the top are closed by the ECO on the routed database.
 
 ## Documents
 
@@ -74,6 +87,13 @@ content of its inputs has changed.
 | `make tile-grt`, `make tile-route`, `make tile-final` | tile global route, detailed route, and final reports and GDS |
 | `make tile-eco` | Vt-swap ECO on the routed tile, with its own database and GDS |
 | `make signoff-tile` | a whole `signoff run` of the tile |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top's clock tree, global route, detailed route, final reports and GDS |
+| `make top-eco` | repair of slew, setup and hold on the routed top, with its own database, SPEF and GDS |
+| `make signoff-top` | a whole `signoff run` of the top |
+| `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode |
+| `make scan-shift`, `make flat-timing`, `make idle-power` | the project's own checks on the final netlists, each with its failing self-test |
+| `make check-floorplan-top` | floorplan and scan targets on the top's databases |
+| `make signoff` | both levels rebuilt to GDS, the command at each level, the views and the checks above (hours) |
 | `make ci` | everything that CI runs |
 
 The test command is `make ci`. It prints one line for each check and ends with
@@ -86,5 +106,5 @@ build folder.
   its SIGNOFF PASS counts as signed off
 - OpenROAD-flow-scripts at `$FLOW_HOME`, with OpenROAD and its ASAP7 platform
 - Yosys (with `read_slang` built in)
-- Verilator, and Icarus Verilog for the bench's self-test
-- Python 3 with NumPy
+- Verilator (the bench, and the gate-level workload for idle power), and Icarus Verilog (the bench's self-test, the four-state run and the scan shift)
+- Python 3 with NumPy, and KLayout for the GDS
