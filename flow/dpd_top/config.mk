@@ -72,7 +72,12 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 export PRE_CTS_TCL            = flow/dpd_top/pre_cts.tcl
 export POST_CTS_TCL           = flow/dpd_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+# Run top 10 was repaired to 10 ps of hold margin on estimated wires and missed hold by up to
+# 31 ps at FF once routed and extracted, with slew over the library's limit on 465 pins. Repair
+# before routing therefore keeps 20 ps of hold and 20% of slew and capacitance in hand.
+export HOLD_SLACK_MARGIN      = 20
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING AND FINISH

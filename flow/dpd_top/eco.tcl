@@ -30,7 +30,26 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin 5 -hold_margin 12 -repair_tns 100 -max_buffer_percent 30
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so only new and resized cells move and few
+# routed nets lose their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } {
+    continue
+  }
+  if { [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 952 "ECO: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # TOUCHED NETS
 # Every net on a new, moved or resized instance loses its wires and is routed again.
