@@ -141,3 +141,47 @@ f93bcf1; runs after it change only the flow and the ECO.
      - not routed
      - not recorded
      - top_cts.rst
+   * - tile 4
+     - 7638ca6
+     - dpd_tile, 4 taps
+     - rebuilt from an empty build folder, routed, ECO, SIGNOFF PASS
+     - +8.3 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 6,736 (placed)
+     - tile_signoff_1.rst
+   * - top 11
+     - 7638ca6
+     - dpd_top
+     - clock tree
+     - +3.6
+     - 0
+     - +17.9
+     - not routed
+     - not routed
+     - not recorded
+     - top_signoff_1.rst
+   * - top 11 (route)
+     - 7638ca6
+     - dpd_top
+     - global route
+     - +0.16
+     - 0
+     - +20.0
+     - 0
+     - not routed
+     - not recorded
+     - top_signoff_1.rst
+   * - top 11 (sign-off)
+     - 7638ca6
+     - dpd_top
+     - routed, whole signoff run, SIGNOFF FAIL (clocks), slack and electrical open
+     - +6.3 (sign-off)
+     - 0
+     - -31.7 (FF)
+     - 0
+     - 0 (drc passed)
+     - not recorded
+     - top_signoff_1.rst

@@ -73,3 +73,15 @@ figure for the tile in its IR analysis, and must take 7.1 mW from this run.
 
 Not judged by this run: timing of the tile inside the top (flat timing), which
 the closing notes of the flow expect to cost 4 to 6 ps of hold.
+
+Rebuild (run tile 4)
+--------------------
+
+At commit 7638ca6 the tile was rebuilt from an empty build folder with the
+committed flow (``make tile-eco``, 1 h 40 min on 8 threads beside other runs),
+and the ECO swapped the same 15 cells. A whole ``signoff run`` of it gave::
+
+    SIGNOFF PASS dpd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+with the same figures as above (setup +8.3 ps, hold +7.9 ps, 7.07 mW), and
+``record`` passed against ``runs/signoff.csv``.

@@ -7,9 +7,12 @@ tile_results=build/dpd_tile/results/asap7/dpd_tile/base
 top_results=build/dpd_top/main/results/asap7/dpd_top/base
 export FLAT_TILE_NETLIST=${FLAT_TILE_NETLIST:-$tile_results/7_eco.v}
 export FLAT_TILE_SPEF=${FLAT_TILE_SPEF:-$tile_results/6_final.spef}
-export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_results/6_final.v}
-export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$top_results/6_final.spef}
+top_stage=${TOP_FINAL_STAGE:-6_final}
+export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_results/$top_stage.v}
+export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$top_results/$top_stage.spef}
 sessions=${FLAT_SESSIONS:-"func:slow func:fast shift:slow shift:fast"}
+# Each session holds about 13 GB; FLAT_PARALLEL sessions run side by side.
+parallel=${FLAT_PARALLEL:-2}
 time_limit=${FLAT_TIME_LIMIT:-3600}
 work=build/flat_timing
 
@@ -44,7 +47,7 @@ run_all() {
   for session in $sessions; do
     run_session "${session%%:*}" "${session##*:}" "$root/${session%%:*}_${session##*:}" &
     running=$((running + 1))
-    if [ "$running" -ge 2 ]; then
+    if [ "$running" -ge "$parallel" ]; then
       wait -n
       running=$((running - 1))
     fi
