@@ -129,7 +129,7 @@ include flow/views.mk
 
 # CI
 # SIGN-OFF
-# A whole run of the command on the tile's database after its ECO.
+# A whole run of the command on each level's database after its ECO.
 signoff-tile: tile-eco
 	signoff run signoff/dpd_tile.toml --out build/signoff/dpd_tile
 
@@ -139,7 +139,7 @@ signoff-tile: tile-eco
 signoff:
 	scripts/full_run.sh
 
-signoff-top: top-final
+signoff-top: top-eco
 	signoff run signoff/dpd_top.toml --out build/signoff/dpd_top
 
 scan-shift:

@@ -313,6 +313,43 @@ registers spread over about 300 ps between the south band and the north strip,
 which the chains cross, so hold repair is allowed 60% of the instances as
 buffers, and the HB delay cells are freed for it.
 
+Clock balance after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed and extracted top of run top 11 showed what the placement estimate
+had hidden. At the slow corner the port registers spread up to 166 ps from the
+mean arrival of the ``core_clk`` registers (the framer response and
+configuration registers about 50 ps early, the record index registers 33 ps
+late, and one of them 166 ps late on a leaf of the north strip), against
+44.4 ps allowed. The tile clock pins spread over 83 ps, where the tree had put
+them within 18 ps, because the repair before global routing buffered the long
+trunks again (its ``wire*`` buffers) after they had been balanced. One register
+hung on an upper net of the tree, with 174 ps of clock slew at the typical
+corner.
+
+The ECO on the routed top (``make top-eco``) therefore starts with
+``flow/dpd_top/eco_clock.tcl``. It takes each arrival from the routed
+parasitics at the slow corner, and judges each edit by the change that the
+placement estimate gives for it, added to that arrival.
+
+* A group of port registers on one clock net further than 33 ps (late
+  measure) from the mean is aimed within 11 ps of it. An early group gets a
+  chain of BUFx4 stages below its net. A late group joins the nearest leaf of
+  its own tree that arrives near the mean, or a net that an earlier group was
+  balanced onto, or else takes a buffer from a net higher up its chain of
+  buffers. A clock gate or an inverter is never climbed over, so no register
+  changes its gate. A stage that would take the group further from the mean is
+  taken out again.
+* Each tile trunk loses its last trunk buffers while its pin is late and gains
+  BUFx4 stages at the pin while it is early, against the same aim as after the
+  tree. One stage is worth about 40 ps on these trunks, which bounds how close
+  a trunk comes.
+* A register on an upper net of a tree joins the nearest leaf of that tree
+  whose arrival lies within 11 ps of its own.
+
+The repair that follows (``flow/dpd_top/eco.tcl``) routes again the nets that
+the balance changed, with the nets of every new, moved or resized cell.
+
 Power grid
 ~~~~~~~~~~
 

@@ -1,12 +1,15 @@
 # Repair of the routed top: slew and capacitance by repair_design, then the last setup
-# and hold misses, with only the touched nets routed again.
+# and hold misses, with only the touched nets routed again. It starts from the clock balance
+# (flow/dpd_top/eco_clock.tcl), whose changed nets keep their old wires until here.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_2_eco_clock.odb 6_final.sdc
+source $::env(RESULTS_DIR)/6_2_eco_clock.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS
 # ASAP7 has one extraction rule set, so the routed SPEF serves both corners. Read once for
-# each corner, because a single read leaves the fast corner's hold a few ps off.
+# each corner, because a single read leaves the fast corner's hold a few ps off. The nets that
+# the clock balance changed carry their old parasitics, or none.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -37,7 +40,7 @@ repair_timing -setup_margin 5 -hold_margin 12 -repair_tns 100 -max_buffer_percen
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } {
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] || $name in $::eco_clock_insts } {
     continue
   }
   if { [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
@@ -61,6 +64,21 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name $::eco_clock_nets {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 953 "ECO: the clock balance names net $name, which is gone"
+  }
+  dict set touched $name $net
+}
+foreach name $::eco_clock_insts {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] } {
       dict set touched [$net getName] $net

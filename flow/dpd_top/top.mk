@@ -59,15 +59,18 @@ top-final: top-route
 	  build/dpd_tile/results/asap7/dpd_tile/base/7_eco.gds "=finish and gds" -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds
 
-# The last slew, capacitance, setup and hold misses are repaired on the routed database,
-# with only the touched nets routed again. The stage writes its own database, netlist, SPEF
-# and GDS.
+# The clocks are balanced on the routed database first (eco_clock.tcl: port registers, tile
+# trunks, registers on upper tree nets), then the last slew, capacitance, setup and hold misses
+# are repaired, with only the touched nets routed again. The stage writes its own database,
+# netlist, SPEF and GDS.
 TOP_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
 	build/dpd_tile/results/asap7/dpd_tile/base/7_eco.gds
 top-eco: top-final
-	@scripts/stage.sh $(TOP_WORK)/eco.done $(TOP_WORK)/final.done $(TOP_COMMON) flow/dpd_top/eco.tcl -- \
-	  bash -c '$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
+	@scripts/stage.sh $(TOP_WORK)/eco.done $(TOP_WORK)/final.done $(TOP_COMMON) flow/dpd_top/eco_clock.tcl flow/dpd_top/eco.tcl -- \
+	  bash -c 'set -o pipefail && \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco_clock.tcl RUN_LOG_NAME_STEM=6_2_eco_clock && \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
 	  GDS_ALLOW_EMPTY="fakeram.*" KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=dpd_top \
 	    -rd in_def=$(CURDIR)/$(TOP_RESULTS)/7_eco.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" \
 	    -rd out_file=$(CURDIR)/$(TOP_RESULTS)/7_eco.gds \
