@@ -139,7 +139,7 @@ signoff-tile: tile-eco
 signoff:
 	scripts/full_run.sh
 
-signoff-top: top-eco
+signoff-top: top-eco-setup
 	signoff run signoff/dpd_top.toml --out build/signoff/dpd_top
 
 scan-shift:

@@ -350,6 +350,18 @@ placement estimate gives for it, added to that arrival.
 The repair that follows (``flow/dpd_top/eco.tcl``) routes again the nets that
 the balance changed, with the nets of every new, moved or resized cell.
 
+That repair reads the parasitics of the database before the balance, so the
+nets that the balance and the repair itself made have none, and the resizer
+judges them by wire-load models. Its ``repair_design`` also drew from the HB
+delay cells, which are freed there for hold repair. In run top 12 one long
+wire from tile 4 into the record got an HB1 driver with 425 ps of slew, hold
+repair put delay cells in front of it, and four endpoints missed setup by up
+to 176 ps once routed and extracted. A second round
+(``flow/dpd_top/eco_setup.tcl``, ``make top-eco-setup``) therefore reads the
+extraction of ``7_eco``, where every net has its wires, repairs slew and setup
+with the delay cells barred, then hold with them freed, and writes the top's
+final database, ``8_eco_setup``.
+
 Power grid
 ~~~~~~~~~~
 

@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	NUM_CORES=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-early top-image top-bumps top-tile-views
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-setup top-early top-image top-bumps top-tile-views
 
 # Each stage reruns when the content of its inputs, or the stage before it, has changed.
 TOP_COMMON = flow/dpd_top/config.mk flow/dpd_top/layer_rc.tcl constraints/dpd_top.sdc \
@@ -76,6 +76,18 @@ top-eco: top-final
 	    -rd out_file=$(CURDIR)/$(TOP_RESULTS)/7_eco.gds \
 	    -rd tech_file=$(CURDIR)/$(TOP_WORK)/objects/asap7/dpd_top/base/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_WORK)/eco_gds.log 2>&1'
+
+# A second round on the extraction of 7_eco: slew and setup with the delay cells barred, then
+# hold. Its detailed route runs on TOP_ECO_THREADS threads.
+TOP_ECO_THREADS ?= 12
+top-eco-setup: top-eco
+	@scripts/stage.sh $(TOP_WORK)/eco_setup.done $(TOP_WORK)/eco.done $(TOP_COMMON) flow/dpd_top/eco_setup.tcl -- \
+	  bash -c '$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco_setup.tcl RUN_LOG_NAME_STEM=8_eco_setup && \
+	  GDS_ALLOW_EMPTY="fakeram.*" KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=dpd_top \
+	    -rd in_def=$(CURDIR)/$(TOP_RESULTS)/8_eco_setup.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" \
+	    -rd out_file=$(CURDIR)/$(TOP_RESULTS)/8_eco_setup.gds \
+	    -rd tech_file=$(CURDIR)/$(TOP_WORK)/objects/asap7/dpd_top/base/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_WORK)/eco_setup_gds.log 2>&1'
 
 top-early: top-place
 	signoff run signoff/dpd_top.toml -j $(TOP_THREADS) --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early-top

@@ -88,7 +88,8 @@ content of its inputs has changed.
 | `make tile-eco` | Vt-swap ECO on the routed tile, with its own database and GDS |
 | `make signoff-tile` | a whole `signoff run` of the tile |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top's clock tree, global route, detailed route, final reports and GDS |
-| `make top-eco` | repair of slew, setup and hold on the routed top, with its own database, SPEF and GDS |
+| `make top-eco` | clock balance on the routed top (port registers, tile trunks), then repair of slew, setup and hold, with its own database, SPEF and GDS (7_eco) |
+| `make top-eco-setup` | a second repair round on the extraction of 7_eco: slew and setup, then hold (8_eco_setup, the top's final database) |
 | `make signoff-top` | a whole `signoff run` of the top |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode |
 | `make scan-shift`, `make flat-timing`, `make idle-power` | the project's own checks on the final netlists, each with its failing self-test |
