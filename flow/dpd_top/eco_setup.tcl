@@ -8,8 +8,13 @@
 # endpoints missed setup by up to 176 ps once routed and extracted. This round reads the
 # extraction of 7_eco, where every net has its wires, repairs slew and setup with the delay
 # cells barred, and then hold with them freed.
+#
+# The flow's own repair steps apply the platform's dont-use list themselves, and a script run
+# on its own must do so too: the first round did not, and its repair_design drew HB1 cells for
+# long wires. This round applies the list before any repair.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 7_eco.odb 7_eco.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
