@@ -185,3 +185,25 @@ f93bcf1; runs after it change only the flow and the ECO.
      - 0 (drc passed)
      - not recorded
      - top_signoff_1.rst
+   * - top 12 (first ECO round)
+     - c55db9b
+     - dpd_top
+     - clock balance and repair on the routed top of run top 11 (7_eco), routed with 0 violations
+     - -176.3 (flow)
+     - not recorded
+     - +4.8 (flow)
+     - 0
+     - 0
+     - not recorded
+     - top_signoff_2.rst
+   * - top 12 (sign-off)
+     - ca53ac0
+     - dpd_top
+     - second ECO round (8_eco_setup), whole signoff run, SIGNOFF FAIL (routing, lvs, parasitics: 7 nets unrouted)
+     - -45.6 (sign-off)
+     - -103.3
+     - met (sign-off)
+     - 0
+     - see top_signoff_2.rst
+     - not recorded
+     - top_signoff_2.rst

@@ -10,28 +10,30 @@ crossing and the eight record SRAMs.
 
 ![Routed top: eight tiles in two rows, SRAM columns on the sides](runs/top_routed.png)
 
-The picture is the routed top of run top 10 (commit f93bcf1; run top 11 is not pictured), with the M8 and
+The picture is the routed top of run top 12 (`8_eco_setup`, commit ca53ac0), with the M8 and
 M9 supply mesh hidden. The top's own cells sit in the south band, in the side
 strips beside the SRAMs and in the channels.
 
 **The design is not signed off.** The tile `dpd_tile` gives SIGNOFF PASS (run
 tile 4, rebuilt from an empty build folder at 7638ca6, same figures as tile 3).
-The top `dpd_top` is routed with no router violation and has had a whole
-`signoff run` (run top 11, commit 7638ca6) that ended SIGNOFF FAIL: 26 checks
-passed (drc, lvs, ir, power, routing among them); `clocks` failed without a
-pending row (port register skew 166 ps against 44.4 ps, one clock pin slew at
-TT); `slack` (hold up to -31.7 ps at FF, setup met) and `electrical` (slew on
-161 pins at SS) are open. Each is listed in `signoff/pending`. The scripted ECO
-on the routed top (`make top-eco`) has not finished a run. `make signoff` as one
-command has not been run; its steps were run one by one from an empty build
-folder (runs/top_signoff_1.rst).
+The top `dpd_top` (run top 12, commit ca53ac0) is the routed top of run top 11
+after a clock balance and two repair rounds on the routed database
+(`make top-eco`, `make top-eco-setup`). Its whole `signoff run` ended
+SIGNOFF FAIL: seven nets that the clock balance made were never routed (the
+incremental global route did not pick them up), so `routing`, `lvs` and
+`parasitics` failed; their pending rows were written after the run. `slack`
+(setup -45.6 ps on three endpoints from tile 4 into the record, hold met),
+`electrical` (slew on 41 pins at SS) and `clocks` (port register skew 50.4 ps
+at SS and 48.7 ps at FF against 44.4 ps; from 166 ps in run top 11) are open.
+Each is listed in `signoff/pending`; the causes are in runs/top_signoff_2.rst.
+`make signoff` as one command has not been run; its steps were run one by one.
 
 ## Targets and results
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +8.3 ps, signed off; top: +6.3 ps, met at every corner; flat across both levels: -2.1 ps (tile 4 into the record) | tile 4 (7638ca6), top 11 (7638ca6) |
-| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: -17.5 ps at SS, -31.7 ps at FF on 24 endpoints; flat: the same | tile 4, top 11 |
+| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +8.3 ps, signed off; top: -45.6 ps on 3 endpoints (tile 4 into the record), every other endpoint met; flat across both levels: -34.1 ps on the same path | tile 4 (7638ca6), top 12 (ca53ac0) |
+| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: met at every corner; flat: -4.8 ps at FF inside tile 2 | tile 4, top 12 |
 | throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, f93bcf1 |
 | symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, f93bcf1 |
 | idle power | at most 15% of full load, standard cells | 4.38% (12.096 mW muted over 276.305 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`) | top 11 with tile 4 |
@@ -40,14 +42,14 @@ folder (runs/top_signoff_1.rst).
 | top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.1% | top 10 |
 | channels between tiles | at most 12 um | 11.59 um between columns, 11.96 um between rows | top 10 |
 | scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 4, top 11 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.085% VDD, 0.075% VSS; top: signoff's `ir` passed (the flow's own report: 1.90% VDD, 1.73% VSS) | tile 4, top 11 |
-| routing layers | tile to M6, top to M7, supply on M8 and M9 | both routed with no router violation on their layers | tile 3, top 10 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.085% VDD, 0.075% VSS; top: signoff's `ir` passed (the flow's own report on run top 11: 1.90% VDD, 1.73% VSS) | tile 4, top 12 |
+| routing layers | tile to M6, top to M7, supply on M8 and M9 | tile routed with no router violation; top routed with no router violation on its layers, but 7 nets made by the clock balance are unrouted (signoff `routing` fails) | tile 3, top 12 |
 | cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps), 55,175 placed; top 13,352 after synthesis (the eight tiles and SRAMs among them), 22,489 placed | tile 3, top 10 |
 
 The tile is twice the planned size. Four taps, the smallest count that the
 specification accepts, came nearest to it (run tile 1 has the five-tap figure).
 The flat timing across both levels (`scripts/flat_timing.sh`) puts the tiles'
-registers 24 ps after the top's on average at SS in run top 11, with the tiles' means spread over 77 ps. The
+registers 3.7 ps after the top's on average at SS in run top 12, with the tiles' means spread over 47 ps (77 ps in run top 11). The
 run table and the record of each run are in `runs/`, and `runs/signoff.csv`
 holds the figures of the recorded runs.
 
