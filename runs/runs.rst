@@ -202,8 +202,8 @@ f93bcf1; runs after it change only the flow and the ECO.
      - second ECO round (8_eco_setup), whole signoff run, SIGNOFF FAIL (routing, lvs, parasitics: 7 nets unrouted)
      - -45.6 (sign-off)
      - -103.3
-     - met (sign-off)
+     - +2.9 (sign-off)
      - 0
-     - see top_signoff_2.rst
+     - 0 (drc passed); 7 nets without wires
      - not recorded
      - top_signoff_2.rst

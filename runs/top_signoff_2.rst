@@ -90,3 +90,65 @@ registers, worst ``u_link_rx.sym_data[292]`` at 301.6 ps against a mean of
 346.6 ps). Those are framer link registers behind the feeder gate, 30 ps
 early at SS, inside the balance's 33 ps selection window, and further out at
 FF.
+
+Whole run
+---------
+
+``signoff run signoff/dpd_top.toml -j 6 --record`` on ``8_eco_setup``
+(commit ca53ac0) gave::
+
+    SIGNOFF FAIL dpd_top (not signed off): 23 passed; failed: routing, lvs, parasitics; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``routing``, ``lvs`` and ``parasitics`` failed, with no pending row at the
+time of the run, which made the verdict FAIL: seven nets have no wires at all
+(``eco_clk_buf_6``, ``7``, ``12``, ``24`` and ``25`` nets, and the clock pins
+of tiles 0 and 4 behind ``eco_clk_buf_31`` and ``eco_clk_buf_35``). The clock
+balance made them in a session of its own, before the first ECO round began
+its incremental global route; the other balance nets were routed because the
+round's repair or legalization touched them, which marks a net for the
+incremental router, and these seven were never touched. Destroying the wires
+of a net that has none marks nothing. The router's 0 violations did not show
+it. Rows for the three checks were added to ``signoff/pending`` after the
+run. A short test on ``8_eco_setup`` that reconnected one pin of each of the
+seven nets after ``global_route -start_incremental`` found them all, but the
+nets still had no guides after ``-end_incremental``; the fix is not found yet.
+
+Open with their rows:
+
+* ``slack``: setup at SS -45.6 ps, 3 of 9,741 endpoints, 103.3 ps in all,
+  from tile 4's ``rec_state`` into
+  ``u_record.gen_side[1].gen_lane[0].captured_state`` [1], [23] and [13].
+  Hold met at every corner and mode (+2.9 ps).
+* ``electrical``: 41 pins over 320 ps of slew at SS (worst ``wire7895/A``,
+  465 ps), 14 at TT, 10 at FF.
+* ``clocks``: port register skew 50.4 ps at SS (4 of 593 over, worst
+  ``u_record.dac_record_index[7]`` at 594.2 ps against a mean of 543.8 ps)
+  and 48.7 ps at FF (70 of 593, worst ``u_link_rx.sym_data[292]``); TT and the
+  clock slew pass. Run top 11 had 166 ps, 156 ps and 150 ps and a clock pin
+  at 174 ps of slew. On ``7_eco`` the ``--only clocks`` run had passed at SS;
+  why the record index registers read later on ``8_eco_setup`` has not been
+  examined.
+
+Passed among the rest: drc (after 108 minutes), ir, power (121.7 mW), equiv,
+rtl, gatesim, crossings, sdc, constrained, levels and goals. Hold slack at
+sign-off is +2.9 ps. ``--record`` wrote 20 figures to ``runs/signoff.csv``.
+
+Own checks on this database
+---------------------------
+
+* ``scripts/flat_timing.sh``: FLAT TIMING FAIL. It reports the seven nets
+  without parasitics. Setup -34.1 ps at SS on the top's own miss (tile 4
+  ``rec_state[1]`` into the record); hold -4.8 ps at FF inside tile 2 (into a
+  scan input, with 58.6 ps of the tile's own skew), and -2.0 ps from tile 3
+  into the record. Tile clock means at SS 535.1 to 582.0 ps (47 ps spread,
+  from 77 ps) against a top mean of 543.8 ps; tiles 0 and 4 read early
+  because their clock nets have no wires. Excerpt:
+  ``runs/top12_flat_timing.txt``.
+* ``scripts/flat_timing.sh --selftest``: failed on the dropped net as it must.
+* ``scripts/vt_mix.tcl`` on ``8_eco_setup``: 0.74% SLVT (193 of 26,246
+  cells). PASS.
+* ``scripts/scan_shift.sh top``: SCAN SHIFT PASS, all 52 chains, 1,359
+  shift cycles (an hour of simulation beside the sign-off run).
+* Not run on this database, for want of time in the session: the idle power
+  check and its self-test, and the hand-off views (``make views``). Their
+  last figures are those of run top 11.

@@ -27,21 +27,23 @@ incremental global route did not pick them up), so `routing`, `lvs` and
 at SS and 48.7 ps at FF against 44.4 ps; from 166 ps in run top 11) are open.
 Each is listed in `signoff/pending`; the causes are in runs/top_signoff_2.rst.
 `make signoff` as one command has not been run; its steps were run one by one.
+The idle power check, its self-test and the hand-off views were not rerun on run
+top 12; their last figures are those of run top 11.
 
 ## Targets and results
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
 | core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +8.3 ps, signed off; top: -45.6 ps on 3 endpoints (tile 4 into the record), every other endpoint met; flat across both levels: -34.1 ps on the same path | tile 4 (7638ca6), top 12 (ca53ac0) |
-| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: met at every corner; flat: -4.8 ps at FF inside tile 2 | tile 4, top 12 |
+| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: +2.9 ps, met at every corner; flat: -4.8 ps at FF inside tile 2 | tile 4, top 12 |
 | throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, f93bcf1 |
 | symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, f93bcf1 |
-| idle power | at most 15% of full load, standard cells | 4.38% (12.096 mW muted over 276.305 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`) | top 11 with tile 4 |
-| SLVT share | at most 32% of cells | tile 0.53% (292 of 55,175), top 0.52% (133 of 25,334), `scripts/vt_mix.tcl` on the final databases | tile 4, top 11 |
+| idle power | at most 15% of full load, standard cells | 4.38% (12.096 mW muted over 276.305 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`; not yet rerun on run top 12) | top 11 with tile 4 |
+| SLVT share | at most 32% of cells | tile 0.53% (292 of 55,175), top 0.74% (193 of 26,246), `scripts/vt_mix.tcl` on the final databases | tile 4, top 12 |
 | tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | tile 2 |
 | top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.1% | top 10 |
 | channels between tiles | at most 12 um | 11.59 um between columns, 11.96 um between rows | top 10 |
-| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 4, top 11 |
+| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 4, top 12 |
 | static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.085% VDD, 0.075% VSS; top: signoff's `ir` passed (the flow's own report on run top 11: 1.90% VDD, 1.73% VSS) | tile 4, top 12 |
 | routing layers | tile to M6, top to M7, supply on M8 and M9 | tile routed with no router violation; top routed with no router violation on its layers, but 7 nets made by the clock balance are unrouted (signoff `routing` fails) | tile 3, top 12 |
 | cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps), 55,175 placed; top 13,352 after synthesis (the eight tiles and SRAMs among them), 22,489 placed | tile 3, top 10 |
