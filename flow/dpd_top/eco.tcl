@@ -1,8 +1,15 @@
 # Repair of the routed top: slew and capacitance by repair_design, then the last setup
 # and hold misses, with only the touched nets routed again. It starts from the clock balance
 # (flow/dpd_top/eco_clock.tcl), whose changed nets keep their old wires until here.
+#
+# The flow's own repair steps apply the platform's dont-use list themselves, and a script run
+# on its own must do so too. Run top 12's first round did not, and its repair_design drew HB1
+# delay cells as drivers of long wires. Slew and setup are repaired with the delay cells
+# barred, and hold after them with the delay cells freed.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
 load_design 6_2_eco_clock.odb 6_final.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RESULTS_DIR)/6_2_eco_clock.tcl
 set_propagated_clock [all_clocks]
 
@@ -19,99 +26,26 @@ report_check_types -max_slew -max_capacitance -violators -format end
 
 # SNAPSHOT
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_snapshot $block]
 
 # REPAIR
 # The margins cover the difference between these parasitics and the ones that the
-# ECO's own extraction gives after the new wires.
+# ECO's own extraction gives after the new wires. The clock balance's cells are moved off and
+# back around the start of incremental routing, so that their nets are routed.
 source $::env(PLATFORM_DIR)/fastroute.tcl
 remove_fillers
+set marks [eco_mark_before $block [eco_cells_to_mark $block $::eco_clock_nets $::eco_clock_insts]]
 global_route -start_incremental
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+eco_mark_after $marks
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup_margin 5 -hold_margin 12 -repair_tns 100 -max_buffer_percent 30
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -setup_margin 5 -hold_margin 12 -max_buffer_percent 30
 
-# LEGALIZATION
-# Cells that the repair left alone are locked, so only new and resized cells move and few
-# routed nets lose their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] || $name in $::eco_clock_insts } {
-    continue
-  }
-  if { [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-utl::info FLW 952 "ECO: [llength $locked] unchanged cells locked for legalization"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# TOUCHED NETS
-# Every net on a new, moved or resized instance loses its wires and is routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if { [dict exists $before $name] && [dict get $before $name] == $now } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach name $::eco_clock_nets {
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    utl::error FLW 953 "ECO: the clock balance names net $name, which is gone"
-  }
-  dict set touched $name $net
-}
-foreach name $::eco_clock_insts {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 951 "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-
-# ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# LEGALIZATION AND ROUTING
+# The clock balance's buffers are legalized here for the first time.
+eco_legalize $block $before $::eco_clock_insts
+eco_route $block [eco_touched $block $before $::eco_clock_nets $::eco_clock_insts] $::env(REPORTS_DIR)/7_eco_drc.rpt
 
 # RESULTS
-write_db $::env(RESULTS_DIR)/7_eco.odb
-write_def $::env(RESULTS_DIR)/7_eco.def
-write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/7_eco.v
-write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators -format end
+eco_write 7_eco

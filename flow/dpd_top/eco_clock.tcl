@@ -28,10 +28,12 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set derate_late 1.05
-# A port register further than 33 ps from the mean (about three quarters of the specification's
-# 44.4 ps, in the late measure) is moved, and aimed within 11 ps of the mean, so that the edits
-# leave room for the routes that they change.
-set window 33.0
+# A port register further than 22 ps from the mean (in the late measure at the slow corner) is
+# moved, and aimed within 11 ps of the mean, so that the edits leave room for the routes that
+# they change. The window is chosen for the fast corner: in run top 12 the framer link registers
+# behind the feeder gate sat 30 ps early at SS, inside a 33 ps window, and 45 ps early at FF,
+# over the specification's 44.4 ps. With that ratio of 1.5, 22 ps at SS is 33 ps at FF.
+set window 22.0
 set aim 11.0
 
 proc late { pin } {

@@ -13,6 +13,7 @@
 # on its own must do so too: the first round did not, and its repair_design drew HB1 cells for
 # long wires. This round applies the list before any repair.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
 load_design 7_eco.odb 7_eco.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -29,10 +30,7 @@ report_check_types -max_slew -max_capacitance -violators -format end
 
 # SNAPSHOT
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_snapshot $block]
 
 # REPAIR
 # The margins cover the difference between these parasitics and the ones that the
@@ -45,69 +43,9 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 30
 
-# LEGALIZATION
-# Cells that the repair left alone are locked, so only new and resized cells move and few
-# routed nets lose their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } {
-    continue
-  }
-  if { [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-utl::info FLW 952 "ECO: [llength $locked] unchanged cells locked for legalization"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# TOUCHED NETS
-# Every net on a new, moved or resized instance loses its wires and is routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if { [dict exists $before $name] && [dict get $before $name] == $now } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 951 "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-
-# ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/8_eco_setup_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# LEGALIZATION AND ROUTING
+eco_legalize $block $before {}
+eco_route $block [eco_touched $block $before {} {}] $::env(REPORTS_DIR)/8_eco_setup_drc.rpt
 
 # RESULTS
-write_db $::env(RESULTS_DIR)/8_eco_setup.odb
-write_def $::env(RESULTS_DIR)/8_eco_setup.def
-write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/8_eco_setup.v
-write_sdc -no_timestamp $::env(RESULTS_DIR)/8_eco_setup.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/8_eco_setup.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/8_eco_setup.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators -format end
+eco_write 8_eco_setup

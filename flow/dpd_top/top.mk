@@ -4,7 +4,9 @@ TOP_RUN        ?= main
 TOP_WORK        = build/dpd_top/$(TOP_RUN)
 TOP_RESULTS     = $(TOP_WORK)/results/asap7/dpd_top/base
 TOP_TILE_VIEWS ?= build/dpd_top/tile_views
-TOP_THREADS    ?= 6
+# The top's flow stages run alone on the machine, on 12 threads (its detailed route needs about
+# 23 GB).
+TOP_THREADS    ?= 12
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -67,7 +69,7 @@ TOP_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
 	build/dpd_tile/results/asap7/dpd_tile/base/7_eco.gds
 top-eco: top-final
-	@scripts/stage.sh $(TOP_WORK)/eco.done $(TOP_WORK)/final.done $(TOP_COMMON) flow/dpd_top/eco_clock.tcl flow/dpd_top/eco.tcl -- \
+	@scripts/stage.sh $(TOP_WORK)/eco.done $(TOP_WORK)/final.done $(TOP_COMMON) flow/dpd_top/eco_clock.tcl flow/dpd_top/eco.tcl flow/dpd_top/eco_route.tcl -- \
 	  bash -c 'set -o pipefail && \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco_clock.tcl RUN_LOG_NAME_STEM=6_2_eco_clock && \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
@@ -81,7 +83,7 @@ top-eco: top-final
 # hold. Its detailed route runs on TOP_ECO_THREADS threads.
 TOP_ECO_THREADS ?= 12
 top-eco-setup: top-eco
-	@scripts/stage.sh $(TOP_WORK)/eco_setup.done $(TOP_WORK)/eco.done $(TOP_COMMON) flow/dpd_top/eco_setup.tcl -- \
+	@scripts/stage.sh $(TOP_WORK)/eco_setup.done $(TOP_WORK)/eco.done $(TOP_COMMON) flow/dpd_top/eco_setup.tcl flow/dpd_top/eco_route.tcl -- \
 	  bash -c '$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco_setup.tcl RUN_LOG_NAME_STEM=8_eco_setup && \
 	  GDS_ALLOW_EMPTY="fakeram.*" KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=dpd_top \
 	    -rd in_def=$(CURDIR)/$(TOP_RESULTS)/8_eco_setup.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" \
@@ -90,7 +92,7 @@ top-eco-setup: top-eco
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_WORK)/eco_setup_gds.log 2>&1'
 
 top-early: top-place
-	signoff run signoff/dpd_top.toml -j $(TOP_THREADS) --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early-top
+	signoff run signoff/dpd_top.toml -j 6 --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early-top
 
 # The picture of the routed top, or of another stage with TOP_IMAGE_STAGE.
 TOP_IMAGE_STAGE ?= 6_final
