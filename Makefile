@@ -129,8 +129,9 @@ include flow/views.mk
 
 # CI
 # SIGN-OFF
-# A whole run of the command on each level's database after its ECO.
-signoff-tile: tile-eco
+# A whole run of the command on each level's database after its ECO. The bench's vectors are
+# among the files that the configurations name.
+signoff-tile: tile-eco vectors
 	signoff run signoff/dpd_tile.toml --out build/signoff/dpd_tile
 
 # A whole rebuild of both levels to GDS, the ECO included, with the command at each level,
@@ -139,7 +140,7 @@ signoff-tile: tile-eco
 signoff:
 	scripts/full_run.sh
 
-signoff-top: top-eco-setup
+signoff-top: top-eco-setup vectors
 	signoff run signoff/dpd_top.toml --out build/signoff/dpd_top
 
 scan-shift:

@@ -29,6 +29,9 @@ verdict() {
   grep -E "^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)" "$1" | tail -n 1
 }
 
+# BENCH VECTORS, which the sign-off configurations name
+step vectors make --no-print-directory vectors
+
 # TILE
 step tile-eco make --no-print-directory tile-eco
 step signoff-tile signoff run signoff/dpd_tile.toml --out build/signoff/dpd_tile
