@@ -38,7 +38,7 @@ step signoff-tile signoff run signoff/dpd_tile.toml --out build/signoff/dpd_tile
 verdict "$logs/signoff-tile.log"
 
 # TOP
-step top-eco make --no-print-directory top-eco-setup
+step top-eco make --no-print-directory top-eco-vt
 step signoff-top signoff run signoff/dpd_top.toml --out build/signoff/dpd_top
 verdict "$logs/signoff-top.log"
 
@@ -55,7 +55,7 @@ step idle-power scripts/idle_power.sh
 step idle-power-selftest scripts/idle_power.sh --selftest
 step vt-mix-tile env VT_ODB=build/dpd_tile/results/asap7/dpd_tile/base/7_eco.odb \
   openroad -exit -no_init -no_splash -threads 2 scripts/vt_mix.tcl
-step vt-mix-top env VT_ODB=build/dpd_top/main/results/asap7/dpd_top/base/8_eco_setup.odb \
+step vt-mix-top env VT_ODB=build/dpd_top/main/results/asap7/dpd_top/base/9_eco_vt.odb \
   openroad -exit -no_init -no_splash -threads 2 scripts/vt_mix.tcl
 
 echo "$passed passed, $failed failed${failures:+: ${failures[*]}}"

@@ -1,0 +1,89 @@
+# Last setup misses of the routed top by threshold-voltage swap, on 8_eco_setup.
+#
+# A repair round that resizes or buffers must route the nets that it touches again, and the new
+# wires move the timing that the round judged by: run top 12's second round left -45.6 ps where
+# its estimate said +6.6 ps. LVT and SLVT cells of ASAP7 share their footprint and pins, so a
+# swap leaves every wire and every parasitic as routed, and what this stage sees is what sign-off
+# sees. Cells on the paths within the margin go from LVT to SLVT; a swap that takes the worst
+# hold slack of the design below the hold margin, or below where it stood, is undone.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 8_eco_setup.odb 8_eco_setup.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/8_eco_setup.spef
+}
+
+proc slack_ps { min_max } {
+  return [expr { [sta::worst_slack_cmd $min_max] * 1e12 }]
+}
+
+# The margins cover the difference between the flow's extraction and sign-off's.
+set setup_margin 5.0
+set hold_margin 5.0
+set swapped 0
+set undone 0
+utl::info FLW 970 [format "ECO VT: before, setup %.2f ps, hold %.2f ps" [slack_ps max] [slack_ps min]]
+
+for { set round 0 } { $round < 4 } { incr round } {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max [expr { $setup_margin * 1e-12 }]]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  # The cells are gathered first: a swap updates the timing and frees the paths.
+  set candidates {}
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      # Clock tree cells stay: a swap there would move the clock arrivals.
+      if { [$pin is_top_level_port] || [sta::is_clock $pin] } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm == "NULL" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![[$inst getMaster] isBlock] } {
+        dict set candidates [$inst getName] $inst
+      }
+    }
+  }
+  set round_swaps 0
+  foreach inst [dict values $candidates] {
+    set master [$inst getMaster]
+    if { ![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} faster] } {
+      continue
+    }
+    set faster_master [[ord::get_db] findMaster $faster]
+    if { $faster_master == "NULL" } {
+      continue
+    }
+    set hold_before [slack_ps min]
+    $inst swapMaster $faster_master
+    set hold_after [slack_ps min]
+    if { $hold_after < $hold_margin && $hold_after < $hold_before } {
+      $inst swapMaster $master
+      incr undone
+    } else {
+      incr swapped
+      incr round_swaps
+    }
+  }
+  utl::info FLW 971 [format "ECO VT: round %d, %d cells swapped so far (%d undone for hold), setup %.2f ps, hold %.2f ps" \
+    $round $swapped $undone [slack_ps max] [slack_ps min]]
+  if { $round_swaps == 0 } {
+    break
+  }
+}
+utl::info FLW 972 [format "ECO VT: after, setup %.2f ps, hold %.2f ps, %d cells swapped to SLVT" \
+  [slack_ps max] [slack_ps min] $swapped]
+report_tns
+report_check_types -max_slew -max_capacitance -violators -format end
+
+# RESULTS
+# No wire changed, so the extraction of 8_eco_setup holds for this database.
+write_db $::env(RESULTS_DIR)/9_eco_vt.odb
+write_def $::env(RESULTS_DIR)/9_eco_vt.def
+write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/9_eco_vt.v
+write_sdc -no_timestamp $::env(RESULTS_DIR)/9_eco_vt.sdc
+file copy -force $::env(RESULTS_DIR)/8_eco_setup.spef $::env(RESULTS_DIR)/9_eco_vt.spef
