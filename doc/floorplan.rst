@@ -332,8 +332,11 @@ The ECO on the routed top (``make top-eco``) therefore starts with
 parasitics at the slow corner, and judges each edit by the change that the
 placement estimate gives for it, added to that arrival.
 
-* A group of port registers on one clock net further than 33 ps (late
-  measure) from the mean is aimed within 11 ps of it. An early group gets a
+* A group of port registers on one clock net further than 22 ps (late
+  measure at the slow corner) from the mean is aimed within 11 ps of it. The
+  window is chosen for the fast corner: in run top 12 the framer link
+  registers behind the feeder gate were 30 ps early at SS and 45 ps early at
+  FF, so 22 ps at SS stands for about 33 ps at FF. An early group gets a
   chain of BUFx4 stages below its net. A late group joins the nearest leaf of
   its own tree that arrives near the mean, or a net that an earlier group was
   balanced onto, or else takes a buffer from a net higher up its chain of
@@ -349,6 +352,14 @@ placement estimate gives for it, added to that arrival.
 
 The repair that follows (``flow/dpd_top/eco.tcl``) routes again the nets that
 the balance changed, with the nets of every new, moved or resized cell.
+Incremental global routing routes a net again only where its pins moved after
+``global_route -start_incremental``; in run top 12 seven nets that the
+balance had made, in its own session, kept no guides and stayed open. The
+repair rounds share ``flow/dpd_top/eco_route.tcl``: the balance's cells are
+moved 40 um off before the start of incremental routing and back after it, so
+that their nets count as changed, and after detailed routing every signal net
+with two or more pins must have wires. Open nets get one more round in the
+same way, and the stage stops with an error if any stays open.
 
 That repair reads the parasitics of the database before the balance, so the
 nets that the balance and the repair itself made have none, and the resizer
@@ -360,7 +371,19 @@ to 176 ps once routed and extracted. A second round
 (``flow/dpd_top/eco_setup.tcl``, ``make top-eco-setup``) therefore reads the
 extraction of ``7_eco``, where every net has its wires, repairs slew and setup
 with the delay cells barred, then hold with them freed, and writes the top's
-final database, ``8_eco_setup``.
+database ``8_eco_setup``. The first round now applies the dont-use list as
+well, and repairs slew and setup before it frees the delay cells for hold.
+
+Each round that resizes or buffers must route the nets it touched again, and
+the new wires move the timing that it judged by: in run top 13 the second
+round estimated +14.5 ps and its extraction gave -65.3 ps, on the same paths
+from tile 4 into the record. The last misses are therefore closed by a
+threshold-voltage swap (``flow/dpd_top/eco_vt.tcl``, ``make top-eco-vt``).
+LVT and SLVT cells of ASAP7 share footprint and pins, so the swap moves no
+wire and works on the extraction that sign-off reads. Cells on paths within
+5 ps of setup, clock tree cells excepted, go to SLVT; a swap that would lower
+the worst hold slack below 5 ps, or below where it stood, is undone. The
+stage writes the top's final database, ``9_eco_vt``.
 
 Power grid
 ~~~~~~~~~~
