@@ -207,3 +207,25 @@ f93bcf1; runs after it change only the flow and the ECO.
      - 0 (drc passed); 7 nets without wires
      - not recorded
      - top_signoff_2.rst
+   * - tile 5
+     - 5a6d508
+     - dpd_tile, 4 taps
+     - rebuilt from an empty build folder, routed, ECO (the same 15 swaps), SIGNOFF PASS
+     - +8.3 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 6,736 (placed)
+     - top_signoff_3.rst
+   * - top 13
+     - 4b8bc0d, 75ac213
+     - dpd_top
+     - rebuilt from an empty build folder; clock balance, two repair rounds and a Vt swap on the routed top (9_eco_vt); whole signoff run SIGNOFF OPEN (clocks, electrical)
+     - +16.2 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0 (router); drc passed
+     - not recorded
+     - top_signoff_3.rst

@@ -10,48 +10,52 @@ crossing and the eight record SRAMs.
 
 ![Routed top: eight tiles in two rows, SRAM columns on the sides](runs/top_routed.png)
 
-The picture is the routed top of run top 12 (`8_eco_setup`, commit ca53ac0), with the M8 and
+The picture is the routed top of run top 13 (`9_eco_vt`, commit 75ac213), with the M8 and
 M9 supply mesh hidden. The top's own cells sit in the south band, in the side
 strips beside the SRAMs and in the channels.
 
 **The design is not signed off.** The tile `dpd_tile` gives SIGNOFF PASS (run
-tile 4, rebuilt from an empty build folder at 7638ca6, same figures as tile 3).
-The top `dpd_top` (run top 12, commit ca53ac0) is the routed top of run top 11
-after a clock balance and two repair rounds on the routed database
-(`make top-eco`, `make top-eco-setup`). Its whole `signoff run` ended
-SIGNOFF FAIL: seven nets that the clock balance made were never routed (the
-incremental global route did not pick them up), so `routing`, `lvs` and
-`parasitics` failed; their pending rows were written after the run. `slack`
-(setup -45.6 ps on three endpoints from tile 4 into the record, hold met),
-`electrical` (slew on 41 pins at SS) and `clocks` (port register skew 50.4 ps
-at SS and 48.7 ps at FF against 44.4 ps; from 166 ps in run top 11) are open.
-Each is listed in `signoff/pending`; the causes are in runs/top_signoff_2.rst.
+tile 5, rebuilt from an empty build folder, commit 5a6d508, the same figures
+as runs tile 3 and 4). The top `dpd_top` (run top 13, commits 4b8bc0d and
+75ac213, rebuilt from an empty build folder) is routed and taken through a
+clock balance, two repair rounds and a threshold-voltage swap on the routed
+database (`make top-eco`, `make top-eco-setup`, `make top-eco-vt`). Its
+whole `signoff run` ended SIGNOFF OPEN (27 passed, commit ced04d9).
+Setup and hold are met at sign-off at every corner and mode, and every net is
+routed. Two checks stay open, each with its row in `signoff/pending`:
+`electrical` (slew over 320 ps on 42 pins at SS, up to 393.5 ps) and `clocks`
+(port register skew 45.4 ps at SS on one record index register, against
+44.4 ps; FF, TT and the clock slew pass). The project's flat timing across
+both levels still fails (setup -1.8 ps at SS from the record into tile 0,
+hold -6.7 ps at FF inside tile 2), because the tiles' clock arrivals spread
+over 100 ps at SS. The records are in runs/top_signoff_3.rst.
 `make signoff` as one command has not been run; its steps were run one by one.
-The idle power check, its self-test and the hand-off views were not rerun on run
-top 12; their last figures are those of run top 11.
+The idle power check and its self-test were not rerun on run top 13; their
+last figures are those of run top 11.
 
 ## Targets and results
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +8.3 ps, signed off; top: -45.6 ps on 3 endpoints (tile 4 into the record), every other endpoint met; flat across both levels: -34.1 ps on the same path | tile 4 (7638ca6), top 12 (ca53ac0) |
-| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: +2.9 ps, met at every corner; flat: -4.8 ps at FF inside tile 2 | tile 4, top 12 |
+| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +8.3 ps, signed off; top: +16.2 ps at sign-off (SS, func), met at every corner and mode; flat across both levels: -1.8 ps at SS on 2 endpoints (the record into tile 0) | tile 4 (7638ca6), top 13 (75ac213) |
+| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: +5.6 ps at FF at sign-off, met at every corner and mode; flat: -6.7 ps at FF on 41 endpoints inside tile 2 | tile 4, top 13 |
 | throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, f93bcf1 |
 | symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, f93bcf1 |
-| idle power | at most 15% of full load, standard cells | 4.38% (12.096 mW muted over 276.305 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`; not yet rerun on run top 12) | top 11 with tile 4 |
-| SLVT share | at most 32% of cells | tile 0.53% (292 of 55,175), top 0.74% (193 of 26,246), `scripts/vt_mix.tcl` on the final databases | tile 4, top 12 |
+| idle power | at most 15% of full load, standard cells | 4.38% (12.096 mW muted over 276.305 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`; not rerun on runs top 12 and 13) | top 11 with tile 4 |
+| SLVT share | at most 32% of cells | tile 0.53% (292 of 55,175), top 0.85% (223 of 26,380), `scripts/vt_mix.tcl` on the final databases | tile 4, top 13 |
 | tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | tile 2 |
 | top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.1% | top 10 |
 | channels between tiles | at most 12 um | 11.59 um between columns, 11.96 um between rows | top 10 |
-| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 4, top 12 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.085% VDD, 0.075% VSS; top: signoff's `ir` passed (the flow's own report on run top 11: 1.90% VDD, 1.73% VSS) | tile 4, top 12 |
-| routing layers | tile to M6, top to M7, supply on M8 and M9 | tile routed with no router violation; top routed with no router violation on its layers, but 7 nets made by the clock balance are unrouted (signoff `routing` fails) | tile 3, top 12 |
+| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 4, top 13 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.085% VDD, 0.075% VSS; top: signoff's `ir` passed (the flow's own report on run top 13's routed top: 1.90% VDD, 1.73% VSS) | tile 4, top 13 |
+| routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs` and `parasitics` pass at both | tile 5, top 13 |
 | cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps), 55,175 placed; top 13,352 after synthesis (the eight tiles and SRAMs among them), 22,489 placed | tile 3, top 10 |
 
 The tile is twice the planned size. Four taps, the smallest count that the
 specification accepts, came nearest to it (run tile 1 has the five-tap figure).
 The flat timing across both levels (`scripts/flat_timing.sh`) puts the tiles'
-registers 3.7 ps after the top's on average at SS in run top 12, with the tiles' means spread over 47 ps (77 ps in run top 11). The
+registers 8.4 ps after the top's on average at SS in run top 13, with the tiles' means spread over
+100 ps (505.3 ps at tile 0 to 605.6 ps at tile 2; 47 ps in run top 12). The
 run table and the record of each run are in `runs/`, and `runs/signoff.csv`
 holds the figures of the recorded runs.
 
@@ -93,7 +97,8 @@ content of its inputs has changed.
 | `make signoff-tile` | a whole `signoff run` of the tile |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top's clock tree, global route, detailed route, final reports and GDS |
 | `make top-eco` | clock balance on the routed top (port registers, tile trunks), then repair of slew, setup and hold, with its own database, SPEF and GDS (7_eco) |
-| `make top-eco-setup` | a second repair round on the extraction of 7_eco: slew and setup, then hold (8_eco_setup, the top's final database) |
+| `make top-eco-setup` | a second repair round on the extraction of 7_eco: slew and setup, then hold (8_eco_setup) |
+| `make top-eco-vt` | the last setup misses closed by a threshold-voltage swap that moves no wire (9_eco_vt, the top's final database) |
 | `make signoff-top` | a whole `signoff run` of the top |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode |
 | `make scan-shift`, `make flat-timing`, `make idle-power` | the project's own checks on the final netlists, each with its failing self-test |
