@@ -141,8 +141,15 @@ Own checks on this database
   Liberty for SS, TT and FF, netlist, SPEF, and SDC for func and shift), the
   top's from ``9_eco_vt``; the views script reports that no table is equal
   across the slow and fast views of either level.
-* Not finished on this database within the session: the idle power check
-  and its self-test. Their last figures are those of run top 11.
+* ``scripts/idle_power.sh``: IDLE POWER PASS, 4.42% (12.229 mW muted over
+  276.622 mW at full load, TT, standard cells), on ``9_eco_vt`` and the
+  tile's ``7_eco`` with their SPEF; 100% of pins and register clock pins take
+  their activity from the simulation. 4,059 of 913,844 leaf cells have a
+  driver with no parasitics, under the script's 1% limit; which drivers these
+  are has not been examined (the script's comment expects only dummy clock
+  loads and unread SRAM outputs).
+* ``scripts/idle_power.sh --selftest``: with the windows exchanged the ratio
+  is 2,262% and the check fails, as it must.
 
 CI (``.ci/run``) passed on a clean clone of commit 6adc61f: 16 passed,
 0 failed.

@@ -30,8 +30,7 @@ both levels still fails (setup -1.8 ps at SS from the record into tile 0,
 hold -6.7 ps at FF inside tile 2), because the tiles' clock arrivals spread
 over 100 ps at SS. The records are in runs/top_signoff_3.rst.
 `make signoff` as one command has not been run; its steps were run one by one.
-The idle power check and its self-test were not rerun on run top 13; their
-last figures are those of run top 11.
+The idle power check passes on the final netlists of run top 13 at 4.42%.
 
 ## Targets and results
 
@@ -41,7 +40,7 @@ last figures are those of run top 11.
 | hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: +5.6 ps at FF at sign-off, met at every corner and mode; flat: -6.7 ps at FF on 41 endpoints inside tile 2 | tile 4, top 13 |
 | throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, f93bcf1 |
 | symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, f93bcf1 |
-| idle power | at most 15% of full load, standard cells | 4.38% (12.096 mW muted over 276.305 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`; not rerun on runs top 12 and 13) | top 11 with tile 4 |
+| idle power | at most 15% of full load, standard cells | 4.42% (12.229 mW muted over 276.622 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`) | top 13 with tile 5 |
 | SLVT share | at most 32% of cells | tile 0.53% (292 of 55,175), top 0.85% (223 of 26,380), `scripts/vt_mix.tcl` on the final databases | tile 4, top 13 |
 | tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | tile 2 |
 | top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.1% | top 10 |
