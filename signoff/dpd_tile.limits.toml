@@ -20,3 +20,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"            # square outline at 58% starting utilization, frozen with the RTL
+max = 11590

@@ -61,5 +61,9 @@ value = "bench_lane_samples_per_cycle / period_core_clk_ns"
 min = 36.0
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"            # 2:1 outline at 52% starting utilization, frozen with the RTL
+max = 198230
