@@ -19,6 +19,19 @@ VIEWS_CODE_fast = FF
 views_cells = $(strip $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(VIEWS_NLDM)/asap7sc7p5t_$(group)_$(vt)_$(VIEWS_CODE_$(1))_nldm_*.lib*))))
 
+# CLOCK GATES IN SHIFT
+# The SDC sessions read a copy of each SEQ Liberty whose ICG clock arcs have no when
+# condition, as sign-off does. With the platform's file and scan_en held at 1, no clock
+# passes the root gates, and at_mean_arrival picks its reference from the registers
+# ahead of them. The copies are written at run time and never handed off.
+VIEWS_ICG = $(VIEWS)/work/liberty
+views_sdc_cells = $(foreach file,$(call views_cells,$(1)),\
+  $(if $(findstring _SEQ_,$(notdir $(file))),$(VIEWS_ICG)/$(notdir $(file)),$(file)))
+VIEWS_ICG_FILES = $(filter $(VIEWS_ICG)/%,$(foreach corner,slow typ fast,$(call views_sdc_cells,$(corner))))
+
+$(VIEWS_ICG)/%.lib: $(VIEWS_NLDM)/%.lib flow/common/icg_liberty.sh
+	@flow/common/icg_liberty.sh $< $@
+
 # TILE
 # The Vt-swap ECO moved no wire, so the routed tile's SPEF holds for the ECO database.
 VIEWS_TILE_RESULTS = build/dpd_tile/results/asap7/dpd_tile/base
@@ -72,15 +85,17 @@ views_liberty = $(call views_stage,$(1),$(1)_$(2).lib,$(1)_liberty_$(2)) \
     VIEW_ODB=$(VIEWS_$(1)_ODB) VIEW_SPEF=$(VIEWS_$(1)_SPEF) VIEW_SDC=$(VIEWS_$(1)_SDC) \
     VIEW_WORK=$(VIEWS)/$(1)/work VIEW_OUTPUT=$(VIEWS)/$(1)/$(1)_$(2).lib $(VIEWS_SESSION),$(VIEWS)/$(1)/work/liberty_$(2).log)
 
-# The constraints of each mode are written as sign-off reads them at the slow corner.
-views_sdc = $(call views_stage,$(1),$(1)_$(2).sdc,$(1)_sdc_$(2)) \
-  $(VIEWS_$(1)_ODB) $(VIEWS_$(1)_SPEF) $(VIEWS_$(1)_SDC) $(VIEWS_$(1)_MACROS_slow) $(VIEWS_SCRIPTS) \
-  $(call views_cells,slow) -- \
-  $(call views_run,env VIEW=sdc VIEW_MODE=$(2) VIEW_LIBERTY="$(call views_cells,slow) $(VIEWS_$(1)_MACROS_slow)" \
+# The constraints are written for each mode and corner, as sign-off reads them,
+# because at_mean_arrival picks another reference register at each corner.
+views_sdc = $(call views_stage,$(1),$(1)_$(2)_$(3).sdc,$(1)_sdc_$(2)_$(3)) \
+  $(VIEWS_$(1)_ODB) $(VIEWS_$(1)_SPEF) $(VIEWS_$(1)_SDC) $(VIEWS_$(1)_MACROS_$(3)) $(VIEWS_SCRIPTS) \
+  $(call views_sdc_cells,$(3)) -- \
+  $(call views_run,env VIEW=sdc VIEW_MODE=$(2) VIEW_LIBERTY="$(call views_sdc_cells,$(3)) $(VIEWS_$(1)_MACROS_$(3))" \
     VIEW_ODB=$(VIEWS_$(1)_ODB) VIEW_SPEF=$(VIEWS_$(1)_SPEF) VIEW_SDC=$(VIEWS_$(1)_SDC) \
-    VIEW_OUTPUT=$(VIEWS)/$(1)/$(1)_$(2).sdc $(VIEWS_SESSION),$(VIEWS)/$(1)/work/sdc_$(2).log)
+    VIEW_OUTPUT=$(VIEWS)/$(1)/$(1)_$(2)_$(3).sdc $(VIEWS_SESSION),$(VIEWS)/$(1)/work/sdc_$(2)_$(3).log)
 
-VIEWS_FILES = LEVEL.gds LEVEL.lef LEVEL_slow.lib LEVEL_typ.lib LEVEL_fast.lib LEVEL.v LEVEL.spef LEVEL_func.sdc LEVEL_shift.sdc
+VIEWS_FILES = LEVEL.gds LEVEL.lef LEVEL_slow.lib LEVEL_typ.lib LEVEL_fast.lib LEVEL.v LEVEL.spef \
+  $(foreach mode,func shift,$(foreach corner,slow typ fast,LEVEL_$(mode)_$(corner).sdc))
 views_checksums = cd $(VIEWS)/$(1) && sha256sum $(subst LEVEL,$(1),$(VIEWS_FILES)) > $(1).sha256
 
 # The comparison and the checksums run every time, because they are cheap.
@@ -91,14 +106,13 @@ views_level = \
   $(call views_liberty,$(1),slow) && \
   $(call views_liberty,$(1),typ) && \
   $(call views_liberty,$(1),fast) && \
-  $(call views_sdc,$(1),func) && \
-  $(call views_sdc,$(1),shift) && \
+  $(foreach mode,func shift,$(foreach corner,slow typ fast,$(call views_sdc,$(1),$(mode),$(corner)) && )) \
   tclsh flow/common/compare_views.tcl $(VIEWS)/$(1) $(1) "$(2)" "$(3)" && \
   ( $(call views_checksums,$(1)) ) && \
   echo "views: $(VIEWS)/$(1) written, checksums in $(1).sha256"
 
 # LEVELS
-views-tile:
+views-tile: $(VIEWS_ICG_FILES)
 	@$(call views_level,dpd_tile,dac_data[0],sym_data[0])
 
 views-top: views-tile
@@ -106,3 +120,16 @@ views-top: views-tile
 	  test -f $$file || { echo "views-top: $$file is missing, so the top has no final database yet"; exit 1; }; \
 	done
 	@$(call views_level,dpd_top,dac0_data[0],fr_data[0])
+
+# CHECK AGAINST SIGN-OFF
+# The top's views timed in a fresh OpenROAD session for each mode and corner, against the
+# figures and endpoint slacks of the top's last sign-off run.
+.PHONY: views-check views-check-selftest
+VIEWS_CHECK_RUN = VIEWS=$(VIEWS) VIEWS_TOP_RESULTS=$(VIEWS_TOP_RESULTS) TOP_FINAL_STAGE=$(TOP_FINAL_STAGE) \
+  scripts/views_check.sh
+
+views-check:
+	$(VIEWS_CHECK_RUN)
+
+views-check-selftest:
+	$(VIEWS_CHECK_RUN) --selftest

@@ -24,11 +24,21 @@ if { $view == "lef" } {
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 
-# CONSTRAINTS BY MODE
+# CONSTRAINTS BY MODE AND CORNER
+# The log names the reference pins, which move with the corner and the mode.
 if { $view == "sdc" } {
   set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
   read_sdc $::env(VIEW_SDC)
   write_sdc -no_timestamp $output
+  set written [open $output]
+  set references [dict create]
+  foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read $written]] {
+    dict incr references $pin
+  }
+  close $written
+  dict for {pin count} $references {
+    puts "views: $count port delays count from $pin"
+  }
   exit
 }
 
