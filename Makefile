@@ -48,7 +48,7 @@ tile-place: tile-gpl
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 tile-cts: tile-place
-	@$(STAGE) $(TILE_WORK)/cts.done $(TILE_WORK)/place.done $(TILE_COMMON) flow/common/post_cts.tcl -- \
+	@$(STAGE) $(TILE_WORK)/cts.done $(TILE_WORK)/place.done $(TILE_COMMON) flow/dpd_tile/clock_entry.tcl flow/common/post_cts.tcl -- \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-cts
 
 # Routing is judged at global route first: detailed routing starts only from a
@@ -165,3 +165,10 @@ four-state:
 
 ci:
 	@scripts/ci.sh
+
+# RANDOM START
+# The reset runs from random flop states under several seeds, and the self-test on a lost reset.
+.PHONY: random-start
+random-start: vectors
+	tests/random_start/run.sh
+	tests/random_start/run.sh --selftest

@@ -78,8 +78,11 @@ uses M7, which the top keeps for its wires over the array.
 Clocking
 ~~~~~~~~
 
-``clk`` enters at the middle of the south edge and clocks the register domain
-(``dpd_tile_regs``) directly. The datapath, record and LMS registers are
+``clk`` enters at the middle of the south edge and drives one BUFx12f at the
+pin (``clk_entry``), placed ahead of the tree. The top's trunk then ends in one
+short wire, and the common path of every pair of tile registers runs through
+the buffer, so that the top's derates on its trunk are credited back. Behind
+it the tree clocks the register domain (``dpd_tile_regs``) directly. The datapath, record and LMS registers are
 clocked through one ICGx2 (``u_datapath_gate``), whose test enable is
 ``scan_en``. Flops and clock buffers are LVT. SLVT is kept out of synthesis and
 is left to timing repair.
@@ -284,106 +287,104 @@ flops and a ``mon_clk`` chain of 237, against the limit of about 1,500.
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the middle of the south edge. The nine root gates (one
-for each tile and one for the feeders) stand in one row four rows above the
-pin, and each drives its own trunk. The tree builder then makes three trees:
-one for the gates at the root, one for the top's ungated registers and one
-behind the feeder gate. Three steps follow the tree, all in
-``flow/dpd_top/post_cts.tcl``.
+The top's ``core_clk`` network is specified here and built in the clock tree
+stage (``flow/dpd_top/pre_cts.tcl`` and ``post_cts.tcl``). Nothing after that
+stage changes it: every net of the network is marked do-not-touch, so the
+repair steps, the repair rounds on the routed database and the
+threshold-voltage swap leave it alone.
 
-* The SRAM clock pins are taken off the clock net before the tree is built,
-  because the tree builder would give the SRAMs a macro tree of their own,
-  clocked far ahead of the record registers. After the tree each pin joins
-  the leaf net of the register tree with the earliest estimated arrival,
-  counting 2 ps for each um of new wire.
-* The gate enable registers move beside their gates, with the cells between
-  them, and take the nearest leaf of the register tree. A gate samples its
-  enable near the root, several hundred ps ahead of the register tree, and
-  has a setup time of about 80 ps at the slow corner. The record reads a
-  second copy of each enable, so the gates' copy drives nothing else.
-* Each tile trunk gets BUFx4 stages until the tile's clock pin leads the mean
-  arrival at the top's registers by the tile's own insertion delay, the mean
-  of the minimum and maximum clock tree paths in the tile's slow view
-  (229.9 ps). The tiles' flops then line up with the top's. The tree builder
-  leaves these nets alone, because each has a single sink.
+Aims, at the slow corner on the placement estimate and again on the routed
+extraction:
 
-The tree's clock wires are estimated on M5 (``set_wire_rc -clock``). Timing is
-repaired only after the SDC has been read again with the tree built. The top's
-registers spread over about 300 ps between the south band and the north strip,
-which the chains cross, so hold repair is allowed 60% of the instances as
-buffers, and the HB delay cells are freed for it.
+.. list-table::
+   :header-rows: 1
 
-Clock balance after routing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+   * - Sink group
+     - Aim
+   * - The top's registers, every region and the feeder tree
+     - one common mean, the latest group's natural mean
+   * - SRAM clock pins
+     - the mean of their region's registers
+   * - Each tile's ``clk`` pin
+     - the top's register mean less the tile's published insertion delay
+       (the mean of the minimum and maximum clock tree paths in the tile's
+       slow view)
+   * - Skew over the top's registers and SRAM clock pins
+     - about 50 ps
+   * - Each tile's register mean
+     - within 15 ps of the top's register mean
 
-The routed and extracted top of run top 11 showed what the placement estimate
-had hidden. At the slow corner the port registers spread up to 166 ps from the
-mean arrival of the ``core_clk`` registers (the framer response and
-configuration registers about 50 ps early, the record index registers 33 ps
-late, and one of them 166 ps late on a leaf of the north strip), against
-44.4 ps allowed. The tile clock pins spread over 83 ps, where the tree had put
-them within 18 ps, because the repair before global routing buffered the long
-trunks again (its ``wire*`` buffers) after they had been balanced. One register
-hung on an upper net of the tree, with 174 ps of clock slew at the typical
-corner.
+Structure:
 
-The ECO on the routed top (``make top-eco``) therefore starts with
-``flow/dpd_top/eco_clock.tcl``. It takes each arrival from the routed
-parasitics at the slow corner, and judges each edit by the change that the
-placement estimate gives for it, added to that arrival.
+* ``core_clk`` enters at the middle of the south edge and drives one
+  BUFx12f at the pin (``clk_root``). It feeds the nine root gates, which stand
+  in one row four rows above the pin, and a second BUFx12f (``clk_regs``),
+  the head of the register trunks. The gates' enable registers stand beside
+  them on the nearest leaf of the south tree, since a gate samples its enable
+  near the root with an 80 ps setup time at the slow corner.
+* ``clk_regs`` feeds the feeder gate and five region roots. The top's
+  ungated registers are split by place: the south band, the west and east
+  strips, the north strip and the channel between the tile rows. Each region
+  has a BUFx12f root at its registers' centroid, and the tree builder makes
+  one tree under each root and one behind the feeder gate, buffering its own
+  branches every 50 um with BUFx4, BUFx8 and BUFx12f. A single tree over all
+  regions set its branch points over the tiles and ended in long wires, and
+  its registers spread over 290 ps (run top 13).
+* Each trunk is a chain of BUFx12f at most 80 um apart along a fixed path:
+  the south band, the side strips, the north strip and the channel between
+  the tile rows take buffers, and a vertical channel between tile columns,
+  which has no rows, is crossed by one wire of about 110 um. The north
+  region and the upper tile row are fed up the channel nearest to them.
+* Each tile gate drives a BUFx12f beside it and a chain along the same paths
+  that ends in a BUFx12f just below the tile's ``clk`` pin. Inside the tile
+  the pin drives one BUFx12f at the pin (``flow/dpd_tile/clock_entry.tcl``),
+  so that the common clock path of every pair of tile registers runs through
+  it and the top's derates on the trunk are credited back.
+* Each SRAM clock pin joins the net of its region's tree whose estimate puts
+  the pin nearest the region's mean. The tree builder would otherwise give
+  the SRAMs a macro tree of their own, far ahead of the registers.
+* Groups are balanced by BUFx2 pad stages of about 24 ps: the delay that all
+  register groups lack once after ``clk_regs``, the rest ahead of each
+  region root, the feeder gate and each tile's first trunk buffer. A leaf of
+  a region more than 15 ps late gets a larger driver or skips its parent
+  buffer, and one more than 20 ps early gets a pad stage.
+* Clock nets route on M5 to M7 (``MIN_CLK_ROUTING_LAYER``), and the trunks
+  carry a non-default rule with twice the spacing on those layers. The
+  estimate before routing takes M5, the most resistive of the three.
 
-* A group of port registers on one clock net further than 22 ps (late
-  measure at the slow corner) from the mean is aimed within 11 ps of it. The
-  window is chosen for the fast corner: in run top 12 the framer link
-  registers behind the feeder gate were 30 ps early at SS and 45 ps early at
-  FF, so 22 ps at SS stands for about 33 ps at FF. An early group gets a
-  chain of BUFx4 stages below its net. A late group joins the nearest leaf of
-  its own tree that arrives near the mean, or a net that an earlier group was
-  balanced onto, or else takes a buffer from a net higher up its chain of
-  buffers. A clock gate or an inverter is never climbed over, so no register
-  changes its gate. A stage that would take the group further from the mean is
-  taken out again.
-* Each tile trunk loses its last trunk buffers while its pin is late and gains
-  BUFx4 stages at the pin while it is early, against the same aim as after the
-  tree. One stage is worth about 40 ps on these trunks, which bounds how close
-  a trunk comes.
-* A register on an upper net of a tree joins the nearest leaf of that tree
-  whose arrival lies within 11 ps of its own.
+Timing is repaired only after the SDC has been read again with the tree built.
+Scan shift paths run from flop to flop across the region trees, and about
+1,500 endpoints start below the 10 ps hold margin, so hold repair before
+routing is allowed 40% of the instances as buffers instead of the stock 20%.
+The HB delay cells stay barred.
 
-The repair that follows (``flow/dpd_top/eco.tcl``) routes again the nets that
-the balance changed, with the nets of every new, moved or resized cell.
-Incremental global routing routes a net again only where its pins moved after
-``global_route -start_incremental``; in run top 12 seven nets that the
-balance had made, in its own session, kept no guides and stayed open. The
-repair rounds share ``flow/dpd_top/eco_route.tcl``: the balance's cells are
-moved 40 um off before the start of incremental routing and back after it, so
-that their nets count as changed, and after detailed routing every signal net
-with two or more pins must have wires. Open nets get one more round in the
-same way, and the stage stops with an error if any stays open.
+Repair on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-That repair reads the parasitics of the database before the balance, so the
-nets that the balance and the repair itself made have none, and the resizer
-judges them by wire-load models. Its ``repair_design`` also drew from the HB
-delay cells, which are freed there for hold repair. In run top 12 one long
-wire from tile 4 into the record got an HB1 driver with 425 ps of slew, hold
-repair put delay cells in front of it, and four endpoints missed setup by up
-to 176 ps once routed and extracted. A second round
-(``flow/dpd_top/eco_setup.tcl``, ``make top-eco-setup``) therefore reads the
-extraction of ``7_eco``, where every net has its wires, repairs slew and setup
-with the delay cells barred, then hold with them freed, and writes the top's
-database ``8_eco_setup``. The first round now applies the dont-use list as
-well, and repairs slew and setup before it frees the delay cells for hold.
+Each repair round judges its new nets by wire-load models, because they have
+no wires yet, and in run top 13 the second round estimated +14.5 ps where its
+extraction gave -65.3 ps. The routed top is therefore repaired in rounds that
+each read the extraction of the one before:
 
-Each round that resizes or buffers must route the nets it touched again, and
-the new wires move the timing that it judged by: in run top 13 the second
-round estimated +14.5 ps and its extraction gave -65.3 ps, on the same paths
-from tile 4 into the record. The last misses are therefore closed by a
-threshold-voltage swap (``flow/dpd_top/eco_vt.tcl``, ``make top-eco-vt``).
-LVT and SLVT cells of ASAP7 share footprint and pins, so the swap moves no
-wire and works on the extraction that sign-off reads. Cells on paths within
-5 ps of setup, clock tree cells excepted, go to SLVT; a swap that would lower
-the worst hold slack below 5 ps, or below where it stood, is undone. The
-stage writes the top's final database, ``9_eco_vt``.
+* ``make top-eco`` (``flow/dpd_top/eco.tcl``, database ``7_eco``) reads the
+  extraction of ``6_final`` and repairs slew and capacitance, then setup,
+  then hold.
+* ``make top-eco-setup`` (``eco_setup.tcl``, ``8_eco_setup``) does the same on
+  the extraction of ``7_eco``.
+* ``make top-eco-vt`` (``eco_vt.tcl``, ``9_eco_vt``, the top's final
+  database) closes the last setup misses by a threshold-voltage swap. LVT
+  and SLVT cells of ASAP7 share footprint and pins, so the swap moves no wire
+  and works on the extraction that sign-off reads. Cells on paths within 5 ps
+  of setup, clock cells excepted, go to SLVT, and a swap that would lower the
+  worst hold slack below 5 ps, or below where it stood, is undone.
+
+The platform's dont-use list applies in every round, and the HB delay cells
+stay barred. Each round routes again only the nets of new, moved or resized
+cells (``flow/dpd_top/eco_route.tcl``). Incremental global routing routes a
+net again only where its pins moved after ``global_route -start_incremental``,
+so after detailed routing every signal net with two or more pins must have
+wires: open nets get one more round, and the stage stops with an error if any
+stays open.
 
 Power grid
 ~~~~~~~~~~

@@ -52,6 +52,7 @@ export SCAN_CHAINS = clk 0 6
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TILE_FLOW)/clock_entry.tcl
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

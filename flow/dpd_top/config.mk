@@ -66,16 +66,23 @@ export PRE_DETAIL_PLACE_TCL  = flow/dpd_top/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/place_report.tcl
 
 # CLOCK TREE
-# SRAM clock pins are taken off the net ahead of the tree and hung on the register tree after
-# it. Timing is repaired after the SDC is read again with the tree built.
+# The tree builder makes the trees of the five register regions, the feeder gate and mon_clk.
+# The trunks above them are built and balanced in post_cts.tcl, and clock nets route on M5 to
+# M7. Timing is repaired after the SDC is read again with the tree built.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree builder buffers its own branches every 50 um. Its repair of long clock wires is left
+# out, because it buffered the single-load nets behind the tile gates before the trunks were
+# built and made the branches of a region unequal.
+export CTS_ARGS               = -sink_clustering_enable -distance_between_buffers 50 -buf_list {$(CTS_BUF_LIST)} \
+	-clk_nets {core_clk_south core_clk_west core_clk_east core_clk_north core_clk_channel feeder_clk mon_clk}
+export MIN_CLK_ROUTING_LAYER  = M5
 export PRE_CTS_TCL            = flow/dpd_top/pre_cts.tcl
 export POST_CTS_TCL           = flow/dpd_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Run top 10 was repaired to 10 ps of hold margin on estimated wires and missed hold by up to
-# 31 ps at FF once routed and extracted, with slew over the library's limit on 465 pins. Repair
-# before routing therefore keeps 20 ps of hold and 20% of slew and capacitance in hand.
-export HOLD_SLACK_MARGIN      = 20
+# Repair before routing keeps 10 ps of hold and 20% of slew and capacitance in hand. The clock
+# network is fixed from the tree on and routes on M5 to M7, so its estimate holds after routing,
+# and the repair rounds on the routed database close what is left.
+export HOLD_SLACK_MARGIN      = 10
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 export SETUP_SLACK_MARGIN     = 0

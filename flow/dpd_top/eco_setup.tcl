@@ -1,17 +1,7 @@
-# Second repair round on the routed top, after flow/dpd_top/eco.tcl (7_eco).
-#
-# The first round runs on the routed parasitics of the database before the clock balance, so
-# the nets that the balance and its own repair made had no parasitics, and the resizer judged
-# them by wire-load models. Its repair_design also drew from the HB delay cells, freed there for
-# hold: one long wire on a path from tile 4 into the record got an HB1 driver (425 ps of slew),
-# and the hold repair, which saw that net as short, added delay cells in front of it. Four
-# endpoints missed setup by up to 176 ps once routed and extracted. This round reads the
-# extraction of 7_eco, where every net has its wires, repairs slew and setup with the delay
-# cells barred, and then hold with them freed.
-#
-# The flow's own repair steps apply the platform's dont-use list themselves, and a script run
-# on its own must do so too: the first round did not, and its repair_design drew HB1 cells for
-# long wires. This round applies the list before any repair.
+# Second repair round on the routed top, on the extraction of the first (7_eco), where every
+# net that the first round made has its wires. The first round judges its new nets by
+# wire-load models, which missed by 50 to 80 ps in run top 13. Slew and setup are repaired
+# first, then hold, and the touched nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route.tcl]
 load_design 7_eco.odb 7_eco.sdc
@@ -40,8 +30,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -setup_margin 5 -hold_margin 10
 
 # LEGALIZATION AND ROUTING
 eco_legalize $block $before {}

@@ -61,17 +61,15 @@ top-final: top-route
 	  build/dpd_tile/results/asap7/dpd_tile/base/7_eco.gds "=finish and gds" -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds
 
-# The clocks are balanced on the routed database first (eco_clock.tcl: port registers, tile
-# trunks, registers on upper tree nets), then the last slew, capacitance, setup and hold misses
-# are repaired, with only the touched nets routed again. The stage writes its own database,
-# netlist, SPEF and GDS.
+# The last slew, capacitance, setup and hold misses are repaired on the routed extraction, with
+# only the touched nets routed again and the clock network left alone. The stage writes its own
+# database, netlist, SPEF and GDS.
 TOP_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
 	build/dpd_tile/results/asap7/dpd_tile/base/7_eco.gds
 top-eco: top-final
-	@scripts/stage.sh $(TOP_WORK)/eco.done $(TOP_WORK)/final.done $(TOP_COMMON) flow/dpd_top/eco_clock.tcl flow/dpd_top/eco.tcl flow/dpd_top/eco_route.tcl -- \
+	@scripts/stage.sh $(TOP_WORK)/eco.done $(TOP_WORK)/final.done $(TOP_COMMON) flow/dpd_top/eco.tcl flow/dpd_top/eco_route.tcl -- \
 	  bash -c 'set -o pipefail && \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco_clock.tcl RUN_LOG_NAME_STEM=6_2_eco_clock && \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco.tcl RUN_LOG_NAME_STEM=7_eco && \
 	  GDS_ALLOW_EMPTY="fakeram.*" KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=dpd_top \
 	    -rd in_def=$(CURDIR)/$(TOP_RESULTS)/7_eco.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" \
@@ -79,8 +77,8 @@ top-eco: top-final
 	    -rd tech_file=$(CURDIR)/$(TOP_WORK)/objects/asap7/dpd_top/base/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_WORK)/eco_gds.log 2>&1'
 
-# A second round on the extraction of 7_eco: slew and setup with the delay cells barred, then
-# hold. Its detailed route runs on TOP_ECO_THREADS threads.
+# A second round on the extraction of 7_eco: slew and setup, then hold. Its detailed route runs
+# on TOP_ECO_THREADS threads.
 TOP_ECO_THREADS ?= 12
 top-eco-setup: top-eco
 	@scripts/stage.sh $(TOP_WORK)/eco_setup.done $(TOP_WORK)/eco.done $(TOP_COMMON) flow/dpd_top/eco_setup.tcl flow/dpd_top/eco_route.tcl -- \
