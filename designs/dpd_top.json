@@ -40,7 +40,9 @@
       "+test=reset_core",
       "+test=reset_mon",
       "+test=reset_both",
-      "+test=window_edge"
+      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=window_edge",
+      "+test=fifo_full"
     ]
   },
   "spec": "doc/spec.rst",

@@ -53,9 +53,10 @@ First review
        request and acknowledge show that both sides are held. Minimum reset
        lengths are given for that round trip.
      - Runs ``reset_core``, ``reset_mon`` and ``reset_both``: each reset alone
-       and both together, at minimum length, mid-traffic, started at several
-       phases of a pointer transfer, with a packet in the first cycle that
-       accepts one.
+       and both together, at minimum length, mid-traffic, started in every
+       cycle of a pointer transfer and of the request and acknowledge, with
+       a packet in the first cycle that accepts one. Run ``reset_start`` and
+       ``tests/random_start/run.sh`` from random flop states.
    * - R4
      - high
      - A tile whose gate closed right after a record strobe held
@@ -66,7 +67,9 @@ First review
        The top qualifies each tile output with a registered copy of that tile's
        gate enable. The FIFO has a full flag and counts its drops.
      - Run ``mute_phase``: mute raised in each phase of the record cycle with
-       observations running.
+       observations running. Run ``fifo_full`` fills the FIFO with a faster
+       ``mon_clk`` and checks that every refusal is counted and that
+       ``DROP_FULL`` saturates.
    * - R5
      - high
      - A configuration access to a muted tile opened its gate and clocked the

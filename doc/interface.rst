@@ -231,7 +231,7 @@ value clears one. A write to ``STATUS`` is an unknown address.
      - ``DROP_FULL``
      - 14
      - read, clear
-     - observations lost to a full crossing FIFO
+     - samples refused by a full crossing FIFO
    * - 0x03
      - ``DROP_LOOKUP``
      - 14
@@ -383,8 +383,13 @@ it was written after the later of the last core reset and the lane's last
 unmute.
 
 ``obs_*`` samples are taken at rising edges of ``mon_clk`` and cross into
-``core_clk`` through an 8-entry FIFO with Gray pointers. A sample that finds the
-FIFO full is dropped and counted in ``DROP_FULL``.
+``core_clk`` through an 8-entry FIFO with Gray pointers. A sample that is taken
+(not ignored) and finds the FIFO full is refused. It is never looked up, and
+``DROP_FULL`` counts it once, within the 48 ``core_clk`` cycles in which its
+lookup would have come. ``DROP_FULL`` saturates at 16,383 like every counter and
+holds that value until it is cleared. At the specified clocks the FIFO never
+fills, so ``DROP_FULL`` stays 0. With a faster ``mon_clk`` the count is exact
+as long as ``mon_clk`` stays slower than ``core_clk``.
 
 Samples are ignored, without a count, while the logic behind the port is in
 reset:

@@ -22,7 +22,9 @@ NumPy in int64, with saturation by clamping and arithmetic shifts, so a cycle
 costs about 0.15 ms.
 
 The monitor port is modelled at the edges of ``mon_clk`` with the bench's
-clocks: core edge k at 444 + 888k ps and monitor edge j at 2000 + 4000j ps.
+clocks: core edge k at 444 + 888k ps and monitor edge j at H(2j + 1) ps, where
+H is the run's half period of ``mon_clk``. H is 2000 ps (250 MHz) in every run
+except ``fifo_full``.
 The lookup itself is modelled by its accept rule and not by a FIFO, because the
 specification fixes the outcome and leaves the timing free. Each accepted
 sample reaches its tile with its epoch, held target, held state and sample
@@ -43,7 +45,9 @@ The vectors are built with::
 Names of runs may follow to build only those. The generator is deterministic
 (seeds come from the run names) and writes ``core_in.hex``, ``mon_in.hex``,
 ``core_exp.hex`` and ``meta.hex`` for each run. Fields are packed from bit 0
-and the spare top bits of each line are zero. All ten runs take about 6 s.
+and the spare top bits of each line are zero. Word 7 of ``meta.hex`` is the half
+period of ``mon_clk`` in ps, which the bench applies. All twelve runs take about
+40 s, of which ``fifo_full`` takes 19 s and ``reset_both`` 13 s.
 
 .. list-table::
    :header-rows: 1
@@ -74,21 +78,35 @@ and the spare top bits of each line are zero. All ten runs take about 6 s.
        overwrite, and around its write. Counters are read as sums.
      - R2, R7
    * - ``reset_core``
-     - 2,000
-     - Five core resets of 48 cycles, started 0 to 4 cycles after a
-       sample's first core edge. Packets at r+4 (ignored) and r+5.
+     - 5,900
+     - Eighteen core resets of 48 cycles, started 0 to 17 cycles after a
+       sample's first core edge, with a sample on every monitor edge.
+       Packets at r+4 (ignored) and r+5.
      - R3, S5
    * - ``reset_mon``
      - 2,400
      - Five monitor resets of 12 cycles with a sample on every monitor
        edge, preceded by 0 to 4 silent monitor cycles. ``STATUS`` is read
-       inside each reset.
+       inside each reset. With the first edge e that samples ``mon_rst_n``
+       high, the sample at e+1 must be ignored and the one at e+2 accepted.
      - R3
    * - ``reset_both``
-     - 3,400
-     - Both resets together, the core reset starting 4 cycles before to
-       4 cycles after the monitor reset. LMS steps after the last one.
+     - 47,300
+     - Both resets at their minimum lengths, the core reset starting in
+       every cycle from 47 before to 53 after the monitor reset's first
+       core edge. Then, after a reset of both, a core reset alone 1 to 36
+       core cycles or a monitor reset alone 1 to 9 monitor cycles after the
+       later end. LMS steps after the last reset.
      - R3, S5
+   * - ``reset_start``
+     - 3,900
+     - Written for a random start: the bench runs it with every flop
+       random (seed 5). The core reset alone comes first, with the monitor
+       idle and its domain never reset, then the monitor reset alone, then
+       both together. The LMS stays off until both have overlapped. Then
+       monitor traffic, LMS steps, and each reset alone in traffic with the
+       first packet and the first sample that the interface accepts.
+     - R3
    * - ``mute_phase``
      - 1,800
      - Lanes 0 to 3 muted and unmuted with the tile's first ``mute``
@@ -118,11 +136,24 @@ and the spare top bits of each line are zero. All ten runs take about 6 s.
        traffic, 40 packets back to back, field widths and counter clears.
        Lane 0 gets ``LMS_MU`` = 6 and an odd Q coefficient at tap 0.
      -
+   * - ``fifo_full``
+     - 75,000
+     - Stress run outside the specification's operating range, with
+       ``mon_clk`` at 1.11 GHz (0.9 ns). Four bursts of 300 cycles with a
+       sample on every monitor edge fill the FIFO, and exact samples between
+       them move the gains. The counters are read as sums after each burst.
+       Then lane 6 alone gets a sample on every edge for 70,500 cycles, and
+       ``DROP_FULL`` must read 16,383. A clear of the three sample counters,
+       one more burst and a sum read follow.
+     - R4
 
 The generator checks its own meta words: the full-load window has a valid DAC
 word on every lane and cycle, the muted window has none, the latency probe
 follows an idle gap, and the gain moves by an LMS step inside checked cycles
-of ``workload``, ``reset_both``, ``mute_access`` and ``dc_saturation``.
+of ``workload``, ``reset_both``, ``reset_start``, ``fifo_full``,
+``mute_access`` and ``dc_saturation``. It also checks that every sample that a
+case names exists and has exactly the stated outcome (the first samples after a
+monitor reset in ``reset_mon`` and ``reset_start``).
 
 What is compared
 ----------------
@@ -137,8 +168,9 @@ DAC bits) except these:
   taken before the reset.
 
 Every response is compared exactly except the counter reads of
-``window_edge``, where ``DROP_FULL``, ``DROP_LOOKUP`` and ``ACCEPTED`` are
-only compared as a sum (modes 2 and 3).
+``window_edge`` and ``fifo_full``, where ``DROP_FULL``, ``DROP_LOOKUP`` and
+``ACCEPTED`` are only compared as a sum (modes 2 and 3). The read of the
+saturated ``DROP_FULL`` in ``fifo_full`` is compared exactly.
 
 Samples whose outcome is open carry the held target over four as their value,
 so a kept sample adds sgn(0) = 0 to its accumulator. The gain and the DAC
@@ -169,9 +201,39 @@ counted within 10 cycles of the packet. The bench's monitor pauses around every
 read of the sample counters.
 
 The accumulators saturate at 22 bits, so the order of lookups could change a
-sum. The model refuses a run in which the magnitudes added to one accumulator
-reach 2^21. It also refuses an ``LMS_MU`` write while a sample that could be
-accepted for that lane may still reach the tile, 12 cycles after its lookup.
+sum. The model refuses a run in which the magnitudes of the nonzero steps
+added to one accumulator reach 2^21. It also refuses an ``LMS_MU`` write while
+a sample that could be accepted for that lane may still reach the tile, 12
+cycles after its lookup.
+
+Faster monitor clock
+--------------------
+
+``fifo_full`` drives ``mon_clk`` at 1.11 GHz, outside the specification's
+operating range, because at 250 MHz the FIFO cannot fill. The clock stays
+slower than ``core_clk``, where the interface states that ``DROP_FULL`` counts
+every refusal. The half period of 450 ps never puts a monitor edge on a core
+edge.
+
+Under this clock the model lets a sample be refused when eight or more samples
+were taken in the 54 core cycles before it (the lookup bound of 48 cycles, 2 of
+margin and 4 for the read pointer to reach the write side). Such a sample must
+carry its record's target over four, so that it moves no gain whether it is
+accepted or refused, and the generator refuses the run otherwise. Every such
+sample adds exactly one to the sum of ``DROP_FULL``, ``DROP_LOOKUP`` and
+``ACCEPTED``, which is what the bench compares. The model also refuses a sum
+that reaches 16,383, where saturation would make it depend on the split. The
+plant holds back an exact sample until the FIFO cannot be full, so the exact
+samples between the bursts keep moving the gains.
+
+The read of ``DROP_FULL`` after the overload is exact because saturation fixes
+it. A lane's single-port SRAM serves at most one lookup per cycle and none at
+its record write, which comes every fourth cycle. Over the S cycles since the
+clear at most S - (S/4 - 1) samples of lane 6 can have been looked up, and the
+others were refused. The model refuses the run unless this floor reaches
+16,383, and in ``fifo_full`` it is 16,580. At 0.9 ns about 0.99 samples arrive
+per core cycle against 0.75 lookups, so saturation takes about 70,000 cycles
+and cannot be reached much sooner with ``mon_clk`` below ``core_clk``.
 
 Readings of the specification
 -----------------------------
@@ -189,7 +251,9 @@ Where the specification leaves room, the model takes the reading below.
    * - ``obs_sample``
      - Signed 10-bit, as all arithmetic is two's complement.
    * - ``DROP_FULL``
-     - Stays 0, since one sample per ``mon_clk`` cycle never fills the FIFO.
+     - Stays 0 at the specified ``mon_clk``, since one sample per cycle of
+       it never fills the FIFO. Under the faster clock of ``fifo_full``, as
+       given above.
    * - Top register read
      - Returns the value from before edge t+1. Increments and clears at one
        edge are avoided.
@@ -213,8 +277,98 @@ check value 0xF4 of "123456789" and the CRC of a ``MUTE`` write (0x7E, also
 worked by long division), a latency of 6 cycles, a droop lag of 6 blocks, the
 held window of a record and the apply epochs. One more test runs 120 cycles of
 random blocks with gaps through a tile and recomputes every DAC word with
-scalar code from the equations of the specification. The last run gave
-12 passed, 0 failed.
+scalar code from the equations of the specification. Two tests cover the faster
+monitor clock: no sample is ever refused at 250 MHz, and at 1.11 GHz the ninth
+sample in a row may be refused while a sample after 56 quiet cycles may not.
+The saturation floor is checked at its edge: 76,384 samples of one lane in
+80,000 cycles give 16,383 refusals, and one sample fewer is refused as a
+stimulus. The last run gave 14 passed, 0 failed.
+
+Resets
+------
+
+Every reset in every run is at its minimum length, 48 ``core_clk`` cycles for
+``rst_n`` and 12 ``mon_clk`` cycles for ``mon_rst_n``. Every run except
+``reset_start`` begins with both together. The table gives the run that covers each rule of the statement
+of work on resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - rule
+     - runs
+     - how
+   * - Core reset alone in mid-traffic
+     - ``reset_core``, ``reset_start``
+     - Symbols on every cycle, packets, and samples on every monitor edge.
+   * - Monitor reset alone in mid-traffic
+     - ``reset_mon``, ``reset_start``
+     - Samples on every monitor edge, symbols and packets.
+   * - Access in the first accepted cycle after a core reset
+     - ``reset_core``, ``reset_both``, ``reset_start``
+     - A packet at r+4 must be ignored and the one at r+5 answered. Symbols
+       run on every cycle, so the block at r+5 is compared in the DAC words.
+   * - Access in the first accepted cycle after a monitor reset
+     - ``reset_mon``, ``reset_start``
+     - The sample at e+1 must be ignored and the one at e+2 accepted,
+       exactly. The counters and gains that follow are compared.
+   * - The same on the monitor port after a core reset, or after both
+     - not covered
+     - The interface leaves every sample free from 48 cycles before the core
+       reset until 64 cycles after ``fr_ready`` rises. The runs send
+       samples there that name records far ahead, and check only that they
+       leave no trace in the counters, gains and DAC words.
+   * - Both resets together from a random start
+     - ``reset_start`` (seed 5), ``tests/random_start/run.sh``
+     - ``reset_core``, ``reset_mon`` and ``reset_both`` begin with both
+       resets together, and the script runs them from random flops with
+       seeds 1 to 4. In ``reset_start`` both come together after each has
+       acted alone once, while the SRAM words and the registers that no
+       reset loads are still random.
+   * - Core reset alone from a random start
+     - ``reset_start`` and the script
+     - The core reset comes first with ``mon_rst_n`` high, and every
+       ``core_clk`` port is compared from line 4. The monitor stays idle and
+       the LMS off, because the monitor domain has not been reset.
+   * - Monitor reset alone from a random start
+     - ``reset_start`` and the script, in part
+     - The monitor domain's first reset comes alone while the core runs,
+       and every ``core_clk`` port is compared through it. The interface
+       does not say what the monitor port does after resets that never
+       overlapped, since only a reset of both zeroes the pointers, so the
+       run keeps the monitor idle until both have overlapped. That is not
+       covered.
+   * - Reset in each cycle of a transfer through the FIFO
+     - ``reset_core``, ``reset_mon``
+     - The core reset starts 0 to 17 cycles after a sample's first core
+       edge, across that sample's write, the two stages of the write
+       pointer, the read and the read pointer's return. The monitor reset
+       starts 1 to 5 monitor cycles after the last sample, across its write
+       and the read pointer's return.
+   * - Reset in each cycle of the reset handshake
+     - ``reset_both``
+     - With both at minimum length and the core reset starting in every
+       cycle from -47 to +53, the overlap runs from 1 to 48 cycles, so
+       either reset ends in every cycle of the request and acknowledge
+       (at most three cycles of each clock each way). A reset alone then
+       starts in every cycle of the release that follows a reset of both:
+       the core reset 1 to 36 core cycles and the monitor reset 1 to 9
+       monitor cycles after the later end.
+
+The bench's own runs start from all zeros, except ``reset_start``, whose
+plusargs add ``+verilator+rand+reset+2 +verilator+seed+5``. Verilator then gives
+every flop, memory word and SRAM bit of the design its own random value, and
+the later seed overrides the one that ``signoff`` puts first.
+``tests/random_start/run.sh`` (``make random-start``, and a step of CI) builds
+the bench with Verilator, ``--x-initial unique`` and the cell models of
+``tests/four_state/``, and runs the four reset runs with seeds 1 to 4. A copy of
+``reset_start`` whose lines 0 to 3 are compared with the outputs of an all-zero
+start must pass from zeros and fail from every seed, which shows that the seeds
+act. ``--selftest`` builds a copy of the RTL whose ``MUTE`` register has lost
+its reset; ``reset_start`` must pass from zeros and fail from seed 1. The
+script's last run, on f28c3f1 with these runs added, gave 21 passed, 0 failed,
+and its self-test 2 passed, 0 failed.
 
 Mutants
 -------
@@ -222,9 +376,11 @@ Mutants
 ``signoff run`` with ``--only mutants`` draws 30 mutants over all modules and
 20 in control logic at each level. Every survivor of the default draw got a
 run that fails with it, or stays with the reason that no run can show it.
-With the runs above the tile catches 30 of 30 and 20 of 20, and the top 27 of
-30 and 17 of 20. Each targeted change was also applied by hand to a copy of
-the RTL, and the run named below failed with it.
+With the runs above the tile catches 30 of 30 and 20 of 20. The top catches 27
+of 30 and 19 of 20 (``--only mutants`` on f28c3f1 with ``fifo_full`` and the
+reset runs added), and its survivors are mutants 8, 13 and 27 of the first
+draw and 105 of the second. Each targeted change was also applied by hand to a
+copy of the RTL, and the run named below failed with it.
 
 .. list-table::
    :header-rows: 1
@@ -289,11 +445,15 @@ the RTL, and the run named below failed with it.
        lane's count, so no lookup uses the address before the next slot
        loads it.
    * - top
-     - ``dpd_obs_fifo.sv`` line 203: the seen drop toggle stuck at 0;
-       ``dpd_cfg_engine.sv`` line 147: ``DROP_FULL`` does not saturate
-     - Unreachable at the specified clocks. The FIFO takes at most one
-       sample per ``mon_clk`` cycle (4.5 core cycles) and is read on three
-       core cycles of four, so it never fills and ``DROP_FULL`` stays 0.
+     - ``dpd_obs_fifo.sv`` line 203: the seen drop toggle stuck at 0
+     - ``fifo_full``. Once the first refusal has flipped the toggle,
+       ``DROP_FULL`` counts on every cycle, and the sum read after the
+       first burst is 76 too high. At the specified clocks the FIFO never
+       fills, which is why no other run can show it.
+   * - top
+     - ``dpd_cfg_engine.sv`` line 147: ``DROP_FULL`` does not saturate
+     - ``fifo_full``. The overload refuses 16,681 samples, so the counter
+       wraps and reads 297 where 16,383 is expected.
    * - top
      - ``dpd_obs_fifo.sv`` line 102: the monitor side leaves the zeroed
        state without waiting for its own reset to end
@@ -339,7 +499,9 @@ broken input.
    * - ``scripts/idle_power.sh``
      - the idle-power ratio: activity of the workload run on the final
        netlists, standard-cell power at TT with the SPEF files, muted window
-       over full-load window
+       over full-load window. It prints both windows for the top's clock
+       network, registers and combinational cells and for each tile, and
+       fails on any driver of a loaded net without parasitics
      - ``--selftest``: the two windows exchanged
    * - ``scripts/vt_mix.tcl``
      - SLVT share of the standard cells of a database

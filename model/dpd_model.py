@@ -15,8 +15,7 @@ GROUPS = 4
 # TESTBENCH CLOCKS
 CORE_PERIOD_PS = 888
 CORE_FIRST_PS = 444
-MON_PERIOD_PS = 4000
-MON_FIRST_PS = 2000
+MON_HALF_PS = 2000              # the specified 250 MHz
 
 # TOP TIMING
 TOP_ACCESS_DELAY = 1
@@ -40,6 +39,10 @@ COUNT_LAG = 4
 DELIVERY_BOUND = 12
 CRC_COUNT_WINDOW = (1, 10)
 STATUS_SETTLE = 8
+
+# CROSSING FIFO
+FIFO_DEPTH = 8
+POINTER_RETURN = 4              # core cycles for the read pointer to reach the write side
 
 # TILE REGISTERS
 COEF_A = 0x00
@@ -67,11 +70,13 @@ COUNTER_MAX = 16383
 ACCEPT = "accept"
 DROP = "drop"
 IGNORED = "ignored"
-OUTCOME_ORDER = {ACCEPT: 0, DROP: 1, IGNORED: 2}
+REFUSED = "refused"
+OUTCOME_ORDER = {ACCEPT: 0, DROP: 1, IGNORED: 2, REFUSED: 3}
 OUTCOME_COUNTS = {
     ACCEPT: {ACCEPTED: 1},
     DROP: {DROP_LOOKUP: 1},
     IGNORED: {},
+    REFUSED: {DROP_FULL: 1},
 }
 
 # Gray codes 00, 01, 10, 11 in that order
@@ -86,8 +91,30 @@ def core_time(edge):
     return CORE_FIRST_PS + CORE_PERIOD_PS * edge
 
 
+# A stress run may drive mon_clk faster than specified. The run sets its half period before
+# anything else is built, and every monitor time below follows it.
+monitor_half_ps = MON_HALF_PS
+
+
+def set_monitor_clock(half_ps):
+    global monitor_half_ps
+    monitor_half_ps = half_ps
+
+
+def monitor_stressed():
+    return monitor_half_ps < MON_HALF_PS
+
+
+def mon_period():
+    return 2 * monitor_half_ps
+
+
 def mon_time(edge):
-    return MON_FIRST_PS + MON_PERIOD_PS * edge
+    return monitor_half_ps * (2 * edge + 1)
+
+
+def mon_edge_before(time_ps):
+    return (time_ps - mon_time(0)) // mon_period()
 
 
 def core_edge_after(time_ps):
@@ -206,8 +233,9 @@ class Tiles:
         self.rec_state = np.zeros(LANES, np.int64)
         self.acc = np.zeros((LANES, EPOCH_SLOTS), np.int64)
 
-        # Sum of |t| taken into each accumulator since it was cleared. Below 2^21 the
-        # saturation of the sum cannot act, so the order of the observations is free.
+        # Sum of |t| of the nonzero steps taken into each accumulator since it was cleared.
+        # Below 2^21 the saturation of the sum cannot act, so the order of the observations
+        # is free.
         self.acc_load = np.zeros((LANES, EPOCH_SLOTS), np.int64)
 
     def read_register(self, lane, register):
@@ -304,7 +332,8 @@ class Tiles:
             error = sample - (lms_target >> 2)
             step = lms_state >> (8 + int(self.lms_mu[lane]))
             acc[lane, epoch] = clamp(int(acc[lane, epoch]) - sign(error) * step, 22)
-            acc_load[lane, epoch] += abs(step)
+            if error:
+                acc_load[lane, epoch] += abs(step)
             if acc_load[lane, epoch] >= 1 << 21:
                 raise StimulusError(f"lane {lane} epoch {epoch}: the accumulator could saturate, "
                                     "so its sum would depend on the order of lookups")
@@ -438,6 +467,7 @@ class Observation:
         self.first = core_edge_after(self.time)
         self.last = self.first + LOOKUP_BOUND
         self.due = self.last + LOOKUP_MARGIN + 1
+        self.refusable = False          # may find the crossing FIFO full
         self.outcomes = None
         self.record = None
 
@@ -509,6 +539,8 @@ class Top:
         self.mon_rst_history = []
         self.mon_resets = []
         self.pending = []
+        self.taken = []                 # every sample that was not ignored, in port order
+        self.saturation_floors = []
         self.count_events = []
         self.cleared = {register: -1 for register in COUNTERS}
         self.accepted_windows = []
@@ -548,11 +580,13 @@ class Top:
         return None
 
     def status(self, lane, index, lookup, delay, taken):
-        for start, end in self.resets:
-            if start + 2 <= lookup and core_time(start) > taken:
+        # Resets do not overlap, so only the latest one that has acted by the lookup matters.
+        for start, end in reversed(self.resets):
+            if start + 2 > lookup:
+                continue
+            if core_time(start) > taken or end is None or lookup <= end + 1:
                 return IGNORED, None
-            if start + 2 <= lookup and (end is None or lookup <= end + 1):
-                return IGNORED, None
+            break
         era = self.era_at(lookup)
         if era is None or self.mute_after(lane, lookup - 1):
             return DROP, None
@@ -603,15 +637,14 @@ class Top:
         for mon_start, mon_end in self.mon_resets:
             low = mon_time(mon_start)
             high = None if mon_end is None else mon_time(mon_end)
+            if low > time or (high is not None and time > high + FREE_AFTER_READY * CORE_PERIOD_PS):
+                continue
             overlap = any(
                 core_time(start) <= (high if high is not None else time)
                 and (end is None or core_time(end) >= low)
                 for start, end in self.resets)
-            if overlap and low <= time:
-                if high is None:
-                    return None
-                if time <= high + FREE_AFTER_READY * CORE_PERIOD_PS:
-                    return True
+            if overlap:
+                return None if high is None else True
         return False
 
     def _outcomes(self, observation):
@@ -647,6 +680,8 @@ class Top:
             found = self._outcomes(observation)
             if free:
                 found.add((IGNORED, None))
+            if observation.refusable:
+                found.add((REFUSED, None))
             outcomes = {outcome for outcome, _ in found}
             records = {record for outcome, record in found if outcome == ACCEPT}
             later = [start for start, _ in self.resets if core_time(start) > observation.time]
@@ -667,6 +702,8 @@ class Top:
             if len(found) > 1:
                 describe = (f"sample at mon edge {observation.mon_edge} (lane {observation.lane}, "
                             f"index {observation.index})")
+                if observation.refusable and not observation.free:
+                    raise StimulusError(f"{describe}: may find the FIFO full, so its effect is open")
                 if not (observation.free or free):
                     raise StimulusError(f"{describe}: outcome left open by the specification "
                                         f"({sorted(outcomes)})")
@@ -760,8 +797,28 @@ class Top:
         if not self.mon_rst_history[mon_edge - 2]:
             return IGNORED
         observation = Observation(mon_edge, lane, index, sample, free)
+        observation.refusable = self.crowded(mon_edge)
         self.pending.append(observation)
+        self.taken.append(observation)
         return observation
+
+    def crowded(self, mon_edge):
+        """True when a sample taken at this monitor edge may find the crossing FIFO full.
+
+        At the specified mon_clk the FIFO never fills. Under a faster mon_clk every entry has
+        left the FIFO within the lookup bound of its port edge, and the write side learns of
+        it a few cycles later. So the FIFO can only be full when FIFO_DEPTH samples or more
+        were taken within that time before this one.
+        """
+        if not monitor_stressed():
+            return False
+        since = mon_time(mon_edge) - (LOOKUP_BOUND + LOOKUP_MARGIN + POINTER_RETURN) * CORE_PERIOD_PS
+        recent = 0
+        for observation in reversed(self.taken):
+            if observation.time <= since:
+                break
+            recent += 1
+        return recent >= FIFO_DEPTH
 
     # CORE EDGE
 
@@ -927,7 +984,9 @@ class Top:
                 packet.value = 0
         else:
             packet.value = self.counters[register]
-            if packet.check == "exact" and not self.counters_known([(register, edge)]):
+            if packet.check == "saturated":
+                packet.value = self._saturated(register, edge)
+            elif packet.check == "exact" and not self.counters_known([(register, edge)]):
                 raise StimulusError(f"counter {register} read at edge {edge} while its value is open")
             if packet.check in ("sum", "sum_end"):
                 self.sum_reads.append((register, edge, packet.value))
@@ -936,8 +995,43 @@ class Top:
                     if not self.counters_known(reads):
                         raise StimulusError(f"counter sum read at edge {edge} while the sum is open")
                     packet.group_total = sum(value for _, _, value in self.sum_reads)
+                    if packet.group_total >= COUNTER_MAX:
+                        raise StimulusError(f"counter sum read at edge {edge} reaches the counters' limit, "
+                                            "so it depends on how the samples split")
                     self.sum_reads = []
         return mute_next
+
+    def _saturated(self, register, edge):
+        """DROP_FULL read after an overload: the fewest refusals that the lookup's pace allows
+        since the last clear must reach the counter's limit."""
+        if register != DROP_FULL:
+            raise StimulusError("only DROP_FULL is read as saturated")
+        cleared = self.cleared[DROP_FULL]
+        if self.era is None or cleared < self.era + RECORD_START:
+            raise StimulusError(f"DROP_FULL cleared at edge {cleared}, before the record writes run")
+
+        # A lane's single-port SRAM serves one lookup per cycle and none at its record write,
+        # which comes every RECORD_SPACING cycles while the lane runs.
+        span = edge - cleared
+        lookups = span - (span // RECORD_SPACING - 1)
+        taken = [0] * LANES
+        for observation in reversed(self.taken):
+            if observation.first <= cleared + 1:
+                break
+            if observation.last + LOOKUP_MARGIN + COUNT_LAG < edge - 1:
+                taken[observation.lane] += 1
+        floor = 0
+        for lane in range(LANES):
+            if taken[lane] <= lookups:
+                continue
+            if self.mute_after(lane, edge) or self.last_unmute(lane, edge) > cleared:
+                raise StimulusError(f"lane {lane} muted while DROP_FULL is driven to saturation")
+            floor += taken[lane] - lookups
+        self.saturation_floors.append((edge, floor))
+        if floor < COUNTER_MAX:
+            raise StimulusError(f"DROP_FULL read at edge {edge}: at least {floor} refusals, "
+                                f"fewer than {COUNTER_MAX}")
+        return COUNTER_MAX
 
     def _outputs(self, edge, applied):
         return {

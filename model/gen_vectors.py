@@ -12,15 +12,16 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from dpd_model import (  # noqa: E402
     ACCEPT, ACCEPTED, COEF_A, COEF_B, COMMIT, CORE_PERIOD_PS, COUNTERS, CRC_ERRORS, DROOP_SHIFT,
     DROP, DROP_FULL, DROP_LOOKUP, FREE_AFTER_READY, GAIN, IGNORED, INDEX_MODULO, LANES, LMS_ENABLE,
-    LMS_MU, LOOKUP_BOUND, MON_PERIOD_PS, MUTE, POLARIZATIONS, READY_DELAY, RECORD_DEPTH, RECORD_SPACING,
-    RECORD_START, SAMPLES, STATE, TAPS, TILE_ACCESS_DELAY, UNIT_ALL, UNIT_TOP, StimulusError, Top,
-    clamp, core_edge_after, core_time, decode_word, make_word, mon_time,
+    LMS_MU, LOOKUP_BOUND, MON_HALF_PS, MUTE, POLARIZATIONS, READY_DELAY, RECORD_DEPTH, RECORD_SPACING,
+    RECORD_START, REFUSED, SAMPLES, STATE, TAPS, TILE_ACCESS_DELAY, UNIT_ALL, UNIT_TOP, StimulusError,
+    Top, clamp, core_edge_after, core_time, decode_word, make_word, mon_period, mon_time,
+    set_monitor_clock,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 NONE = 0xFFFFFFFF
-RSP_MODES = {"none": 0, "exact": 1, "sum": 2, "sum_end": 3}
+RSP_MODES = {"none": 0, "exact": 1, "saturated": 1, "sum": 2, "sum_end": 3}
 CODE_PLUS3 = 0b1010             # I and Q rails both at +3
 CODE_MINUS3 = 0b0000
 RAIL_CODE = {-3: 0b00, -1: 0b01, 1: 0b11, 3: 0b10}
@@ -56,7 +57,7 @@ class Run:
         self.codes = self.rng.integers(0, 16, size=(cycles, POLARIZATIONS, SAMPLES), dtype=np.uint8)
         self.cfg = {}
         last_time = core_time(cycles - 1) + CORE_PERIOD_PS
-        self.mon_lines = (last_time - mon_time(0)) // MON_PERIOD_PS + 1
+        self.mon_lines = (last_time - mon_time(0)) // mon_period() + 1
         self.mon_rst_n = np.ones(self.mon_lines, bool)
         self.traffic = []
         self.pauses = []
@@ -64,6 +65,7 @@ class Run:
         self.muted = None
         self.latency_probe = None
         self.gain_change = None
+        self.expected_samples = {}
 
     # RESETS
 
@@ -174,6 +176,15 @@ class Run:
         self.traffic.append(Traffic("plant", start, end, lanes, latency_ns=latency_ns,
                                     plant_gain=plant_gain, noise=noise, during_reset=during_reset))
 
+    def burst(self, start, end, lanes=range(LANES), latency_ns=(150, 850)):
+        """A sample on every monitor edge, each carrying its record's target over four, so
+        that it moves no gain whether it is accepted or refused."""
+        self.traffic.append(Traffic("burst", start, end, lanes, latency_ns=latency_ns))
+
+    def expect_sample(self, mon_edge, outcome):
+        """The sample at this monitor edge must exist and have exactly this outcome."""
+        self.expected_samples[mon_edge] = outcome
+
     def probe(self, start, end, kind, offsets, lanes=range(LANES)):
         self.traffic.append(Traffic(kind, start, end, lanes, offsets=list(offsets)))
 
@@ -272,9 +283,9 @@ class Schedule:
                 return True
         for mon_start, mon_end in self.mon_resets:
             low, high = mon_time(mon_start), mon_time(mon_end)
-            overlap = any(core_time(start) <= high and core_time(end) >= low for start, end in self.resets)
-            if overlap and low <= time <= \
-                    high + (FREE_AFTER_READY + 4) * CORE_PERIOD_PS:
+            if not low <= time <= high + (FREE_AFTER_READY + 4) * CORE_PERIOD_PS:
+                continue
+            if any(core_time(start) <= high and core_time(end) >= low for start, end in self.resets):
                 return True
         return False
 
@@ -349,7 +360,11 @@ class MonitorSource:
             return None
         lane = lanes[int(self.rng.integers(len(lanes)))]
 
-        if traffic.kind == "plant":
+        # Under a stressed mon_clk an exact sample waits until the FIFO cannot be full.
+        if traffic.kind != "burst" and self.top.crowded(mon_edge):
+            return None
+
+        if traffic.kind in ("plant", "burst"):
             low, high = traffic.options["latency_ns"]
             history = (time_ps - core_time(era + RECORD_START + RECORD_SPACING)) // 1000
             if history < low:
@@ -360,6 +375,8 @@ class MonitorSource:
             log = self.top.logs.get(era)
             if number < 0 or log is None or number >= len(log.produced):
                 return None
+            if traffic.kind == "burst":
+                return lane, number % INDEX_MODULO, None, True
             return lane, number % INDEX_MODULO, self._plant(era, number, lane, traffic), False
 
         if traffic.kind == "stale":
@@ -395,7 +412,7 @@ class MonitorSource:
         self.lines[mon_edge] = (mon_rst_n, 1, lane, index, 0 if sample is None else sample)
 
     def finish(self):
-        summary = {ACCEPT: 0, DROP: 0, IGNORED: 0, "open": 0, "late": 0}
+        summary = {ACCEPT: 0, DROP: 0, IGNORED: 0, REFUSED: 0, "open": 0, "late": 0}
         for mon_edge, result in self.samples.items():
             if result == IGNORED:
                 summary[IGNORED] += 1
@@ -485,6 +502,17 @@ def validate(run, result):
         valid = result["dac_valid"][:, 0]
         if valid[probe + 1:probe + 5].any() or not valid[probe + 5]:
             raise StimulusError("latency probe does not follow an idle gap")
+    samples = result["source"].samples
+    for mon_edge, outcome in sorted(run.expected_samples.items()):
+        found = samples.get(mon_edge)
+        if found is None:
+            raise StimulusError(f"no sample at monitor edge {mon_edge}")
+        if IGNORED in (found, outcome):
+            if found != outcome:
+                raise StimulusError(f"sample at monitor edge {mon_edge} is not {outcome}")
+        elif found.outcomes != {outcome}:
+            raise StimulusError(f"sample at monitor edge {mon_edge} has outcomes {found.outcomes}, "
+                                f"not exactly {outcome}")
     if run.gain_change is not None:
         start, end = run.gain_change
         changed = result["applied"][start:end].any(axis=1) & check[start:end]
@@ -512,7 +540,7 @@ def byte_nibbles(data):
     return np.stack((data >> 4, data & 0xF), axis=-1).reshape(data.shape[0], -1)
 
 
-def write_vectors(run, result, directory):
+def write_vectors(run, result, directory, mon_half_ps):
     directory.mkdir(parents=True, exist_ok=True)
     cycles = run.cycles
 
@@ -548,18 +576,20 @@ def write_vectors(run, result, directory):
     meta = [cycles, run.mon_lines,
             edge_or_none(run.load and run.load[0]), edge_or_none(run.load and run.load[1]),
             edge_or_none(run.muted and run.muted[0]), edge_or_none(run.muted and run.muted[1]),
-            edge_or_none(run.latency_probe), 0]
+            edge_or_none(run.latency_probe), mon_half_ps]
     (directory / "meta.hex").write_text("".join(f"{word:08x}\n" for word in meta))
 
 
 def generate(name, out):
     started = time.time()
     module = load_case(name)
+    half_ps = getattr(module, "MON_HALF_PS", MON_HALF_PS)
+    set_monitor_clock(half_ps)
     run = Run(name, module.CYCLES, zlib.crc32(name.encode()))
     module.build(run)
     result = simulate(run)
     validate(run, result)
-    write_vectors(run, result, out / name)
+    write_vectors(run, result, out / name, half_ps)
     summary = result["summary"]
     top = result["top"]
     responses = int(result["rsp_valid"].sum())
@@ -570,6 +600,10 @@ def generate(name, out):
           f"ignored {summary[IGNORED]} open {summary['open']} unresolved {summary['late']}, "
           f"{changes} gain steps, final gains {top.tiles.gain.tolist()}, "
           f"{time.time() - started:.1f} s")
+    if half_ps != MON_HALF_PS:
+        floors = ", ".join(f"at least {floor} at edge {edge}" for edge, floor in top.saturation_floors)
+        print(f"{name}: mon_clk half period {half_ps} ps, outside the specification; "
+              f"DROP_FULL refusals {floors or 'not read as saturated'}")
     return run.cycles
 
 

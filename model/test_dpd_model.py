@@ -6,8 +6,9 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from dpd_model import (  # noqa: E402
-    ACCEPT, COEF_A, COEF_B, COMMIT, DROOP_SHIFT, DROP, GAIN, GRAY_LEVEL, HISTORY, LANES, POLARIZATIONS,
-    SAMPLES, TAPS, Tiles, Top, core_time, crc8, make_word,
+    ACCEPT, COEF_A, COEF_B, COMMIT, COUNTER_MAX, DROOP_SHIFT, DROP, DROP_FULL, GAIN, GRAY_LEVEL, HISTORY,
+    LANES, MON_HALF_PS, POLARIZATIONS, SAMPLES, TAPS, Observation, StimulusError, Tiles, Top, core_edge_after,
+    core_time, crc8, make_word, mon_edge_before, set_monitor_clock,
 )
 
 NO_LANES = np.zeros(LANES, bool)
@@ -197,6 +198,47 @@ def test_apply_epoch():
             applies[edge + 1] = top.apply_epoch
     # records 0 and 64 are taken at edges 56 and 312
     assert applies == {72: 3, 328: 4}
+
+
+def samples_on_every_edge(top, edges):
+    top.observe(0, True, False)
+    top.observe(1, True, False)
+    return [top.observe(mon_edge, True, True, 0, 0, 0).refusable for mon_edge in range(2, edges)]
+
+
+def test_fifo_refusal_rule():
+    assert not any(samples_on_every_edge(Top(), 40))
+    set_monitor_clock(450)
+    try:
+        top = Top()
+        assert samples_on_every_edge(top, 40) == [False] * 8 + [True] * 30
+        # A silence longer than the lookup bound and the pointer's return empties the FIFO.
+        quiet = mon_edge_before(core_time(core_edge_after(top.taken[-1].time) + 56)) + 1
+        for mon_edge in range(40, quiet):
+            top.observe(mon_edge, True, False)
+        assert top.observe(quiet, True, True, 0, 0, 0).refusable is False
+    finally:
+        set_monitor_clock(MON_HALF_PS)
+
+
+def test_saturation_floor():
+    # 80,000 cycles hold at most 60,001 lookups of one lane, so 76,384 samples for it must
+    # leave 16,383 refused, and one sample fewer may leave 16,382.
+    set_monitor_clock(450)
+    try:
+        top = Top()
+        top.era = 0
+        top.cleared[DROP_FULL] = 100
+        first = mon_edge_before(core_time(102)) + 1
+        for count, saturated in ((76383, False), (76384, True)):
+            top.taken = [Observation(mon_edge, 6, 0, None, True) for mon_edge in range(first, first + count)]
+            try:
+                value = top._saturated(DROP_FULL, 80100)
+            except StimulusError:
+                value = None
+            assert value == (COUNTER_MAX if saturated else None), (count, value)
+    finally:
+        set_monitor_clock(MON_HALF_PS)
 
 
 def main():

@@ -32,6 +32,8 @@ step four-state scripts/four_state.sh
 step four-state-selftest scripts/four_state.sh --selftest
 step bench-selftest tests/bench_selftest/run.sh
 step vectors make --no-print-directory vectors
+step random-start tests/random_start/run.sh
+step random-start-selftest tests/random_start/run.sh --selftest
 step tile-function signoff run signoff/dpd_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/tile
 step top-function signoff run signoff/dpd_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top
 

@@ -3,8 +3,8 @@
 
 module dpd_top_tb;
 
-  localparam int CORE_DEPTH = 40960;
-  localparam int MON_DEPTH = 12288;
+  localparam int CORE_DEPTH = 81920;
+  localparam int MON_DEPTH = 81920;
   localparam int REPORT_LIMIT = 20;
   localparam logic [31:0] NONE = 32'hffffffff;
 
@@ -105,6 +105,7 @@ module dpd_top_tb;
   // RUN STATE
   string test_name;
   int half_ps;
+  int mon_half_ps;
   int core_lines;
   int mon_lines;
   int mismatches = 0;
@@ -164,6 +165,7 @@ module dpd_top_tb;
     folder = {"build/vectors/", test_name};
     meta[0] = '0;
     meta[1] = '0;
+    meta[7] = '0;
     $readmemh({folder, "/meta.hex"}, meta);
     core_lines = int'(meta[0]);
     mon_lines = int'(meta[1]);
@@ -209,6 +211,11 @@ module dpd_top_tb;
     idle_start = edge_or_none(meta[4]);
     idle_end = edge_or_none(meta[5]);
     probe_edge = edge_or_none(meta[6]);
+    mon_half_ps = int'(meta[7]);
+    if ($isunknown(meta[7]) || meta[7] == '0) begin
+      $display("ERROR meta.hex gives no mon_clk half period");
+      return;
+    end
     if ((load_start < 0) != (load_end < 0) || load_end < load_start || (load_start >= 0 && load_end == load_start)
         || (idle_start < 0) != (idle_end < 0) || idle_end < idle_start) begin
       $display("ERROR meta.hex gives a window with one end missing or reversed");
@@ -370,14 +377,15 @@ module dpd_top_tb;
     end
 
     if (loaded) begin
-      $display("test %s: %0d core lines, %0d monitor lines, half period %0d ps", test_name, core_lines, mon_lines, half_ps);
+      $display("test %s: %0d core lines, %0d monitor lines, half periods %0d ps (core_clk) and %0d ps (mon_clk)",
+               test_name, core_lines, mon_lines, half_ps, mon_half_ps);
       fork
         forever begin
           #(half_ps / 1000.0);
           core_clk = ~core_clk;
         end
         forever begin
-          #2.0;
+          #(mon_half_ps / 1000.0);
           mon_clk = ~mon_clk;
         end
         begin

@@ -6,6 +6,8 @@ from pathlib import Path
 CORE_LINES = 300
 MON_LINES = 80
 HALF_PS = 444
+MON_HALF_PS = 2000
+FAST_MON_HALF_PS = 1000
 RESET_END = 50           # first edge that samples rst_n high
 GAP = range(150, 160)    # idle gap before the latency probe
 TRAFFIC = range(60, 261)
@@ -23,7 +25,7 @@ def packet(write, unit, register, data):
     return (write << 31) | (unit << 27) | (register << 22) | ((data & 0x3FFF) << 8) | 0x5A
 
 
-def build(rng):
+def build(rng, mon_half_ps=MON_HALF_PS):
     # CORE INPUTS
     rst_n = [0 if edge < RESET_END else 1 for edge in range(CORE_LINES)]
     fr_valid = [1 if edge in TRAFFIC and edge not in GAP else 0 for edge in range(CORE_LINES)]
@@ -50,7 +52,7 @@ def build(rng):
     def observed_sum(edge):
         total = 0
         for line, (reset, valid, lane, index, sample) in enumerate(mon):
-            if 2000 + 4000 * line >= core_edge_ps(edge):
+            if mon_half_ps * (2 * line + 1) >= core_edge_ps(edge):
                 break
             if not reset:
                 total = 0
@@ -140,7 +142,7 @@ def main():
     root = Path(sys.argv[1])
     rng = random.Random(7)
     rst_n, fr_valid, fr_data, packets, mon, expected = build(rng)
-    meta = [len(rst_n), len(mon), *LOAD, *IDLE, PROBE, 0]
+    meta = [len(rst_n), len(mon), *LOAD, *IDLE, PROBE, MON_HALF_PS]
     cases = {"clean": (expected, meta)}
 
     # Mode 3 response with its expected sum off by one
@@ -149,16 +151,24 @@ def main():
     wrong_sum[last]["rsp_data"] += 1 << 8
     cases["wrong_sum"] = (wrong_sum, meta)
 
-    no_figures = [len(rst_n), len(mon), NONE, NONE, NONE, NONE, NONE, 0]
+    no_figures = [len(rst_n), len(mon), NONE, NONE, NONE, NONE, NONE, MON_HALF_PS]
     cases["no_windows"] = (expected, no_figures)
-    cases["lost_probe"] = (expected, [*meta[:6], 280, 0])
-    cases["too_long"] = (expected, [40961, len(mon), *meta[2:]])
-    cases["too_many_mon"] = (expected, [len(rst_n), 12289, *meta[2:]])
+    cases["lost_probe"] = (expected, [*meta[:6], 280, MON_HALF_PS])
+    cases["too_long"] = (expected, [81921, len(mon), *meta[2:]])
+    cases["too_many_mon"] = (expected, [len(rst_n), 81921, *meta[2:]])
+    cases["no_monitor_clock"] = (expected, [*meta[:7], 0])
     cases["short_file"] = (expected, [len(rst_n) + 1, len(mon), *meta[2:]])
     cases["long_file"] = (expected, [len(rst_n) - 1, len(mon), *meta[2:]])
 
     for name, (lines, words) in cases.items():
         write(root / name, rst_n, fr_valid, fr_data, packets, mon, lines, words)
+
+    # The same stimulus on a mon_clk of twice the rate changes the monitor sums. The vectors that
+    # expect the sums of the specified clock must then fail.
+    _, _, _, _, _, fast = build(random.Random(7), FAST_MON_HALF_PS)
+    write(root / "fast_monitor", rst_n, fr_valid, fr_data, packets, mon, fast, [*meta[:7], FAST_MON_HALF_PS])
+    write(root / "fast_monitor_wrong", rst_n, fr_valid, fr_data, packets, mon, expected,
+          [*meta[:7], FAST_MON_HALF_PS])
 
     # A file written in another layout leaves its pad bits set.
     shutil.copytree(root / "clean", root / "shifted", dirs_exist_ok=True)

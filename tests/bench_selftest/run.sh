@@ -72,6 +72,9 @@ check clean verilator PASS \
 check clean_random_start verilator PASS "!MISMATCH" -- +verilator+rand+reset+2 +verilator+seed+5 +test=clean
 check clean_icarus icarus PASS "^FIGURE latency_cycles 6$" "!MISMATCH" -- +test=clean
 check no_windows verilator PASS "!FIGURE" -- +test=no_windows
+check fast_monitor verilator PASS "half periods 444 ps \(core_clk\) and 1000 ps \(mon_clk\)" "!MISMATCH" \
+  -- +test=fast_monitor
+check fast_monitor_icarus icarus PASS "!MISMATCH" -- +test=fast_monitor
 
 # FAULTS IN THE DESIGN
 check dac_bit verilator FAIL "MISMATCH edge 200 dac_data lane 3 sample 9 expected a7 got 87" -- +test=clean +fault=dac_bit
@@ -97,6 +100,8 @@ check short_file verilator FAIL "fewer lines" -- +test=short_file
 check long_file verilator FAIL "more lines" -- +test=long_file
 check pad_bits verilator FAIL "pad bits" -- +test=shifted
 check missing_vectors verilator FAIL "missing" -- +test=missing
+check no_monitor_clock verilator FAIL "no mon_clk half period" -- +test=no_monitor_clock
+check fast_monitor_wrong verilator FAIL "MISMATCH edge 90 fr_rsp_data " -- +test=fast_monitor_wrong
 check no_test verilator FAIL "no \+test" --
 
 echo "$passed passed, $failed failed"

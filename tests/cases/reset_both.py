@@ -1,9 +1,48 @@
 from dpd_model import (
-    CRC_ERRORS, DROP_LOOKUP, GAIN, MON_PERIOD_PS, MUTE, STATUS, UNIT_TOP, core_edge_after, core_time,
+    CRC_ERRORS, DROP_LOOKUP, GAIN, MUTE, STATUS, UNIT_TOP, core_edge_after, core_time, mon_edge_before,
     mon_time,
 )
 
-CYCLES = 3400
+# The core reset starts in every cycle from 47 before to 53 after the monitor reset's first core
+# edge. The two overlap by 1 to 48 cycles, so either one ends in every cycle of the request and
+# acknowledge. Then one reset starts in every cycle of the release that follows a reset of both:
+# the core reset 1 to 36 core cycles and the monitor reset 1 to 9 monitor cycles after the later
+# end.
+OFFSETS = range(-47, 54)
+CORE_LATE = range(1, 37)
+MON_LATE = range(1, 10)
+TAIL = 1700
+CYCLES = 47300
+
+
+def first_accesses(run, release, lane):
+    run.read(release + 4, UNIT_TOP, MUTE)
+    edge = run.sequence(release + 5, [("r", lane, GAIN), ("r", UNIT_TOP, CRC_ERRORS)])
+    run.configure(edge, mu=0)
+
+
+def settle(run, end):
+    run.write(end + 130, UNIT_TOP, DROP_LOOKUP, 0)
+    run.read_counters(end + 150)
+    run.read(end + 155, UNIT_TOP, STATUS)
+    return end + 220
+
+
+def both(run, edge, offset, accesses=True):
+    """Both resets, the earlier one starting at edge and the core reset offset cycles after the
+    monitor reset's first core edge. Returns the later of the two ends."""
+    mon_start = mon_edge_before(core_time(edge - min(0, offset)))
+    start = core_edge_after(mon_time(mon_start)) + offset
+    earlier = min(start, core_edge_after(mon_time(mon_start)))
+    lane = offset % 8
+    run.sequence(earlier - 60, [("w", lane, GAIN, 1500), ("r", lane, GAIN)])
+    run.read(earlier - 5, UNIT_TOP, MUTE)
+
+    mon_release = run.mon_reset(mon_start)
+    release = run.core_reset(start)
+    if accesses:
+        first_accesses(run, release, lane)
+    return max(release, core_edge_after(mon_time(mon_release)))
 
 
 def build(run):
@@ -12,25 +51,25 @@ def build(run):
     run.configure(ready, mu=0)
     run.monitor(200, CYCLES, latency_ns=(60, 850), during_reset="future")
 
-    # The core reset starts from four cycles before to four cycles after the monitor reset.
-    for offset, base in zip((-4, -2, 0, 2, 4), (450, 750, 1050, 1350, 1650)):
-        mon_start = (core_time(base) - mon_time(0)) // MON_PERIOD_PS
-        start = core_edge_after(mon_time(mon_start)) + offset
-        run.sequence(start - 100, [("w", 7 - offset // 2, GAIN, 1500), ("r", 7 - offset // 2, GAIN)])
-        run.read_counters(start - 90)
-        run.read(start - 5, UNIT_TOP, MUTE)
+    # OVERLAP
+    edge = 400
+    for offset in OFFSETS:
+        edge = settle(run, both(run, edge, offset))
 
-        mon_release = run.mon_reset(mon_start)
-        release = run.core_reset(start)
-        run.read(release + 4, UNIT_TOP, MUTE)
-        edge = run.sequence(release + 5, [("r", 0, GAIN), ("r", UNIT_TOP, CRC_ERRORS)])
-        run.configure(edge, mu=0)
+    # RELEASE
+    for late in CORE_LATE:
+        end = both(run, edge, 0, accesses=False)
+        release = run.core_reset(end + late)
+        first_accesses(run, release, late % 8)
+        edge = settle(run, release)
+    for late in MON_LATE:
+        end = both(run, edge, 0)
+        mon_release = run.mon_reset(mon_edge_before(core_time(end)) + late)
+        edge = settle(run, max(end, core_edge_after(mon_time(mon_release))))
 
-        settled = max(release + 130, core_edge_after(mon_time(mon_release)) + 130)
-        run.write(settled, UNIT_TOP, DROP_LOOKUP, 0)
-        run.read_counters(settled + 70)
-        run.read(settled + 75, UNIT_TOP, STATUS)
-
-    run.sequence(CYCLES - 60, [("r", lane, GAIN) for lane in range(8)])
-    run.read_counters(CYCLES - 40)
-    run.require_gain_change(2900, CYCLES)
+    # LMS STEPS AFTER THE LAST RESET
+    run.sequence(edge + TAIL, [("r", lane, GAIN) for lane in range(8)])
+    run.read_counters(edge + TAIL + 20)
+    run.require_gain_change(edge, edge + TAIL)
+    if edge + TAIL + 60 > CYCLES:
+        raise ValueError(f"reset_both needs {edge + TAIL + 60} cycles")

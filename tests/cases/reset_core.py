@@ -2,7 +2,10 @@ from dpd_model import (
     CRC_ERRORS, DROP_LOOKUP, GAIN, MUTE, UNIT_TOP, core_edge_after, core_time, mon_time,
 )
 
-CYCLES = 2000
+# The reset starts 0 to 17 cycles after a sample's first core edge, across the whole crossing of
+# that sample from its write to the return of the read pointer.
+PHASES = range(18)
+CYCLES = 5900
 
 
 def reset_edge(base, phase):
@@ -19,22 +22,23 @@ def build(run):
     run.configure(ready)
     run.monitor(200, CYCLES, latency_ns=(60, 250), during_reset="future")
 
-    for phase, base in enumerate((450, 750, 1050, 1350, 1650)):
-        start = reset_edge(base, phase)
+    for phase in PHASES:
+        start = reset_edge(450 + 300 * phase, phase)
+        lane = phase % 8
 
         # BEFORE THE RESET
         run.write(start - 110, UNIT_TOP, MUTE, 0, crc_error=True)
-        run.sequence(start - 100, [("w", phase, GAIN, 2000 + phase), ("r", phase, GAIN)])
+        run.sequence(start - 100, [("w", lane, GAIN, 2000 + phase), ("r", lane, GAIN)])
         run.read_counters(start - 90)
         run.read(start - 9, UNIT_TOP, MUTE)
         run.read(start - 8, UNIT_TOP, MUTE)
-        run.read(start - 1, phase + 1, GAIN)
+        run.read(start - 1, (lane + 1) % 8, GAIN)
 
         release = run.core_reset(start)
 
         # FIRST ACCESSES
-        run.read(release + 4, phase, GAIN)
-        edge = run.sequence(release + 5, [("r", phase, GAIN), ("r", UNIT_TOP, CRC_ERRORS),
+        run.read(release + 4, lane, GAIN)
+        edge = run.sequence(release + 5, [("r", lane, GAIN), ("r", UNIT_TOP, CRC_ERRORS),
                                           ("r", UNIT_TOP, MUTE)])
         run.configure(edge)
         run.write(release + 130, UNIT_TOP, DROP_LOOKUP, 0)

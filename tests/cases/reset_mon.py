@@ -1,10 +1,8 @@
-from dpd_model import GAIN, MON_PERIOD_PS, STATUS, UNIT_TOP, core_edge_after, core_time, mon_time
+from dpd_model import (
+    ACCEPT, GAIN, IGNORED, STATUS, UNIT_TOP, core_edge_after, core_time, mon_edge_before, mon_time,
+)
 
 CYCLES = 2400
-
-
-def mon_edge_near(edge):
-    return (core_time(edge) - mon_time(0)) // MON_PERIOD_PS
 
 
 def build(run):
@@ -15,10 +13,12 @@ def build(run):
 
     # The silence before each reset moves its start across the transfer of the last sample.
     for silence, base in enumerate((450, 820, 1190, 1560, 1930)):
-        start = mon_edge_near(base)
+        start = mon_edge_before(core_time(base))
         if silence:
             run.pause(core_edge_after(mon_time(start - silence)), core_edge_after(mon_time(start)))
         release = run.mon_reset(start)
+        run.expect_sample(release + 1, IGNORED)
+        run.expect_sample(release + 2, ACCEPT)
         run.read(core_edge_after(mon_time(start + 7)), UNIT_TOP, STATUS)
         after = core_edge_after(mon_time(release + 40))
         run.read_counters(after)

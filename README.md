@@ -91,6 +91,7 @@ content of its inputs has changed.
 | `make check-floorplan` | floorplan and scan targets on the tile's databases |
 | `make check-floorplan-selftest` | shows that the floorplan check refuses wrong targets |
 | `make four-state` | four-state Icarus run of the top, and its self-test on a broken copy |
+| `make random-start` | the reset runs of the bench from random flop states under four seeds, and the self-test on a lost reset |
 | `make tile-grt`, `make tile-route`, `make tile-final` | tile global route, detailed route, and final reports and GDS |
 | `make tile-eco` | Vt-swap ECO on the routed tile, with its own database and GDS |
 | `make signoff-tile` | a whole `signoff run` of the tile |
@@ -99,7 +100,8 @@ content of its inputs has changed.
 | `make top-eco-setup` | a second repair round on the extraction of 7_eco: slew and setup, then hold (8_eco_setup) |
 | `make top-eco-vt` | the last setup misses closed by a threshold-voltage swap that moves no wire (9_eco_vt, the top's final database) |
 | `make signoff-top` | a whole `signoff run` of the top |
-| `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode |
+| `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, and SDC for each mode and corner (`VIEWS=` writes them elsewhere) |
+| `make views-check`, `make views-check-selftest` | the top's views timed in a fresh OpenROAD session and compared, endpoint by endpoint, with the top's last sign-off run; the self-test breaks the tile's Liberty and the SPEF, and times the slow corner's SDC at FF |
 | `make scan-shift`, `make flat-timing`, `make idle-power` | the project's own checks on the final netlists, each with its failing self-test |
 | `make check-floorplan-top` | floorplan and scan targets on the top's databases |
 | `make signoff` | both levels rebuilt to GDS, the command at each level, the views and the checks above (hours) |
