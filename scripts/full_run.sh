@@ -44,8 +44,16 @@ verdict "$logs/signoff-top.log"
 
 # HAND-OFF VIEWS
 step views make --no-print-directory views
+step views-check make --no-print-directory views-check
+step views-check-selftest make --no-print-directory views-check-selftest
 
 # OWN CHECKS
+step four-state scripts/four_state.sh
+step four-state-selftest scripts/four_state.sh --selftest
+step random-start tests/random_start/run.sh
+step check-floorplan make --no-print-directory check-floorplan
+step check-floorplan-top make --no-print-directory check-floorplan-top
+step check-floorplan-selftest make --no-print-directory check-floorplan-selftest
 step scan-shift-tile scripts/scan_shift.sh tile
 step scan-shift-selftest scripts/scan_shift.sh --selftest tile
 step scan-shift-top scripts/scan_shift.sh top

@@ -1,0 +1,764 @@
+Zorilla-DPD integration notes
+=============================
+
+``dpd_top`` is handed to the chip as a hard block of 629.64 x 314.82 um on
+ASAP7. It has one supply (``VDD`` with its return ``VSS``), two clocks
+(``core_clk`` at 1.125 GHz and ``mon_clk`` at 250 MHz, asynchronous to each
+other) and two active-low resets. It contains the eight ``dpd_tile`` macros and
+the eight ``fakeram_256x64`` record SRAMs, and the chip places it as one
+macro.
+
+The figures below come from run top 13 (final database ``9_eco_vt``,
+commits 4b8bc0d and 75ac213, whole ``signoff run`` at commit ced04d9) with the
+tile of run tile 5 (commit 5a6d508), unless its line names another source. The
+block is not signed off. The tile gives SIGNOFF PASS, and the top's whole run
+ended SIGNOFF OPEN with ``clocks`` and ``electrical`` open (see the last
+section). The SRAM has a typical timing view only, and the figures that rest
+on it are marked as estimates.
+
+Hand-off views
+--------------
+
+``make views`` (``flow/views.mk``) writes the views of both levels into
+``build/views/dpd_top`` and ``build/views/dpd_tile``. The GDS, netlist and SPEF
+are copies of the final stage's files, and the LEF, each Liberty view and each
+SDC file come from a separate OpenROAD session
+(``flow/common/write_views.tcl``). The target then compares the corners of the
+Liberty views (``flow/common/compare_views.tcl``) and writes a checksum file. A
+stage runs again when one of its inputs has changed or one of its files has
+gone. ``make views`` stops with a message while the top's final database
+``9_eco_vt`` is missing. The views of run top 13 match their checksum files.
+The tile's views are needed only to time the block flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - written from
+   * - ``dpd_top.gds``
+     - layout, with the tile's GDS inside and no SRAM layout
+     - ``9_eco_vt.gds``
+   * - ``dpd_top.lef``
+     - abstract with the signal pins, the supply straps on M9 and an
+       obstruction on M1 to M9
+     - ``9_eco_vt.odb`` (``write_abstract_lef``)
+   * - ``dpd_top_slow.lib``, ``dpd_top_typ.lib``, ``dpd_top_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C)
+     - ``9_eco_vt.odb`` with its SPEF, the tile's view of the same corner and
+       the SRAM's typical view (``write_timing_model``)
+   * - ``dpd_top.v``
+     - netlist
+     - ``9_eco_vt.v``
+   * - ``dpd_top.spef``
+     - parasitics of the routed top
+     - ``9_eco_vt.spef``, the extraction of ``8_eco_setup``, since the
+       threshold-voltage swap moved no wire
+   * - ``dpd_top_MODE_CORNER.sdc``, for ``func`` and ``shift`` at ``slow``,
+       ``typ`` and ``fast``
+     - ``constraints/dpd_top.sdc`` as sign-off reads it in that mode and corner
+     - the same database and SPEF, with only that corner loaded
+
+The Liberty views are written in the flow's mode, which leaves ``scan_en`` free
+and its paths false. They therefore carry no arc for ``scan_en`` and only a
+hold arc for ``scan_in``. The written SDC files count the port delays from a
+register inside the block (``-reference_pin``), and that register moves with
+the corner, so each corner has its own file. They serve with the netlist and
+SPEF, not with the abstract, and chip timing in shift mode must use these
+three. The platform's clock gate view passes no clock while the test enable
+is held at 1, because its clock arcs carry the condition
+``(ENA) + (!ENA * SE)``. The shift files are therefore written from copies of
+the platform's SEQ Liberty without that condition
+(``flow/common/icg_liberty.sh``, run by ``make views``), as sign-off does, and
+a chip session in shift mode must read such a copy too. Otherwise the
+registers behind the root gates stay untimed.
+
+``make views-check`` loads the top's views in a fresh OpenROAD session for each
+mode and corner and holds every endpoint's setup and hold slack within 0.5 ps
+of the top's last whole sign-off run. Both read the same netlist, parasitics
+and Liberty views, the tile's included, so only rounding separates them. On
+run top 13's views all six sessions matched within 0.01 ps
+(``runs/views_check.rst``).
+
+The record SRAM's Liberty file has a typical view only. It stands in all three
+corners with a derate of 10% each way (``constraints/dpd_top.sdc``). These
+figures rest on it and are estimates:
+
+* every path that starts or ends at an SRAM, in the sign-off slack and in the
+  three Liberty views (the worst setup path at TT and FF starts at an SRAM
+  output);
+* the SRAM clock pin arrivals below, whose pin loads come from the same view;
+* the SRAMs' power and the power totals that include it;
+* the top's static IR drop, which takes 3 mW for each SRAM from the
+  specification's limits.
+
+Pins and layers
+---------------
+
+The LEF is the reference for pin positions. Pins on the north and south edges
+are M5 shapes and pins on the west and east edges are M4 shapes, each
+0.024 x 0.192 um at the die edge. Positions are pin centres in um from the
+die's south-west corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order along the edge
+     - pins
+     - position (um)
+   * - north, M5
+     - ``dac0_valid``, ``dac0_data[0]`` to ``[255]``, then ``dac1`` to
+       ``dac3`` alike, one pin every 0.192 um
+     - 4 x 257
+     - 86.652 to 304.380
+   * - north, M5
+     - ``dac_record_valid``, ``dac_record_index[0]`` to ``[11]``
+     - 13
+     - 313.692 to 315.996
+   * - north, M5
+     - ``dac4`` to ``dac7``, as ``dac0``
+     - 4 x 257
+     - 325.116 to 542.844
+   * - south, M5
+     - ``fr_data[128p]`` to ``[128p+127]`` under column p, one pin every
+       0.48 um
+     - 512
+     - 105.420 to 166.380 (p = 0), 224.652 to 285.612, 343.884 to 404.844,
+       463.116 to 524.076 (p = 3)
+   * - south, M5
+     - ``fr_cfg_valid``, ``fr_cfg_data[0]`` to ``[31]``, ``fr_valid``,
+       ``rst_n``, ``core_clk``, ``fr_ready``, ``fr_rsp_valid``,
+       ``fr_rsp_data[0]`` to ``[31]``
+     - 70
+     - 303.612 to 325.788, ``core_clk`` at 314.844
+   * - west, M4
+     - ``obs_sample[0]`` to ``[9]``, ``obs_index[0]`` to ``[11]``,
+       ``obs_lane[0]`` to ``[2]``, ``obs_valid``, ``mon_rst_n``, ``mon_clk``
+     - 28
+     - 153.228 to 161.580, ``mon_clk`` at 161.580
+   * - east, M4
+     - ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` side by side for
+       k = 0 to 51, 4.704 um per chain
+     - 105
+     - 35.100 to 279.708
+
+The DAC pins of lane N run west to east from bit 0 to bit 255, in lane order
+along the edge, and lanes 2p and 2p+1 stand above column p of the tile array.
+
+The block routes signals on M2 to M7. Sign-off's ``routing`` found no net above
+M7 (13,393 um of wire on M7, none on M8 or M9). Supply is a mesh on M8 and
+M9 over the whole die. Its M9 straps are the supply pins, 77 for ``VDD`` and 78
+for ``VSS``, 1.6 um wide at an 8 um pitch and running south to north over the
+full height. The LEF obstructs M1 to M9 over the whole outline, and the chip
+routes nothing across the block. It reaches the signals at the edge pins and
+the supply through the bumps on the M9 straps. Inside, the tiles route to M6
+and take their supply from the top's M7 straps on their M6 pins.
+
+Clocks
+------
+
+``core_clk`` enters at the middle of the south edge and feeds nine root clock
+gates (one for each tile and one for the feeder registers), the top's
+register tree and the SRAM clock pins. ``mon_clk`` enters on the west edge and
+clocks only the write side of the observation FIFO and its input registers.
+Neither is divided or generated inside.
+
+The insertion delay below is the midpoint of the early and late arrival at each
+register clock pin, as sign-off and ``scripts/flat_timing.sh`` count it, with
+5% OCV. The SS and FF columns are from ``scripts/flat_timing.sh`` on run top 13
+(``runs/top13_flat_timing.txt``). The script has no typical corner, so we ran
+its session (``flow/common/flat_timing.tcl``) for these notes at TT, with the
+same netlists, SPEF files and constraints. Run the same way at SS and FF, it
+gave the figures of the record exactly. The top's means agree with sign-off's
+``clocks`` figures at all three corners (544.8, 421.1 and 350.6 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the pin to
+     - pins
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - top registers, ``core_clk``, min / mean / max
+     - 3,612
+     - 460.5 / 544.8 / 746.3
+     - 356.5 / 421.1 / 602.8
+     - 296.9 / 350.6 / 521.8
+   * - SRAM clock pins, min / mean / max (estimate)
+     - 8
+     - 571.7 / 669.0 / 801.4
+     - 445.0 / 533.4 / 658.8
+     - 373.9 / 456.9 / 577.9
+   * - tile registers, min / mean / max
+     - 33,904
+     - 499.4 / 553.2 / 626.4
+     - 379.8 / 417.6 / 491.8
+     - 306.9 / 340.0 / 414.0
+   * - top registers, ``mon_clk``, min / mean / max
+     - 251
+     - 126.8 / 129.0 / 135.3
+     - 92.0 / 93.8 / 98.5
+     - 71.7 / 73.5 / 77.3
+
+The tiles' means spread over 100 ps at SS, with tile 2 the latest behind its
+late trunk (pending row ``flat_timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean at the tile's registers (ps)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SS
+     - 505.3
+     - 535.4
+     - 605.6
+     - 537.6
+     - 592.7
+     - 545.5
+     - 550.7
+     - 552.9
+   * - TT
+     - 384.6
+     - 399.3
+     - 477.2
+     - 393.2
+     - 456.0
+     - 399.7
+     - 418.3
+     - 412.1
+   * - FF
+     - 315.4
+     - 322.1
+     - 403.7
+     - 311.2
+     - 376.7
+     - 316.9
+     - 342.2
+     - 332.0
+
+The Liberty views give the same trees as early minimum and late maximum
+(``min_clock_tree_path`` and ``max_clock_tree_path``). For ``core_clk`` these
+are 437.7 to 795.9 ps at SS, 340.6 to 656.1 ps at TT and 285.3 to 576.9 ps at
+FF, and for ``mon_clk`` 96.4 to 110.4, 73.0 to 83.3 and 59.5 to 67.8 ps.
+
+The port budgets count from the mean arrival of their clock at the top's
+registers. Sign-off's ``clocks`` check holds each register on a port path
+within 5% of the period of that mean. The windows and the largest distance
+from the mean in run top 13 are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - port registers
+     - window (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``, func
+     - 593
+     - 44.4
+     - 45.4, open
+     - 37.5
+     - 43.0
+   * - ``mon_clk``, func
+     - 26
+     - 200
+     - 5.6
+     - 4.0
+     - 3.2
+   * - ``core_clk``, shift
+     - 598
+     - 500
+     - 55.7
+     - 42.7
+     - 43.0
+   * - ``mon_clk``, shift
+     - 28
+     - 500
+     - 5.6
+     - 4.0
+     - 3.2
+
+The one register outside its window is ``u_record.dac_record_index[10]``, at
+590.1 ps against the mean of 544.8 ps at SS, the register behind the port
+``dac_record_index[10]``.
+
+Port budgets and constraints
+----------------------------
+
+``constraints/dpd_top.sdc`` is one file for both modes. Sign-off reads it once
+with ``SIGNOFF_MODE`` set to ``func`` and once with ``shift``, and the flow reads
+it without a mode. Each port delay counts from the mean clock arrival
+(``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``), and ``-min`` is 0 ps on all
+ports.
+The specification's limits (``signoff/dpd_top.limits.toml``) give the func
+budgets. ``signoff/dpd_top.toml`` adds the scan ports in both modes and the
+same budgets for all ports in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - ``fr_valid``, ``fr_data``, ``fr_cfg_valid``, ``fr_cfg_data``
+     - ``core_clk``
+     - 400 ps in
+     - 400 ps in
+   * - ``fr_rsp_valid``, ``fr_rsp_data``, ``fr_ready``
+     - ``core_clk``
+     - 400 ps out
+     - 400 ps out
+   * - ``dacN_valid``, ``dacN_data``, ``dac_record_valid``,
+       ``dac_record_index``
+     - ``core_clk``
+     - 355 ps out
+     - 355 ps out
+   * - ``obs_valid``, ``obs_lane``, ``obs_index``, ``obs_sample``
+     - ``mon_clk``
+     - 2.0 ns in
+     - 2.0 ns in
+   * - ``scan_en``
+     - ``core_clk``
+     - held at 0
+     - held at 1
+   * - ``scan_in[0]`` to ``[50]``, ``scan_out[0]`` to ``[50]``
+     - ``core_clk``
+     - 400 ps in and out, hold only
+     - 400 ps in and out
+   * - ``scan_in[51]``, ``scan_out[51]``
+     - ``mon_clk``
+     - 400 ps in and out, hold only
+     - 400 ps in and out
+   * - ``rst_n``, ``mon_rst_n``
+     - none
+     - at most 888.8 ps to the first synchronizer stage, no hold check
+     - as func
+
+In func mode ``core_clk`` has a period of 888.8 ps and ``mon_clk`` 4.0 ns, and
+``scan_en`` is held at 0. In shift mode both clocks have a period of 10 ns and
+``scan_en`` is held at 1. Both clocks carry 27 ps of setup and 8 ps of hold
+uncertainty in both modes, with 5% OCV on cells and nets. Every path between
+the two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of
+888.8 ps with its hold check removed, and each of these exceptions has its
+reason in the SDC.
+
+The budgets hold only if the chip's registers on the far side of each port see
+their clock at the block's mean arrival (544.8 ps after the ``core_clk`` pin at
+SS). A chip that balances its tree to the pin instead should time the ports
+with the Liberty views, which count from the clock pin. Their arcs are below,
+each the first entry of its table (the sharpest transition or the lightest
+load). A negative setup time means that data may arrive after the clock edge
+at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports, arc at the pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``fr_`` inputs, setup, worst
+     - -241.7
+     - -197.0
+     - -166.7
+   * - ``fr_`` inputs, hold, worst
+     - 432.4
+     - 325.9
+     - 269.6
+   * - ``fr_rsp_*``, ``fr_ready``, clock to output
+     - 683.8 to 721.7
+     - 517.6 to 540.6
+     - 421.5 to 437.7
+   * - ``dac*``, clock to output
+     - 629.4 to 902.0
+     - 472.6 to 703.4
+     - 382.2 to 587.1
+   * - ``obs_*``, setup, worst
+     - 74.9
+     - 44.2
+     - 29.6
+   * - ``obs_*``, hold, worst
+     - 28.1
+     - 20.2
+     - 19.1
+
+Lanes 1, 3 and 5, in the lower tile row, have the longest clock to output (up
+to 902.0 ps at SS), because their nets cross the upper tile.
+
+The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input, clocks
+included, and 3 fF on each output, as the specification's limits give. A
+weaker driver or a larger load must be timed again with the Liberty views. The
+input pin capacitance in ``dpd_top_typ.lib`` is 3.4 fF on ``core_clk``, 6.7 fF
+on ``mon_clk``, 0.8 to 4.2 fF on the ``fr_`` inputs, 2.1 to 6.2 fF on the
+``obs_`` inputs, 3.4 fF on ``rst_n``, 1.1 fF on ``mon_rst_n``, 3.1 fF on
+``scan_en`` and 1.7 to 21.2 fF on ``scan_in``.
+
+Sign-off of run top 13 met setup and hold in both modes at all three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +16.2
+     - +117.8
+     - +168.9
+   * - hold, func
+     - +17.0
+     - +23.4
+     - +5.6
+   * - output setup, func
+     - +75.0
+     - +177.7
+     - +232.7
+   * - output hold, func
+     - +106.7
+     - +66.7
+     - +41.3
+   * - setup, shift
+     - +477.1
+     - +592.4
+     - +647.3
+   * - hold, shift
+     - +17.0
+     - +23.4
+     - +5.6
+
+Resets
+------
+
+``rst_n`` (core domain) and ``mon_rst_n`` (monitor domain) are active low and
+asynchronous at the pins. Each goes through a two-flop synchronizer in its own
+domain, and the functional flops have a synchronous reset, because the ASAP7
+scan flops have none. Both clocks must therefore run through each reset.
+
+* ``rst_n`` must stay low for at least 48 ``core_clk`` cycles.
+* ``mon_rst_n`` must stay low for at least 12 ``mon_clk`` cycles (48 ns).
+
+These lengths cover the synchronizers, the tile reset pipeline, the flush of
+the FIFO's read side and the request and acknowledge between the two domains.
+At power-up the chip must assert both resets for at least these lengths with
+both clocks running. The Zorilla-DPD interface puts no order on their release.
+
+Let a be the first ``core_clk`` edge that samples ``rst_n`` low and r the first
+edge that samples it high again. The Zorilla-DPD interface (Reset and ready)
+gives this sequence at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after edge
+     - at the ports
+   * - a+2
+     - ``fr_ready`` low, and the outputs of the top's registers
+       (``fr_rsp_*``, ``dac_record_*``) at their reset values
+   * - a+4
+     - the DAC lanes, which the tiles drive, at their reset values (zero
+       words, valid low)
+   * - r+3
+     - ``fr_ready`` still low
+   * - r+4
+     - ``fr_ready`` high
+   * - r+5
+     - the first symbol block or packet that is taken is the one sampled at
+       this edge
+
+A block or packet sampled at edge t is taken only if ``fr_ready`` was 1 after
+edge t-1. Everything sampled earlier is ignored and gets no response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - framer, DAC and record ports
+     - observation port
+   * - ``rst_n`` alone
+     - as in the sequence above. After release the record index starts again
+       at 0, and the monitor must take its indices from ``dac_record_index``
+       again.
+     - samples are ignored. The read side discards the FIFO's entries one
+       Gray step per cycle, and the write side blocks writes while it sees
+       the core reset. The outcome of a sample is free from 48 cycles before
+       edge a until 64 cycles after ``fr_ready`` rises.
+   * - ``mon_rst_n`` alone
+     - no change. ``fr_ready`` follows ``rst_n`` only, and traffic goes on.
+     - only writes are blocked. A sample at ``mon_clk`` edge v is ignored if
+       and only if edge v-2 sampled ``mon_rst_n`` low. No pointer moves.
+       ``STATUS`` bit 0 is 1 only while both sides are out of reset.
+   * - both
+     - as for ``rst_n``
+     - the two sides agree by a request and an acknowledge that both are
+       held, and only then set both pointers to zero. Writes resume once both
+       are out of reset and the acknowledge has been withdrawn. The outcome of
+       a sample is free from the monitor reset until 64 ``core_clk`` cycles
+       after its release.
+
+Scan
+----
+
+The block has 52 mux-D scan chains of SDFH flops, stitched by location after
+global placement. Each chain holds one clock domain and needs no lockup
+latch. The 30 synchronizer flops of the top are left out. The chain
+lengths are from the stitch reports of run tile 5 and run top 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - chains
+     - clock
+     - flops in each chain
+   * - 6L to 6L+5, L = 0 to 7
+     - the six chains of the tile of lane L
+     - ``core_clk``, through the tile's root gate and its datapath gate
+     - 706, 706, 707, 706, 706, 707
+   * - 48 to 50
+     - the top's
+     - ``core_clk``
+     - 1,198, 1,199, 1,199
+   * - 51
+     - the top's
+     - ``mon_clk``
+     - 237
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. The clock gates
+take ``scan_en`` as their test enable, and all scan flops are clocked in shift.
+A full load takes 1,199 shift cycles (12.0 us). SDFH has an inverted output,
+and a chain of odd length returns its input inverted.
+``scripts/scan_shift.sh top`` shifted all 52 chains of run top 13's netlist in
+Icarus for 1,359 cycles and passed. It drives both clocks from one 100 MHz
+clock and holds both resets high. The phase between the two clocks in shift is
+free, because no chain mixes them.
+
+``scan_en`` is held at 0 in func mode and at 1 in shift mode, and its net is
+timed in neither. No capture mode is defined. We measured its delay for these
+notes in the flat sessions described under Clocks, with the constant on
+``scan_en`` lifted, and the root gates in a session on the top's database with
+the tiles as their Liberty views. Each figure is the late arrival at the SE pin
+less the arrival at the ``scan_en`` pin behind its ``BUFx2`` driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from ``scan_en`` to the farthest
+     - pins
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - SE pin of the top's flops (``u_record.sram_write_data[80]``)
+     - 3,833
+     - 4,846.4
+     - 3,616.4
+     - 3,046.4
+   * - SE pin inside a tile (tile 1)
+     - 33,904
+     - 3,314.4
+     - 2,546.0
+     - 2,173.0
+   * - test enable of a root clock gate (tile 0's)
+     - 9
+     - 2,479.9
+     - 1,889.0
+     - 1,601.5
+
+The flow leaves the paths from ``scan_en`` false, since both sign-off modes
+hold it constant, and the net to the farthest pin is 45 buffers in series
+across the top. A change at ``scan_en`` therefore reaches the farthest SE pin
+4.85 ns later at SS, and the chip must make it at least that long, plus the
+flop's setup time, ahead of the next clock edge that depends on it. At the
+10 ns shift period one cycle is enough. Within one 888.8 ps functional cycle
+it cannot switch, and a launch from the last shift edge at speed is not
+possible with this net.
+
+Power and supply
+----------------
+
+The block has a single supply, and ``VDD`` and ``VSS`` carry the same current.
+The figures below are from ``scripts/idle_power.sh`` on run top 13 with tile
+5. It takes the final netlists of both levels with their SPEF files and the
+activity of the ``workload`` run on those netlists, at TT (0.70 V). Full load
+is the window from 1,421 to 3,197 ns of that run and muted the window from
+3,339 to 4,671 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - full load (mW)
+     - muted (mW)
+   * - eight tiles
+     - 246.7
+     - 0.7
+   * - top's logic
+     - 23.7
+     - 6.5
+   * - top's clock tree
+     - 6.2
+     - 5.0
+   * - standard cells
+     - 276.6
+     - 12.2
+   * - eight SRAMs (estimate)
+     - 25.4
+     - 25.3
+   * - block (estimate)
+     - 302.0
+     - 37.5
+   * - current on each rail at 0.70 V (estimate)
+     - 431 mA
+     - 54 mA
+
+Muted standard-cell power is 4.42% of full load, against the specification's
+15%.
+
+The project's power figures do not agree yet, and they are being reconciled
+apart from these notes. The table above uses the full-load and muted windows of
+``scripts/idle_power.sh`` only. The others are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - what it counts
+     - source
+   * - 7.07 mW for each tile
+     - one tile alone, average over the tile's ``workload`` run, TT
+     - ``signoff`` ``power``, run tile 5
+   * - 121.8 mW for the block
+     - average over the whole ``workload`` run (19,092 ns) at TT. The top's
+       standard cells take 15.8 mW and the macros 106.0 mW. Each tile counts
+       with the 7.074 mW of its own run, which leaves 49.4 mW for the SRAMs,
+       from their Liberty view and the limits' 3 mW.
+     - ``signoff`` ``power``, run top 13
+   * - 14 mW for each tile
+     - the plan's estimate for the power map of the grid, which the tile's
+       record says the top's IR analysis still used
+     - ``runs/tile_signoff_1.rst``
+   * - 57.1 mW for the block
+     - the flow's static IR analysis at SS (0.63 V) on ``6_final``, before the
+       ECO, with the tool's default activity. The tiles count zero in it,
+       because their Liberty views hold no power tables.
+     - ``6_report.log`` of run top 13
+   * - 30.8 mW for each tile
+     - the mean of the eight tiles in the full-load window above
+     - ``scripts/idle_power.sh``, run top 13 with tile 5
+
+We found no report of run top 13 that gives 14 mW for each tile.
+
+Reconciled power breakdown
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Not written yet. This section will hold the reconciled breakdown by rail and
+by part, and it will replace the figures above where they differ.
+
+Bumps and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static drop was analysed with the chip's bumps on a 50 um grid for each
+rail, with 16 um pads and 72 bumps of each rail. ``VDD`` bumps stand at
+x = 27.32 + 50i (i = 0 to 11) and y = 19.91 + 50j (j = 0 to 5), in um from the
+die's south-west corner, and ``VSS`` bumps 25 um further east and north. A bump
+feeds every M9 strap of its rail under its pad at four points 4 um apart,
+which gives 648 source points on ``VDD`` and 600 on ``VSS``.
+``flow/dpd_top/bump_sources.py`` computes the map from ``DIE_AREA`` and
+``CORE_AREA`` in ``flow/dpd_top/config.mk`` and writes it as ``sources`` in the
+``[power]`` table of ``signoff/dpd_top.toml`` (``make top-bumps``). We ran it on
+a copy of that file, and the map came out the same as the committed one. A
+chip with another bump map must analyse the drop again.
+
+The 3% static drop on each rail is shared out as 0.5% for the tile and 2.5%
+for the top, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - ``VDD``
+     - ``VSS``
+     - source
+   * - ``dpd_tile``
+     - 0.5%
+     - 0.085% (0.60 mV)
+     - 0.075% (0.53 mV)
+     - ``signoff`` ``ir``, run tile 5
+   * - ``dpd_top`` (estimate)
+     - 2.5%
+     - 1.336% (9.35 mV, at the SRAM of lane 7)
+     - 1.423% (9.96 mV, at the SRAM of lane 3)
+     - ``signoff`` ``ir``, run top 13
+   * - both
+     - 3%
+     - 1.42%
+     - 1.50%
+     -
+
+Sign-off's drop is static, with ideal supplies at the source points, and its
+percentages are of 0.70 V. The flow's analysis of ``6_final`` at SS gave 1.90%
+on ``VDD`` and 1.73% on ``VSS``, with the tiles at zero power as noted above.
+Dynamic drop was not analysed.
+
+Open rows and what was not checked
+----------------------------------
+
+``signoff/pending`` holds three rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - figure (run top 13, ``9_eco_vt``)
+   * - ``dpd_top:electrical``
+     - slew over the library's 320 ps on 42 pins at SS (up to 393.5 ps at
+       ``wire7874/A``), 12 at TT and 8 at FF. The drivers are repair buffers
+       of long nets, hold cells and output port buffers.
+   * - ``dpd_top:clocks``
+     - port register skew 45.4 ps at SS against 44.4 ps, on
+       ``u_record.dac_record_index[10]``. FF, TT and the clock slew pass.
+   * - ``flat_timing``
+     - setup -1.8 ps at SS on 2 endpoints (the record's mute copy into tile
+       0) and hold -6.7 ps at FF on 41 endpoints inside tile 2, whose clock
+       arrives about 60 ps after the other tiles', in
+       ``scripts/flat_timing.sh``
+
+Our flat session at TT, a corner that ``scripts/flat_timing.sh`` does not
+run, found hold -4.3 ps on 14 endpoints inside tile 2 (scan inputs of its
+configuration registers), the same kind of path as at FF. Setup there is
++117.8 ps.
+
+These were not checked, or were checked only in part:
+
+* ``make signoff`` has not been run as one command. Its steps were run one by
+  one.
+* The SRAM has no layout. DRC and LVS take it as its LEF pins, and its timing
+  and power rest on a typical view.
+* ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias to the cells'
+  pins and extracted no device, and it traced the tiles to their pins only.
+* The DRC deck ran on 404 of the top's 2,016 windows and 36 of the tile's 121.
+  Markers in rules that stock blocks also break (250,347 at the top) are not
+  judged. The kit has no antenna rules.
+* Equivalence was proved with ``scan_en`` at 0 only, and the ``scan_out``
+  ports were not compared. The crossing check did not search shift mode.
+* ``scan_en`` is timed in no mode. Its delay above was measured for these
+  notes and is not a check.
+* Power comes from simulation without cell delays, so glitch power is left
+  out. In the idle power run 4,059 of 913,844 leaf cells have a driver without
+  parasitics, and which drivers these are has not been examined.
+* Only static IR drop was analysed, with ideal supplies at the bumps.
+* No ATPG was run, so the test coverage of the chains is not known.
