@@ -4,30 +4,8 @@ set out $::env(FLAT_OUT)
 file mkdir $out
 sta::set_thread_count 1
 
-set failures {}
-set summary [open $out/summary.txt w]
-
-proc note {line} {
-  puts $line
-  puts $::summary $line
-  flush $::summary
-}
-
-proc fail {reason} {
-  lappend ::failures $reason
-  note "FAIL $reason"
-}
-
-proc finish {} {
-  if { [llength $::failures] } {
-    note "RESULT FAIL [join $::failures {; }]"
-    close $::summary
-    exit 1
-  }
-  note "RESULT PASS"
-  close $::summary
-  exit 0
-}
+source [file join [file dirname [info script]] check_summary.tcl]
+open_summary $out
 
 proc level {name} {
   if { [regexp {^(gen_tile\[[0-9]+\]\.u_tile)/} $name -> tile] } {

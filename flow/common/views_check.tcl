@@ -6,30 +6,8 @@ set signoff_corner [dict get {slow SS typ TT fast FF} $corner]
 set tolerance $::env(VIEWS_CHECK_TOLERANCE)
 set out $::env(VIEWS_CHECK_OUT)
 file mkdir $out
-set failures {}
-set summary [open $out/summary.txt w]
-
-proc note {line} {
-  puts $line
-  puts $::summary $line
-  flush $::summary
-}
-
-proc fail {reason} {
-  lappend ::failures $reason
-  note "FAIL $reason"
-}
-
-proc finish {} {
-  if { [llength $::failures] } {
-    note "RESULT FAIL [join $::failures {; }]"
-    close $::summary
-    exit 1
-  }
-  note "RESULT PASS"
-  close $::summary
-  exit 0
-}
+source [file join [file dirname [info script]] check_summary.tcl]
+open_summary $out
 
 proc picoseconds {nanoseconds} {
   return [format %.1f [expr {round($nanoseconds * 10000.0) / 10.0}]]
