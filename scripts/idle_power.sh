@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-work=build/idle_power
+work=${IDLE_POWER_WORK:-build/idle_power}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 nldm=$flow_home/platforms/asap7/lib/NLDM
 sim_threads=${IDLE_POWER_SIM_THREADS:-4}
@@ -109,7 +109,11 @@ verilator_flags=(--cc --exe --build --timing --trace-vcd --trace-underscore -O3 
   --prefix Vbench --top-module dpd_top_tb)
 sim=$work/sim
 mkdir -p "$sim" "$work/activity"
-build_key=$( (verilator --version; echo "${verilator_flags[*]}"; cat "${sources[@]}") | sha256sum | cut -d' ' -f1)
+
+sources_key() {
+  (verilator --version; echo "${verilator_flags[*]}"; cat "${sources[@]}") | sha256sum | cut -d' ' -f1
+}
+build_key=$(sources_key)
 start=$SECONDS
 if [ ! -x "$sim/obj/Vbench" ] || [ "$(cat "$sim/build.key" 2>/dev/null)" != "$build_key" ]; then
   rm -rf "$sim/obj" "$sim/build.key"
@@ -149,6 +153,10 @@ power() {
   local idle=$2
   local reports=$3
   mkdir -p "$reports"
+
+  # The netlists are read again here. A level rebuilt in the build folder since the simulation
+  # was built would get another netlist's activity, and most pins would still match.
+  [ "$(sources_key)" = "$build_key" ] || fail "the netlists changed after the simulation was built"
   local spef=""
   [ -n "$top_spef" ] && [ -f "$top_spef" ] && spef=$top_spef
   POWER_LIBS="$libraries $flow_home/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
@@ -194,18 +202,31 @@ for window in ("load", "idle"):
     if coverage < coverage_limit or clock_coverage < coverage_limit:
         problems.append(f"{window} activity covers {coverage:.2f}% of pins and {clock_coverage:.2f}% of clock pins")
 
-# Dummy clock loads and unread SRAM outputs drive no wire, so a few drivers stay unannotated.
-# A partly annotated driver means that the two levels' parasitics do not meet.
 leaf_cells = sum(int(line[3]) for line in lines if line[1] == "cells")
-parasitics = {}
-for line in open(f"{reports}/parasitics.rpt"):
-    match = re.match(r"Found (\d+) (partially )?unannotated drivers", line)
-    if match:
-        parasitics["partly" if match.group(2) else "wholly"] = int(match.group(1))
-print(f"parasitics: {parasitics.get('wholly', 0)} drivers unannotated, {parasitics.get('partly', 0)} partly, "
-      f"{leaf_cells} leaf cells")
-if not missing and (parasitics.get("partly", 0) > 0 or parasitics.get("wholly", 0) > 0.01 * leaf_cells):
-    problems.append("parasitics do not cover the design")
+print(f"leaf cells: {leaf_cells}")
+
+# power.tcl sorts every driver without parasitics. Dummy clock loads and outputs that nothing
+# reads have no wire, and any other one is a fault of the SPEF files.
+labels = {
+    "clock_load": "dummy clock loads",
+    "unread": "outputs that nothing reads",
+    "loaded": "drivers of loaded nets",
+    "partly": "partly annotated drivers",
+    "unknown": "pins not found again by name",
+}
+unannotated = {}
+for line in lines:
+    if len(line) == 5 and line[1] == "unannotated":
+        unannotated[(line[2], line[3])] = int(line[4])
+faults = 0
+for (reason, level), count in sorted(unannotated.items()):
+    print(f"unannotated: {count} {level} {labels.get(reason, reason)}")
+    if reason not in ("clock_load", "unread"):
+        faults += count
+if not unannotated:
+    print("unannotated: none")
+if not missing and faults:
+    problems.append(f"{faults} drivers with loads lack parasitics, see {reports}/unannotated_drivers.txt")
 print(f"clocks: {'propagated' if open(log).read().count('POWER clocks propagated') else 'ideal'}")
 
 def cells(window):
@@ -219,14 +240,21 @@ for window in ("load", "idle"):
     figures = cells(window)
     print(f"{window:8}" + "".join(f"{value:12.3f}" for value in figures))
 print()
-print(f"{'idle part':12}{'internal':>12}{'switching':>12}{'leakage':>12}{'total':>12}   mW")
-groups = {"top clock": ["top_clock"], "top logic": ["top_logic"], "tiles": [f"tile{lane}" for lane in range(8)]}
-for label, names in groups.items():
-    figures = [0.0] * 4
-    for name in names:
-        figures = [a + b for a, b in zip(figures, power.get(("idle", name), [0.0] * 4))]
-    print(f"{label:12}" + "".join(f"{value:12.3f}" for value in figures))
+
+# BREAKDOWN
+parts = [("top clock network", "top_clock"), ("top registers", "top_registers"),
+         ("top combinational", "top_combinational")]
+parts += [(f"tile {lane}", f"tile{lane}") for lane in range(8)]
+print(f"{'part':22}{'full load':>12}{'muted':>12}   mW")
+for label, group in parts:
+    print(f"{label:22}" + "".join(f"{power.get((window, group), [0.0] * 4)[3]:12.3f}" for window in ("load", "idle")))
+print(f"{'standard cells':22}" + "".join(f"{cells(window)[3]:12.3f}" for window in ("load", "idle")))
+print(f"{'SRAM, not counted':22}" + "".join(f"{power.get((window, 'sram'), [0.0] * 4)[3]:12.3f}" for window in ("load", "idle")))
 print()
+for window in ("load", "idle"):
+    total = sum(power.get((window, group), [0.0] * 4)[3] for _, group in parts)
+    if abs(total - cells(window)[3]) > 0.001 * cells(window)[3]:
+        problems.append(f"the parts of the {window} window add up to {total:.3f} mW, not {cells(window)[3]:.3f} mW")
 
 load_total = cells("load")[3]
 idle_total = cells("idle")[3]

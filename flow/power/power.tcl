@@ -24,12 +24,61 @@ if { $::env(POWER_TILE_SPEF) != "" } {
     read_spef -path [get_full_name $tile] $::env(POWER_TILE_SPEF)
   }
 }
-report_parasitic_annotation > $reports/parasitics.rpt
+report_parasitic_annotation -report_unannotated > $reports/parasitics.rpt
 puts "POWER tiles [llength $tiles]"
 
+# UNANNOTATED DRIVERS
+# The tree builder's dummy loads and the SRAM read bits that nothing reads drive no load, so
+# they have no wire to extract. Any other driver without parasitics, and every partly
+# annotated one, is counted against the run.
+set report [open $reports/parasitics.rpt]
+set listing [open $reports/unannotated_drivers.txt w]
+set section none
+set unannotated {}
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set section wholly
+    continue
+  }
+  if {[regexp {^Found \d+ partially} $line]} {
+    set section partly
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || $section eq "none"} {
+    continue
+  }
+  set level [expr {[regexp {^gen_tile\\\[[0-9]+\\\]\.u_tile/} $name] ? "tile" : "top"}]
+  set pin [get_pins -quiet $name]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$section eq "partly"} {
+    set reason partly
+  } elseif {$pin eq ""} {
+    set reason unknown
+  } elseif {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    set reason loaded
+  } elseif {[llength [get_property $pin clocks]] > 0} {
+    set reason clock_load
+  } else {
+    set reason unread
+  }
+  puts $listing "$reason $level $name"
+  dict incr unannotated "$reason $level"
+}
+close $report
+close $listing
+dict for {key count} $unannotated {
+  puts "POWER unannotated $key $count"
+}
+
 # CELL GROUPS
-# The top's clock tree ahead of the root gates is its CTS buffers and the gates themselves.
-# Every tile cell counts with its tile, gated tree included.
+# Every tile cell counts with its tile, gated tree included. A top cell belongs to the clock
+# network when a clock reaches its output, which takes in the root gates, the tree builder's
+# buffers and the trunk, balance and repair buffers that later stages put on clock nets.
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
 set groups {}
 foreach cell [get_cells -hierarchical *] {
   if { [get_property $cell is_hierarchical] } {
@@ -41,10 +90,13 @@ foreach cell [get_cells -hierarchical *] {
     set group sram
   } elseif { [regexp {^gen_tile\[([0-9]+)\]\.u_tile/} $name -> lane] } {
     set group tile$lane
-  } elseif { [string match ICG* $reference] || [regexp {^clk(buf|load|inv)} $name] } {
-    set group top_clock
   } else {
-    set group top_logic
+    set group [expr { [dict exists $registers $name] ? "top_registers" : "top_combinational" }]
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if { [llength [get_property $pin clocks]] > 0 } {
+        set group top_clock
+      }
+    }
   }
   dict lappend groups $group $cell
 }
