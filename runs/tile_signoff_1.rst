@@ -68,8 +68,11 @@ The second whole run, on the ECO database and GDS, gave::
      - 0, clean, clean
 
 The figures of the second run are recorded in ``runs/signoff.csv``. The tile's
-power is below the plan's estimate of 14 mW. The top still uses the plan's
-figure for the tile in its IR analysis, and must take 7.1 mW from this run.
+power is below the plan's estimate of 14 mW. It is an average over the whole
+workload run, most of which is muted, and the tile draws about 30 mW at full
+load (``runs/power_breakdown.rst``). The flow's IR report of the top never
+used 14 mW: the tile's Liberty view carries no power, so that report gave the
+tiles none.
 
 Not judged by this run: timing of the tile inside the top (flat timing), which
 the closing notes of the flow expect to cost 4 to 6 ps of hold.
