@@ -9,6 +9,35 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 8_eco_setup.odb 8_eco_setup.sdc
 set_propagated_clock [all_clocks]
+
+# SUPPLY PINS
+# global_connect skips do-not-touch instances, and the clock tree stage marks its trunk and pad
+# buffers before it connects them, so in run top 14 their 452 supply pins sat on no net. Every
+# cell is tied to VDD and VSS here, with the marks lifted for the call.
+set block [ord::get_db_block]
+set kept {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+      incr loose
+    }
+  }
+}
+if { $loose > 0 } {
+  utl::error FLW 974 "ECO VT: $loose supply pins are on no net"
+}
+
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/8_eco_setup.spef
 }
