@@ -1,25 +1,34 @@
 #!/usr/bin/env bash
 # Usage: scripts/full_run.sh (make signoff)
+#
+# A whole rebuild of both levels to GDS with every ECO stage, the sign-off command at each level
+# with --record, the hand-off views and the project's own checks on the final netlists.
+# Steps that need nothing from each other run side by side in lanes, sized so that the machine's
+# 15 cores and 47 GB are not oversubscribed:
+#   after the tile's ECO: the top flow (12 threads, up to 23 GB) beside the tile's sign-off
+#     (3 cores) and the tile's own checks;
+#   after the top's ECO: the top's sign-off (5 cores, up to 20 GB) beside idle power (10 GB),
+#     then flat timing (one 13 GB session at a time), the views and the rest; the views check runs last,
+#     since it compares with the top's sign-off record.
+# Every step writes its verdict to build/full_run/logs/results; the summary counts them all.
 set -u
 cd "$(dirname "$0")/.."
 
 logs=build/full_run/logs
 rm -rf "$logs"
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
+results=$logs/results
+: > "$results"
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $name" >> "$results"
     echo "PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name" >> "$results"
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
     tail -n 15 "$logs/$name.log" | sed 's/^/    /'
   fi
@@ -29,42 +38,57 @@ verdict() {
   grep -E "^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)" "$1" | tail -n 1
 }
 
+echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- . ':!runs' ':!README.md' || echo ' with uncommitted changes')"
+
 # BENCH VECTORS, which the sign-off configurations name
 step vectors make --no-print-directory vectors
 
 # TILE
 step tile-eco make --no-print-directory tile-eco
-step signoff-tile signoff run signoff/dpd_tile.toml --out build/signoff/dpd_tile
-verdict "$logs/signoff-tile.log"
+
+tile_lane() {
+  step signoff-tile signoff run signoff/dpd_tile.toml -j 3 --record --out build/signoff/dpd_tile
+  verdict "$logs/signoff-tile.log"
+  step four-state scripts/four_state.sh
+  step four-state-selftest scripts/four_state.sh --selftest
+  step random-start tests/random_start/run.sh
+  step check-floorplan make --no-print-directory check-floorplan
+  step check-floorplan-selftest make --no-print-directory check-floorplan-selftest
+  step scan-shift-tile scripts/scan_shift.sh tile
+  step scan-shift-selftest scripts/scan_shift.sh --selftest tile
+  step vt-mix-tile env VT_ODB=build/dpd_tile/results/asap7/dpd_tile/base/7_eco.odb \
+    openroad -exit -no_init -no_splash -threads 2 scripts/vt_mix.tcl
+}
+tile_lane &
+tile_pid=$!
 
 # TOP
 step top-eco make --no-print-directory top-eco-vt
-step signoff-top signoff run signoff/dpd_top.toml --out build/signoff/dpd_top
-verdict "$logs/signoff-top.log"
+wait "$tile_pid"
 
-# HAND-OFF VIEWS
-step views make --no-print-directory views
+checks_lane() {
+  step idle-power scripts/idle_power.sh
+  step idle-power-selftest scripts/idle_power.sh --selftest
+  step flat-timing env FLAT_PARALLEL=1 scripts/flat_timing.sh
+  step flat-timing-selftest env FLAT_PARALLEL=1 scripts/flat_timing.sh --selftest
+  step views make --no-print-directory views
+  step check-floorplan-top make --no-print-directory check-floorplan-top
+  step scan-shift-top scripts/scan_shift.sh top
+  step vt-mix-top env VT_ODB=build/dpd_top/main/results/asap7/dpd_top/base/9_eco_vt.odb \
+    openroad -exit -no_init -no_splash -threads 2 scripts/vt_mix.tcl
+}
+checks_lane &
+checks_pid=$!
+step signoff-top signoff run signoff/dpd_top.toml -j 5 --record --out build/signoff/dpd_top
+verdict "$logs/signoff-top.log"
+wait "$checks_pid"
+
+# The views check compares the views with the top's sign-off record, so it runs last.
 step views-check make --no-print-directory views-check
 step views-check-selftest make --no-print-directory views-check-selftest
 
-# OWN CHECKS
-step four-state scripts/four_state.sh
-step four-state-selftest scripts/four_state.sh --selftest
-step random-start tests/random_start/run.sh
-step check-floorplan make --no-print-directory check-floorplan
-step check-floorplan-top make --no-print-directory check-floorplan-top
-step check-floorplan-selftest make --no-print-directory check-floorplan-selftest
-step scan-shift-tile scripts/scan_shift.sh tile
-step scan-shift-selftest scripts/scan_shift.sh --selftest tile
-step scan-shift-top scripts/scan_shift.sh top
-step flat-timing scripts/flat_timing.sh
-step flat-timing-selftest scripts/flat_timing.sh --selftest
-step idle-power scripts/idle_power.sh
-step idle-power-selftest scripts/idle_power.sh --selftest
-step vt-mix-tile env VT_ODB=build/dpd_tile/results/asap7/dpd_tile/base/7_eco.odb \
-  openroad -exit -no_init -no_splash -threads 2 scripts/vt_mix.tcl
-step vt-mix-top env VT_ODB=build/dpd_top/main/results/asap7/dpd_top/base/9_eco_vt.odb \
-  openroad -exit -no_init -no_splash -threads 2 scripts/vt_mix.tcl
-
-echo "$passed passed, $failed failed${failures:+: ${failures[*]}}"
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+failures=$(grep '^FAIL' "$results" | cut -d' ' -f2 | paste -sd' ')
+echo "$passed passed, $failed failed${failures:+: $failures}"
 [ "$failed" -eq 0 ]

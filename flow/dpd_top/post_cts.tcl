@@ -623,6 +623,11 @@ for { set round 0 } { $round < 8 } { incr round } {
 }
 set means [report_groups "balanced at $target ps"]
 
+# SUPPLY PINS
+# global_connect skips do-not-touch instances, so every cell is tied to VDD and VSS before the
+# clock network is marked below (run top 14 left its 226 trunk and pad buffers on no supply net).
+global_connect
+
 # CLOCK NETS KEPT
 # Later repair and the ECO rounds leave the clock network alone. The trunk nets get the
 # double-spacing rule.
