@@ -229,3 +229,47 @@ f93bcf1; runs after it change only the flow and the ECO.
      - 0 (router); drc passed
      - not recorded
      - top_signoff_3.rst
+   * - tile 6
+     - 16198f4
+     - dpd_tile, 4 taps
+     - rebuilt with one clock buffer at the ``clk`` pin, routed, ECO (123 cells to SLVT), SIGNOFF PASS (27 passed)
+     - +7.2 (sign-off)
+     - 0
+     - +0.4 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - tile_signoff_2.rst
+   * - top 14
+     - 16198f4, c7f579d
+     - dpd_top
+     - clock tree built to the specification, routed, two repair rounds on the extraction and a Vt swap (9_eco_vt); first whole signoff run failed grid and ir (452 supply pins of trunk and pad buffers on no net, fixed in c7f579d); the second was stopped by a shutdown of the machine before drc and mutants ended, with every other check passed but electrical and clocks (open); flat timing passes
+     - +5.4 (flat)
+     - 0 (flat)
+     - +3.0 at FF (flat)
+     - 0
+     - 0 (router)
+     - not recorded
+     - top_clock_tree.rst, top14_flat_timing.txt
+   * - top 15
+     - 16198f4, not committed
+     - dpd_top
+     - clock tree with the trunks' extracted wire figures as the clock estimate; routed (6_final) and judged on its extraction only
+     - +68 (flow, 6_final)
+     - not recorded
+     - -11.9 (flow, 6_final)
+     - 0
+     - not recorded
+     - not recorded
+     - top_clock_tree.rst
+   * - top 16
+     - not committed
+     - dpd_top
+     - run top 15's clock estimate with sized last pad stages; stopped in detailed routing by a shutdown of the machine
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - top_clock_tree.rst

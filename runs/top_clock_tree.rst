@@ -1,0 +1,174 @@
+Top clock tree, built to its specification
+==========================================
+
+Run top 13 built the top's tree on the placement estimate and patched it after
+routing. At SS its flat timing put the top's own registers between 296.9 and
+521.8 ps and the SRAM clock pins between 373.9 and 577.9 ps, the tile means
+spread over 92 ps, and hold failed at FF inside tile 2 behind a 145 ps trunk
+wire. The tree builder had made one tree over every ungated register of the
+top. Those registers sit in five places around the tile array, so the tree's
+branch points fell over the tiles and its branches ended in long wires::
+
+    [INFO CTS-0098] Clock net "core_clk_regs"
+    [INFO CTS-0101]  Average sink wire length 464.93 um
+    [INFO CTS-0102]  Path depth 10 - 11
+
+Cause and fix
+-------------
+
+The specification is now in the floorplan notes (Clock tree), and the clock
+tree stage builds it (``flow/dpd_top/pre_cts.tcl``, ``post_cts.tcl``, commit
+16198f4).
+
+* The registers are split into five regions, and the tree builder makes one
+  tree under a root at each region's centroid, one behind the feeder gate and
+  one for ``mon_clk``. Its own repair of long clock wires is left out. It had
+  buffered the single-load nets behind the tile gates ahead of the trunks, and
+  in one trial the tile means then came out about 55 ps later.
+* One root buffer at the pin feeds the nine root gates and a second buffer,
+  the head of the register trunks. Every region root, the feeder gate, each
+  SRAM clock pin and each tile pin gets a chain of BUFx12f along a fixed path,
+  at most 80 um apart. A tile's chain ends in a buffer below its pin, and the
+  tile itself has one buffer at the pin (runs/tile_signoff_2.rst).
+* Every group is balanced to the latest group's mean by BUFx2 pad stages.
+  Late leaves in a region get a larger driver or skip their parent.
+* Every clock net is marked do-not-touch, routes on M5 to M7, and the trunks
+  carry a double-spacing rule. The clock balance after routing is gone.
+
+Results of run top 14
+---------------------
+
+Run top 14 (commits 16198f4 and c7f579d, tile of run tile 6) was rebuilt from
+synthesis. The figures below are at SS. The estimate and global-route columns
+come from a short session of our own on the stage's database (mean arrival
+without derates); the flat column is ``scripts/flat_timing.sh`` on the final
+netlists, which times with the OCV derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run top 13, flat
+     - top 14, tree estimate
+     - top 14, global route
+     - top 14, routed (6_final)
+     - top 14, flat (9_eco_vt)
+   * - top's registers, min to max
+     - 296.9 to 521.8 ps
+     - group means 548.9 to 567.4 ps
+     - 541.7 to 653.9 ps
+     - 470.6 to 556.2 ps
+     - 435.8 to 515.6 ps
+   * - SRAM clock pins
+     - 373.9 to 577.9 ps
+     - 549.0 to 567.4 ps (means)
+     - 549.1 to 567.6 ps
+     - 475.4 to 512.8 ps
+     - 441.1 to 476.6 ps
+   * - tile register means
+     - 311.2 to 403.7 ps
+     - pins aimed at the top's mean
+     - pins 281.0 to 301.8 ps
+     - pins 238.4 to 278.3 ps
+     - 487.4 to 524.7 ps (top mean 467.2)
+   * - skew over all registers
+     - 281.0 ps
+     -
+     -
+     -
+     - 110.9 ps
+   * - flat setup, hold at FF
+     - -1.8 ps, -6.7 ps
+     -
+     -
+     -
+     - +5.4 ps, +3.0 ps (FLAT TIMING PASS)
+
+At global route 3,454 of the 3,620 top registers lay between 540 and 580 ps.
+The rest were a few leaves: write index registers of the record in the south
+band, a north-strip leaf of the record's write data, and the 21 registers of
+the row channel, whose tree spans 320 um.
+
+The aims are not met. The top's registers spread over 80 ps in the flat
+timing (about 50 ps asked), and the tile means lie 20 to 57 ps after the top's
+mean (within 15 ps asked). Once routed, the long trunks came out faster than
+the estimate had them: the west and east regions 30 ps ahead of the south
+band, and the tiles with the longest trunks ahead of the others. The trunks'
+extraction gave about 14.4 ohm and 0.080 fF for each um (from the SPEF of
+``6_final``, segments of 80 um), where the estimate on M5 takes 19.3 ohm and
+0.172 fF. The double-spacing rule halves the coupling that the estimate counts.
+
+Hold repair before routing needed 4,005 buffers for 1,413 endpoints, over the
+stock allowance of 20% of the instances, so the stage allows 40%. Most are
+scan shift paths between registers of different regions. Below the region
+roots every pair of regions has about 400 ps of clock path apart, and the
+5% derates take about 40 ps of hold from such a path. The repair round on the
+routed extraction added 1,088 more, the second round none.
+
+The sign-off of run top 14 ended with ``clocks`` open on the slew of 25 clock
+pins at TT (up to 186 ps against 60 ps), all on one north-strip leaf of the
+record's write data (see runs/top_signoff_4.rst). Port register skew passes
+at every corner.
+
+Further attempts
+----------------
+
+Two further attempts went after the balance between the regions and between
+the tiles and the top. Each was judged on the routed extraction of its own
+``6_final`` with the same short session as above (mean arrival at SS without
+derates). Neither went on to the repair rounds or to sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change to the clock tree stage
+     - routed result (6_final, SS)
+     - judgement
+   * - run top 14
+     - the specification as built (commits 16198f4, c7f579d)
+     - top's registers 470.6 to 556.2 ps; region roots fed by trunks that
+       came out faster than the estimate; tile pins 238.4 to 278.3 ps
+     - the run that went on to repair and sign-off
+   * - run top 15
+     - the estimate of clock wires takes the trunks' extracted figures of
+       run top 14 (``set_wire_rc -clock -resistance 1.44e-02
+       -capacitance 8.0e-02``, about 14.4 ohm and 0.080 fF for each um, in
+       place of M5's 19.3 ohm and 0.172 fF)
+     - region means 518 ps (feeder), 524 (channel), 526 (east), 527
+       (south), 529 (west) and 554.5 (north); top's registers 505.5 to
+       601.4 ps (95.8 ps apart); tile pins 219.9 to 261.5 ps, which puts
+       the tile means at about 490 to 531 ps against the top's 525 ps;
+       every tile within 9 to 20 ps of its estimate; setup +68 ps and hold
+       -11.9 ps in the flow's report of 6_final, before any repair round
+     - the regions now agree within 11 ps but for the north strip, and the
+       tiles lie on both sides of the top's mean, about 35 ps at most from
+       it; the register spread did not shrink. The 24 ps step of a BUFx2
+       pad stage is the remaining limit on the balance: a group can only
+       land within half a step of its aim
+   * - run top 16
+     - run top 15's wire figures, and each group's last pad stage sized
+       from BUFx2 to BUFx5 to land nearer its aim than a whole stage allows
+     - none: the tree estimate balanced the groups at 483.8 to 496.2 ps,
+       and the run was stopped in its first pass of detailed routing by a
+       shutdown of the machine; its scripts were not committed and were
+       lost with the machine's build folder
+     - not judged
+
+What limits the balance, as read from these runs:
+
+* long trunks on the double-spacing rule come out faster than any fixed
+  wire estimate of a whole clock net, since the leaves and the short nets
+  carry the full coupling;
+* a pad stage moves a group by about 24 ps at SS, so without sized pads a
+  group lands up to 12 ps from its aim;
+* the row channel's tree spans 320 um for 21 registers, and one north-strip
+  leaf of the record's write data is slow (its pins also break the clock
+  slew limit at TT);
+* the OCV derates on the 400 ps of clock path that two regions do not share
+  take about 40 ps of hold from each scan path between regions, which is why
+  hold repair needs about 4,000 buffers before routing.
+
+The clean rebuild that ``make signoff`` ran (runs/top_signoff_4.rst) uses
+run top 14's clock tree stage, with the supply pins of its trunk and pad
+buffers tied in the clock tree stage itself.
