@@ -10,51 +10,51 @@ crossing and the eight record SRAMs.
 
 ![Routed top: eight tiles in two rows, SRAM columns on the sides](runs/top_routed.png)
 
-The picture is the routed top of run top 13 (`9_eco_vt`, commit 75ac213), with the M8 and
-M9 supply mesh hidden. The top's own cells sit in the south band, in the side
+The picture is the routed top of run top 14 (`9_eco_vt`, commit c7f579d), with the M8 and
+M9 supply mesh hidden; run top 17 rebuilt the same layout. The top's own cells sit in the south band, in the side
 strips beside the SRAMs and in the channels.
 
-**The design is not signed off.** The tile `dpd_tile` gives SIGNOFF PASS (run
-tile 5, rebuilt from an empty build folder, commit 5a6d508, the same figures
-as runs tile 3 and 4). The top `dpd_top` (run top 13, commits 4b8bc0d and
-75ac213, rebuilt from an empty build folder) is routed and taken through a
-clock balance, two repair rounds and a threshold-voltage swap on the routed
-database (`make top-eco`, `make top-eco-setup`, `make top-eco-vt`). Its
-whole `signoff run` ended SIGNOFF OPEN (27 passed, commit ced04d9).
-Setup and hold are met at sign-off at every corner and mode, and every net is
-routed. Two checks stay open, each with its row in `signoff/pending`:
-`electrical` (slew over 320 ps on 42 pins at SS, up to 393.5 ps) and `clocks`
-(port register skew 45.4 ps at SS on one record index register, against
-44.4 ps; FF, TT and the clock slew pass). The project's flat timing across
-both levels still fails (setup -1.8 ps at SS from the record into tile 0,
-hold -6.7 ps at FF inside tile 2), because the tiles' clock arrivals spread
-over 100 ps at SS. The records are in runs/top_signoff_3.rst.
-`make signoff` as one command has not been run; its steps were run one by one.
-The idle power check passes on the final netlists of run top 13 at 4.42%.
+**The design is not signed off.** `make signoff` ran once as one command from an
+empty build folder at commit 8d58914 (run tile 7 and run top 17; its summary is
+in runs/full_run_1.txt). The tile `dpd_tile` gives SIGNOFF PASS (27 passed), and
+`signoff run --release` on it gives SIGNOFF PASS (28 passed). The top `dpd_top`
+ends SIGNOFF OPEN (27 passed): setup +35.6 ps and hold +8.6 ps at sign-off, met
+at every corner and mode, every net routed, drc, ir, power, equiv, gatesim and
+mutants passed. Two checks stay open, each with its row in `signoff/pending`:
+`electrical` (slew over 320 ps on 33 pins at SS, up to 370.5 ps, on long-wire
+repair buffers and the DAC output buffers) and `clocks` (the slew of 25 clock
+pins on one north-strip leaf at TT, up to 186.2 ps against 60 ps; port register
+skew passes at every corner). The rebuilt top reads exactly as run top 14. Flat
+timing across both levels, idle power, the floorplan checks and the views pass
+in the same run; the top's scan shift, Vt mix and the views check had not ended
+when the session closed, and their last results are those of run top 14. The
+clock tree's own aims are not met (top registers over 80 ps at SS, about 50 ps
+asked; tile means 20 to 57 ps after the top's mean, 15 ps asked), as
+runs/top_clock_tree.rst describes with two further attempts.
 
 ## Targets and results
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +8.3 ps, signed off; top: +16.2 ps at sign-off (SS, func), met at every corner and mode; flat across both levels: -1.8 ps at SS on 2 endpoints (the record into tile 0) | tile 4 (7638ca6), top 13 (75ac213) |
-| hold | 8 ps uncertainty, SS and FF | tile: +7.9 ps at FF, signed off; top: +5.6 ps at FF at sign-off, met at every corner and mode; flat: -6.7 ps at FF on 41 endpoints inside tile 2 | tile 4, top 13 |
+| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +7.2 ps, signed off; top: +35.6 ps at sign-off, met at every corner and mode; flat across both levels: +5.4 ps at SS | tile 7 and top 17 (`make signoff`, 8d58914); flat from top 17 |
+| hold | 8 ps uncertainty, SS and FF | tile: +0.4 ps, signed off; top: +8.6 ps at sign-off, met at every corner and mode; flat: +3.0 ps at FF | tile 6, top 14 |
 | throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, f93bcf1 |
 | symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, f93bcf1 |
-| idle power | at most 15% of full load, standard cells | 4.42% (12.229 mW muted over 276.622 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`) | top 13 with tile 5 |
-| SLVT share | at most 32% of cells | tile 0.53% (292 of 55,175), top 0.85% (223 of 26,380), `scripts/vt_mix.tcl` on the final databases | tile 4, top 13 |
+| idle power | at most 15% of full load, standard cells | 4.40% (12.102 mW muted over 275.201 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`) | top 17 with tile 7 (8d58914) |
+| SLVT share | at most 32% of cells | tile 0.69% (378 of 55,152), top 0.49% (122 of 24,908), `scripts/vt_mix.tcl` on the final databases | tile 6, top 14 |
 | tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | tile 2 |
 | top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.1% | top 10 |
 | channels between tiles | at most 12 um | 11.59 um between columns, 11.96 um between rows | top 10 |
-| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 4, top 13 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.085% VDD, 0.075% VSS; top: signoff's `ir` passed (the flow's own report on run top 13's routed top: 1.90% VDD, 1.73% VSS) | tile 4, top 13 |
-| routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs` and `parasitics` pass at both | tile 5, top 13 |
+| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 4, top 14 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.085% VDD, 0.075% VSS at its own power; top: 1.86% VDD, 1.91% VSS with every tile at 31.23 mW, the full load of the busiest tile (signoff's `ir`) | tile 4, top 14 |
+| routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs` and `parasitics` pass at both | tile 6, top 14 |
 | cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps), 55,175 placed; top 13,352 after synthesis (the eight tiles and SRAMs among them), 22,489 placed | tile 3, top 10 |
 
 The tile is twice the planned size. Four taps, the smallest count that the
 specification accepts, came nearest to it (run tile 1 has the five-tap figure).
-The flat timing across both levels (`scripts/flat_timing.sh`) puts the tiles'
-registers 8.4 ps after the top's on average at SS in run top 13, with the tiles' means spread over
-100 ps (505.3 ps at tile 0 to 605.6 ps at tile 2; 47 ps in run top 12). The
+The flat timing across both levels (`scripts/flat_timing.sh`) passes on run
+top 14 and puts the tiles' register means between 487.4 and 524.7 ps at SS,
+against 467.2 ps at the top's registers (runs/top14_flat_timing.txt). The
 run table and the record of each run are in `runs/`, and `runs/signoff.csv`
 holds the figures of the recorded runs.
 
@@ -69,7 +69,8 @@ the top are closed by the ECO on the routed database.
 
 - `doc/spec.rst`: the specification of the tile's function and clock gating
 - `doc/interface.rst`: ports, registers, packets, resets and what happens when requests meet
-- `doc/floorplan.rst`: sizes, pins, grid and port budgets of both levels
+- `doc/floorplan.rst`: sizes, pins, grid, port budgets and the clock tree specification of both levels
+- `doc/integration.rst`: what chip integration needs to place, power, clock, time and test the block (figures of run top 13)
 - `doc/verification.rst`: the testbench runs, what each covers, and the mutants
 - `doc/design_review.rst`: the findings of the plan reviews and what covers each
 
@@ -96,7 +97,7 @@ content of its inputs has changed.
 | `make tile-eco` | Vt-swap ECO on the routed tile, with its own database and GDS |
 | `make signoff-tile` | a whole `signoff run` of the tile |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top's clock tree, global route, detailed route, final reports and GDS |
-| `make top-eco` | clock balance on the routed top (port registers, tile trunks), then repair of slew, setup and hold, with its own database, SPEF and GDS (7_eco) |
+| `make top-eco` | repair of slew, setup and hold on the routed extraction, with the clock network left alone, and its own database, SPEF and GDS (7_eco) |
 | `make top-eco-setup` | a second repair round on the extraction of 7_eco: slew and setup, then hold (8_eco_setup) |
 | `make top-eco-vt` | the last setup misses closed by a threshold-voltage swap that moves no wire (9_eco_vt, the top's final database) |
 | `make signoff-top` | a whole `signoff run` of the top |
