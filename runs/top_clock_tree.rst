@@ -107,7 +107,7 @@ routed extraction added 1,088 more, the second round none.
 
 The sign-off of run top 14 ended with ``clocks`` open on the slew of 25 clock
 pins at TT (up to 186 ps against 60 ps), all on one north-strip leaf of the
-record's write data (see runs/top_signoff_4.rst). Port register skew passes
+record's write data (the same figures in run top 17, runs/full_run_1.txt). Port register skew passes
 at every corner.
 
 Further attempts
@@ -169,6 +169,6 @@ What limits the balance, as read from these runs:
   take about 40 ps of hold from each scan path between regions, which is why
   hold repair needs about 4,000 buffers before routing.
 
-The clean rebuild that ``make signoff`` ran (runs/top_signoff_4.rst) uses
+The clean rebuild that ``make signoff`` ran (run top 17, runs/full_run_1.txt) uses
 run top 14's clock tree stage, with the supply pins of its trunk and pad
 buffers tied in the clock tree stage itself.
