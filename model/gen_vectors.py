@@ -86,6 +86,15 @@ class Run:
         self.mon_reset(0)
         return release + READY_DELAY + 1
 
+    def opening(self, cycles, monitor_end=None, **config):
+        """The opening that most cases share: power-up, symbols on every lane up to `cycles`,
+        the configuration once ready, and the monitor from cycle 200. Returns the ready cycle."""
+        ready = self.power_up()
+        self.symbols(ready, cycles)
+        self.configure(ready, **config)
+        self.monitor(200, cycles if monitor_end is None else monitor_end)
+        return ready
+
     # SYMBOLS
 
     def symbols(self, start, end, pattern="random"):

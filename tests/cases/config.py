@@ -7,10 +7,7 @@ CYCLES = 1000
 
 
 def build(run):
-    ready = run.power_up()
-    run.symbols(ready, CYCLES)
-    run.configure(ready)
-    run.monitor(200, CYCLES)
+    run.opening(CYCLES)
 
     # READ BACK
     lane = 3

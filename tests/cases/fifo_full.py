@@ -11,10 +11,7 @@ CYCLES = 75000
 
 
 def build(run):
-    ready = run.power_up()
-    run.symbols(ready, CYCLES)
-    run.configure(ready)
-    run.monitor(200, CYCLES)
+    run.opening(CYCLES)
 
     # BURSTS AMONG EXACT SAMPLES
     for start in (500, 1100, 1700, 2300):

@@ -4,10 +4,7 @@ CYCLES = 900
 
 
 def build(run):
-    ready = run.power_up()
-    run.symbols(ready, CYCLES)
-    run.configure(ready, gain=3000, droop_shift=6)
-    run.monitor(200, CYCLES)
+    run.opening(CYCLES, gain=3000, droop_shift=6)
 
     # Gaps of one to eight cycles, then a gap long enough to empty the pipeline and the block sum.
     edge = 300

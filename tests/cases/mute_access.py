@@ -7,10 +7,7 @@ MUTED = 0b00100100
 
 
 def build(run):
-    ready = run.power_up()
-    run.symbols(ready, CYCLES)
-    run.configure(ready, mu=0)
-    run.monitor(200, CYCLES)
+    run.opening(CYCLES, mu=0)
     run.register_traffic(150, 480)
 
     # ACCESSES TO MUTED TILES

@@ -8,10 +8,7 @@ def record_edge(number, release=48):
 
 
 def build(run):
-    ready = run.power_up()
-    run.symbols(ready, CYCLES)
-    run.configure(ready, mu=0)
-    run.monitor(200, CYCLES)
+    run.opening(CYCLES, mu=0)
 
     # Lane L is muted so that the tile first samples mute L cycles after a record strobe,
     # and unmuted in the same way.

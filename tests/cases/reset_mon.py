@@ -6,10 +6,7 @@ CYCLES = 2400
 
 
 def build(run):
-    ready = run.power_up()
-    run.symbols(ready, CYCLES)
-    run.configure(ready, mu=0)
-    run.monitor(200, CYCLES)
+    run.opening(CYCLES, mu=0)
 
     # The silence before each reset moves its start across the transfer of the last sample.
     for silence, base in enumerate((450, 820, 1190, 1560, 1930)):

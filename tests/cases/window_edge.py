@@ -2,10 +2,7 @@ CYCLES = 2600
 
 
 def build(run):
-    ready = run.power_up()
-    run.symbols(ready, CYCLES)
-    run.configure(ready)
-    run.monitor(200, 1150)
+    run.opening(CYCLES, monitor_end=1150)
 
     # Samples placed from 56 cycles before a record's overwrite to 8 cycles after it, and from
     # 52 cycles before its write to 8 cycles after. Each carries the held target over four, so

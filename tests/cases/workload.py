@@ -10,10 +10,7 @@ LAST_RECORDS = (850, 899)
 
 
 def build(run):
-    ready = run.power_up()
-    run.symbols(ready, CYCLES)
-    run.configure(ready)
-    run.monitor(200, CYCLES)
+    run.opening(CYCLES)
 
     # CONFIGURATION TRAFFIC
     run.register_traffic(160, MUTE_AT - 20)
