@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	NUM_CORES=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-setup top-eco-vt top-early top-image top-bumps top-tile-views
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-setup top-eco-close top-eco-vt top-early top-image top-bumps top-tile-views
 
 # Each stage reruns when the content of its inputs, or the stage before it, has changed.
 TOP_COMMON = flow/dpd_top/config.mk flow/dpd_top/layer_rc.tcl constraints/dpd_top.sdc \
@@ -89,11 +89,20 @@ top-eco-setup: top-eco
 	    -rd tech_file=$(CURDIR)/$(TOP_WORK)/objects/asap7/dpd_top/base/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_WORK)/eco_setup_gds.log 2>&1'
 
+# Closing rounds on the extraction of 8_eco_setup, with the slow, typical and fast corners loaded:
+# drivers sized on the extracted wires, repeaters on nets that no driver serves, clock leaves
+# whose driver stands far from its sinks split and moved, then hold; each round routes the
+# touched nets again and extracts, until no miss is left (at most three rounds).
+top-eco-close: top-eco-setup
+	@scripts/stage.sh $(TOP_WORK)/eco_close.done $(TOP_WORK)/eco_setup.done $(TOP_COMMON) $(TOP_TILE_VIEWS)/dpd_tile_typ.lib \
+	  flow/dpd_top/eco_close.tcl flow/dpd_top/eco_route.tcl -- \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco_close.tcl RUN_LOG_NAME_STEM=8_eco_close
+
 # The last setup misses are fixed by a threshold-voltage swap on the routed database (9_eco_vt):
 # LVT and SLVT cells share footprint and pins, so no wire moves and the extraction of
-# 8_eco_setup holds. The stage writes its own database, netlist, SDC, SPEF and GDS.
-top-eco-vt: top-eco-setup
-	@scripts/stage.sh $(TOP_WORK)/eco_vt.done $(TOP_WORK)/eco_setup.done $(TOP_COMMON) flow/dpd_top/eco_vt.tcl -- \
+# 8_eco_close holds. The stage writes its own database, netlist, SDC, SPEF and GDS.
+top-eco-vt: top-eco-close
+	@scripts/stage.sh $(TOP_WORK)/eco_vt.done $(TOP_WORK)/eco_close.done $(TOP_COMMON) flow/dpd_top/eco_vt.tcl -- \
 	  bash -c '$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=flow/dpd_top/eco_vt.tcl RUN_LOG_NAME_STEM=9_eco_vt && \
 	  GDS_ALLOW_EMPTY="fakeram.*" KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=dpd_top \
 	    -rd in_def=$(CURDIR)/$(TOP_RESULTS)/9_eco_vt.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" \
