@@ -8,9 +8,9 @@ other) and two active-low resets. It contains the eight ``dpd_tile`` macros and
 the eight ``fakeram_256x64`` record SRAMs, and the chip places it as one
 macro.
 
-The figures below come from run top 13 (final database ``9_eco_vt``,
-commits 4b8bc0d and 75ac213, whole ``signoff run`` at commit ced04d9) with the
-tile of run tile 5 (commit 5a6d508), unless its line names another source. The
+The figures below come from run top 17 (final database ``9_eco_vt``) with the
+tile of run tile 7, both rebuilt from an empty build folder by one
+``make signoff`` at commit 8d58914, unless its line names another source. The
 block is not signed off. The tile gives SIGNOFF PASS, and the top's whole run
 ended SIGNOFF OPEN with ``clocks`` and ``electrical`` open (see the last
 section). The SRAM has a typical timing view only, and the figures that rest
@@ -27,7 +27,8 @@ SDC file come from a separate OpenROAD session
 Liberty views (``flow/common/compare_views.tcl``) and writes a checksum file. A
 stage runs again when one of its inputs has changed or one of its files has
 gone. ``make views`` stops with a message while the top's final database
-``9_eco_vt`` is missing. The views of run top 13 match their checksum files.
+``9_eco_vt`` is missing. Run top 17 wrote its views with their checksum
+files, and the GDS listed there is the ``9_eco_vt.gds`` that sign-off read.
 The tile's views are needed only to time the block flat.
 
 .. list-table::
@@ -79,15 +80,15 @@ mode and corner and holds every endpoint's setup and hold slack within 0.5 ps
 of the top's last whole sign-off run. Both read the same netlist, parasitics
 and Liberty views, the tile's included, so only rounding separates them. On
 run top 13's views all six sessions matched within 0.01 ps
-(``runs/views_check.rst``).
+(``runs/views_check.rst``). The check had not finished on the views of run
+top 17.
 
 The record SRAM's Liberty file has a typical view only. It stands in all three
 corners with a derate of 10% each way (``constraints/dpd_top.sdc``). These
 figures rest on it and are estimates:
 
 * every path that starts or ends at an SRAM, in the sign-off slack and in the
-  three Liberty views (the worst setup path at TT and FF starts at an SRAM
-  output);
+  three Liberty views;
 * the SRAM clock pin arrivals below, whose pin loads come from the same view;
 * the SRAMs' power and the power totals that include it;
 * the top's static IR drop, which takes 3 mW for each SRAM from the
@@ -99,7 +100,9 @@ Pins and layers
 The LEF is the reference for pin positions. Pins on the north and south edges
 are M5 shapes and pins on the west and east edges are M4 shapes, each
 0.024 x 0.192 um at the die edge. Positions are pin centres in um from the
-die's south-west corner, along the edge.
+die's south-west corner, along the edge, read from run top 13's LEF (not read
+again on run top 17). The floorplan check of run top 17 found all 2,784 signal
+pins on their sides and every bus in index order.
 
 .. list-table::
    :header-rows: 1
@@ -148,13 +151,14 @@ The DAC pins of lane N run west to east from bit 0 to bit 255, in lane order
 along the edge, and lanes 2p and 2p+1 stand above column p of the tile array.
 
 The block routes signals on M2 to M7. Sign-off's ``routing`` found no net above
-M7 (13,393 um of wire on M7, none on M8 or M9). Supply is a mesh on M8 and
+M7 (10,055 um of wire on M7, none on M8 or M9). Supply is a mesh on M8 and
 M9 over the whole die. Its M9 straps are the supply pins, 77 for ``VDD`` and 78
-for ``VSS``, 1.6 um wide at an 8 um pitch and running south to north over the
-full height. The LEF obstructs M1 to M9 over the whole outline, and the chip
-routes nothing across the block. It reaches the signals at the edge pins and
-the supply through the bumps on the M9 straps. Inside, the tiles route to M6
-and take their supply from the top's M7 straps on their M6 pins.
+for ``VSS`` in run top 13's LEF, 1.6 um wide at an 8 um pitch and running
+south to north over the full height. The LEF obstructs M1 to M9 over the
+whole outline, and the chip routes nothing across the block. It reaches the
+signals at the edge pins and the supply through the bumps on the M9 straps.
+Inside, the tiles route to M6 and take their supply from the top's M7 straps
+on their M6 pins.
 
 Clocks
 ------
@@ -167,12 +171,12 @@ Neither is divided or generated inside.
 
 The insertion delay below is the midpoint of the early and late arrival at each
 register clock pin, as sign-off and ``scripts/flat_timing.sh`` count it, with
-5% OCV. The SS and FF columns are from ``scripts/flat_timing.sh`` on run top 13
-(``runs/top13_flat_timing.txt``). The script has no typical corner, so we ran
-its session (``flow/common/flat_timing.tcl``) for these notes at TT, with the
-same netlists, SPEF files and constraints. Run the same way at SS and FF, it
-gave the figures of the record exactly. The top's means agree with sign-off's
-``clocks`` figures at all three corners (544.8, 421.1 and 350.6 ps).
+5% OCV. The SS and FF columns are from ``scripts/flat_timing.sh`` on run top 17.
+The script has no typical corner. The TT column is from our run of its session
+(``flow/common/flat_timing.tcl``) at TT on run top 13 for these notes, and it
+was not repeated on run top 17. Sign-off's ``clocks`` figures put the top's
+mean at 467.2 ps at SS, 350.2 ps at TT and 283.5 ps at FF in run top 17, and
+the script's means at SS and FF agree with them.
 
 .. list-table::
    :header-rows: 1
@@ -180,31 +184,30 @@ gave the figures of the record exactly. The top's means agree with sign-off's
    * - from the pin to
      - pins
      - SS (ps)
-     - TT (ps)
+     - TT (ps), run top 13, not rerun
      - FF (ps)
    * - top registers, ``core_clk``, min / mean / max
      - 3,612
-     - 460.5 / 544.8 / 746.3
+     - 435.8 / 467.2 / 515.6
      - 356.5 / 421.1 / 602.8
-     - 296.9 / 350.6 / 521.8
+     - 263.2 / 283.5 / 341.6
    * - SRAM clock pins, min / mean / max (estimate)
      - 8
-     - 571.7 / 669.0 / 801.4
+     - 441.1 / 453.7 / 476.6
      - 445.0 / 533.4 / 658.8
-     - 373.9 / 456.9 / 577.9
+     - 277.6 / 282.5 / 288.0
    * - tile registers, min / mean / max
      - 33,904
-     - 499.4 / 553.2 / 626.4
+     - 479.2 / 504.3 / 546.7
      - 379.8 / 417.6 / 491.8
-     - 306.9 / 340.0 / 414.0
+     - 292.4 / 303.9 / 324.3
    * - top registers, ``mon_clk``, min / mean / max
      - 251
-     - 126.8 / 129.0 / 135.3
+     - 102.4 / 127.6 / 132.5
      - 92.0 / 93.8 / 98.5
-     - 71.7 / 73.5 / 77.3
+     - 59.3 / 72.6 / 74.9
 
-The tiles' means spread over 100 ps at SS, with tile 2 the latest behind its
-late trunk (pending row ``flat_timing``).
+The tiles' means at SS lie between 487.4 ps (tile 6) and 524.7 ps (tile 5).
 
 .. list-table::
    :header-rows: 1
@@ -219,15 +222,15 @@ late trunk (pending row ``flat_timing``).
      - 6
      - 7
    * - SS
-     - 505.3
-     - 535.4
-     - 605.6
-     - 537.6
-     - 592.7
-     - 545.5
-     - 550.7
-     - 552.9
-   * - TT
+     - 488.6
+     - 507.6
+     - 504.9
+     - 507.4
+     - 509.5
+     - 524.7
+     - 487.4
+     - 504.1
+   * - TT, run top 13, not rerun
      - 384.6
      - 399.3
      - 477.2
@@ -237,24 +240,29 @@ late trunk (pending row ``flat_timing``).
      - 418.3
      - 412.1
    * - FF
-     - 315.4
-     - 322.1
-     - 403.7
-     - 311.2
-     - 376.7
-     - 316.9
-     - 342.2
-     - 332.0
+     - 300.8
+     - 304.3
+     - 307.8
+     - 299.0
+     - 310.3
+     - 307.7
+     - 299.9
+     - 301.4
 
 The Liberty views give the same trees as early minimum and late maximum
-(``min_clock_tree_path`` and ``max_clock_tree_path``). For ``core_clk`` these
-are 437.7 to 795.9 ps at SS, 340.6 to 656.1 ps at TT and 285.3 to 576.9 ps at
-FF, and for ``mon_clk`` 96.4 to 110.4, 73.0 to 83.3 and 59.5 to 67.8 ps.
+(``min_clock_tree_path`` and ``max_clock_tree_path``). In run top 17's views
+the minimum and maximum for ``core_clk`` are 411.3 and 252.6 ps at SS, 316.0
+and 186.3 ps at TT and 251.4 and 343.7 ps at FF. The maximum is below the minimum at SS and TT,
+and at SS it is below every arrival in the table above. This has not been
+explained yet, and until it is, the chip should take the tree from that table
+and not from these two arcs. For ``mon_clk`` the figures are from run top 13's
+views (96.4 to 110.4, 73.0 to 83.3 and 59.5 to 67.8 ps), because
+``make views`` prints no ``mon_clk`` arc.
 
 The port budgets count from the mean arrival of their clock at the top's
 registers. Sign-off's ``clocks`` check holds each register on a port path
 within 5% of the period of that mean. The windows and the largest distance
-from the mean in run top 13 are below.
+from the mean in run top 17 are below.
 
 .. list-table::
    :header-rows: 1
@@ -268,31 +276,31 @@ from the mean in run top 13 are below.
    * - ``core_clk``, func
      - 593
      - 44.4
-     - 45.4, open
-     - 37.5
-     - 43.0
+     - 20.0
+     - 20.0
+     - 20.7
    * - ``mon_clk``, func
      - 26
      - 200
-     - 5.6
-     - 4.0
+     - 4.3
      - 3.2
+     - 2.8
    * - ``core_clk``, shift
      - 598
      - 500
-     - 55.7
-     - 42.7
-     - 43.0
+     - 28.1
+     - 24.4
+     - 22.7
    * - ``mon_clk``, shift
      - 28
      - 500
-     - 5.6
-     - 4.0
+     - 4.3
      - 3.2
+     - 2.8
 
-The one register outside its window is ``u_record.dac_record_index[10]``, at
-590.1 ps against the mean of 544.8 ps at SS, the register behind the port
-``dac_record_index[10]``.
+No port register is outside its window. The farthest in func mode is
+``u_cfg_engine.fr_rsp_data[3]``, at 487.1 ps against the mean of 467.2 ps at
+SS, and in shift mode ``u_record.column_lms_apply[0]``, at 495.3 ps.
 
 Port budgets and constraints
 ----------------------------
@@ -356,12 +364,16 @@ the two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of
 reason in the SDC.
 
 The budgets hold only if the chip's registers on the far side of each port see
-their clock at the block's mean arrival (544.8 ps after the ``core_clk`` pin at
+their clock at the block's mean arrival (467.2 ps after the ``core_clk`` pin at
 SS). A chip that balances its tree to the pin instead should time the ports
 with the Liberty views, which count from the clock pin. Their arcs are below,
 each the first entry of its table (the sharpest transition or the lightest
 load). A negative setup time means that data may arrive after the clock edge
-at the pin.
+at the pin. The table is from run top 13's views and was not read again from
+those of run top 17. For run top 17 ``make views`` printed only
+``dac0_data[0]`` and ``fr_data[0]``, with a clock to output of 609.0 ps and a
+setup of -311.1 ps at SS. The first lies below the range in the table, so chip
+timing must read these arcs from run top 17's views.
 
 .. list-table::
    :header-rows: 1
@@ -395,18 +407,19 @@ at the pin.
      - 20.2
      - 19.1
 
-Lanes 1, 3 and 5, in the lower tile row, have the longest clock to output (up
-to 902.0 ps at SS), because their nets cross the upper tile.
+In run top 13, lanes 1, 3 and 5, in the lower tile row, had the longest clock
+to output (up to 902.0 ps at SS), because their nets cross the upper tile.
 
 The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input, clocks
 included, and 3 fF on each output, as the specification's limits give. A
 weaker driver or a larger load must be timed again with the Liberty views. The
-input pin capacitance in ``dpd_top_typ.lib`` is 3.4 fF on ``core_clk``, 6.7 fF
-on ``mon_clk``, 0.8 to 4.2 fF on the ``fr_`` inputs, 2.1 to 6.2 fF on the
-``obs_`` inputs, 3.4 fF on ``rst_n``, 1.1 fF on ``mon_rst_n``, 3.1 fF on
-``scan_en`` and 1.7 to 21.2 fF on ``scan_in``.
+input pin capacitance in run top 13's ``dpd_top_typ.lib`` (not read on run
+top 17) is 3.4 fF on ``core_clk``, 6.7 fF on ``mon_clk``, 0.8 to 4.2 fF on the
+``fr_`` inputs, 2.1 to 6.2 fF on the ``obs_`` inputs, 3.4 fF on ``rst_n``,
+1.1 fF on ``mon_rst_n``, 3.1 fF on ``scan_en`` and 1.7 to 21.2 fF on
+``scan_in``.
 
-Sign-off of run top 13 met setup and hold in both modes at all three corners.
+Sign-off of run top 17 met setup and hold in both modes at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -416,29 +429,29 @@ Sign-off of run top 13 met setup and hold in both modes at all three corners.
      - TT
      - FF
    * - setup, func
-     - +16.2
-     - +117.8
-     - +168.9
+     - +66.8
+     - +197.1
+     - +270.5
    * - hold, func
-     - +17.0
-     - +23.4
-     - +5.6
+     - +10.0
+     - +8.6
+     - +9.2
    * - output setup, func
-     - +75.0
-     - +177.7
-     - +232.7
+     - +35.6
+     - +139.2
+     - +193.3
    * - output hold, func
-     - +106.7
-     - +66.7
-     - +41.3
+     - +85.2
+     - +68.3
+     - +57.7
    * - setup, shift
-     - +477.1
-     - +592.4
-     - +647.3
+     - +463.7
+     - +564.1
+     - +612.6
    * - hold, shift
-     - +17.0
-     - +23.4
-     - +5.6
+     - +10.0
+     - +8.6
+     - +9.2
 
 Resets
 ------
@@ -515,7 +528,8 @@ Scan
 The block has 52 mux-D scan chains of SDFH flops, stitched by location after
 global placement. Each chain holds one clock domain and needs no lockup
 latch. The 30 synchronizer flops of the top are left out. The chain
-lengths are from the stitch reports of run tile 5 and run top 13.
+lengths are from the stitch reports of run tile 7 and run top 17, and
+``scripts/scan_shift.sh`` found the same lengths in both netlists.
 
 .. list-table::
    :header-rows: 1
@@ -542,16 +556,19 @@ take ``scan_en`` as their test enable, and all scan flops are clocked in shift.
 A full load takes 1,199 shift cycles (12.0 us). SDFH has an inverted output,
 and a chain of odd length returns its input inverted.
 ``scripts/scan_shift.sh top`` shifted all 52 chains of run top 13's netlist in
-Icarus for 1,359 cycles and passed. It drives both clocks from one 100 MHz
-clock and holds both resets high. The phase between the two clocks in shift is
-free, because no chain mixes them.
+Icarus for 1,359 cycles and passed. On run top 17 this shift had not finished
+when the run ended, so the result stays that of run top 13. The tile's six
+chains of run tile 7 shifted and passed. The script drives both clocks from
+one 100 MHz clock and holds both resets high. The phase between the two
+clocks in shift is free, because no chain mixes them.
 
 ``scan_en`` is held at 0 in func mode and at 1 in shift mode, and its net is
 timed in neither. No capture mode is defined. We measured its delay for these
-notes in the flat sessions described under Clocks, with the constant on
-``scan_en`` lifted, and the root gates in a session on the top's database with
-the tiles as their Liberty views. Each figure is the late arrival at the SE pin
-less the arrival at the ``scan_en`` pin behind its ``BUFx2`` driver.
+notes on run top 13, and not again on run top 17, in the flat sessions
+described under Clocks, with the constant on ``scan_en`` lifted, and the root
+gates in a session on the top's database with the tiles as their Liberty
+views. Each figure is the late arrival at the SE pin less the arrival at the
+``scan_en`` pin behind its ``BUFx2`` driver.
 
 .. list-table::
    :header-rows: 1
@@ -578,20 +595,20 @@ less the arrival at the ``scan_en`` pin behind its ``BUFx2`` driver.
      - 1,601.5
 
 The flow leaves the paths from ``scan_en`` false, since both sign-off modes
-hold it constant, and the net to the farthest pin is 45 buffers in series
-across the top. A change at ``scan_en`` therefore reaches the farthest SE pin
-4.85 ns later at SS, and the chip must make it at least that long, plus the
-flop's setup time, ahead of the next clock edge that depends on it. At the
-10 ns shift period one cycle is enough. Within one 888.8 ps functional cycle
-it cannot switch, and a launch from the last shift edge at speed is not
-possible with this net.
+hold it constant, and in run top 13 the net to the farthest pin was 45 buffers
+in series across the top. A change at ``scan_en`` therefore reaches the
+farthest SE pin 4.85 ns later at SS, and the chip must make it at least that
+long, plus the flop's setup time, ahead of the next clock edge that depends
+on it. At the 10 ns shift period one cycle is enough. Within one 888.8 ps
+functional cycle it cannot switch, and a launch from the last shift edge at
+speed is not possible with this net.
 
 Power and supply
 ----------------
 
 The block has a single supply, and ``VDD`` and ``VSS`` carry the same current.
-The figures below are from ``scripts/idle_power.sh`` on run top 13 with tile
-5. It takes the final netlists of both levels with their SPEF files and the
+The figures below are from ``scripts/idle_power.sh`` on run top 17 with tile
+7. It takes the final netlists of both levels with their SPEF files and the
 activity of the ``workload`` run on those netlists, at TT (0.70 V). Full load
 is the window from 1,421 to 3,197 ns of that run and muted the window from
 3,339 to 4,671 ns.
@@ -603,28 +620,28 @@ is the window from 1,421 to 3,197 ns of that run and muted the window from
      - full load (mW)
      - muted (mW)
    * - eight tiles
-     - 246.7
+     - 246.0
      - 0.7
    * - top's logic
-     - 23.7
-     - 6.5
+     - 22.5
+     - 6.4
    * - top's clock tree
-     - 6.2
+     - 6.7
      - 5.0
    * - standard cells
-     - 276.6
-     - 12.2
+     - 275.2
+     - 12.1
    * - eight SRAMs (estimate)
      - 25.4
      - 25.3
    * - block (estimate)
-     - 302.0
-     - 37.5
+     - 300.6
+     - 37.4
    * - current on each rail at 0.70 V (estimate)
-     - 431 mA
-     - 54 mA
+     - 429 mA
+     - 53 mA
 
-Muted standard-cell power is 4.42% of full load, against the specification's
+Muted standard-cell power is 4.40% of full load, against the specification's
 15%.
 
 The project's power figures do not agree yet, and they are being reconciled
@@ -637,15 +654,15 @@ apart from these notes. The table above uses the full-load and muted windows of
    * - figure
      - what it counts
      - source
-   * - 7.07 mW for each tile
+   * - 7.05 mW for each tile
      - one tile alone, average over the tile's ``workload`` run, TT
-     - ``signoff`` ``power``, run tile 5
-   * - 121.8 mW for the block
+     - ``signoff`` ``power``, run tile 7
+   * - 314.7 mW for the block
      - average over the whole ``workload`` run (19,092 ns) at TT. The top's
-       standard cells take 15.8 mW and the macros 106.0 mW. Each tile counts
-       with the 7.074 mW of its own run, which leaves 49.4 mW for the SRAMs,
-       from their Liberty view and the limits' 3 mW.
-     - ``signoff`` ``power``, run top 13
+       standard cells take 15.5 mW and the macros 299.2 mW. Each tile counts
+       with 31.23 mW, the full load of the busiest tile, which leaves 49.4 mW
+       for the SRAMs, from their Liberty view and the limits' 3 mW.
+     - ``signoff`` ``power``, run top 17
    * - 14 mW for each tile
      - the plan's estimate for the power map of the grid, which the tile's
        record says the top's IR analysis still used
@@ -654,10 +671,10 @@ apart from these notes. The table above uses the full-load and muted windows of
      - the flow's static IR analysis at SS (0.63 V) on ``6_final``, before the
        ECO, with the tool's default activity. The tiles count zero in it,
        because their Liberty views hold no power tables.
-     - ``6_report.log`` of run top 13
-   * - 30.8 mW for each tile
+     - ``6_report.log`` of run top 13, not read on run top 17
+   * - 30.7 mW for each tile
      - the mean of the eight tiles in the full-load window above
-     - ``scripts/idle_power.sh``, run top 13 with tile 5
+     - ``scripts/idle_power.sh``, run top 17 with tile 7
 
 We found no report of run top 13 that gives 14 mW for each tile.
 
@@ -695,70 +712,73 @@ for the top, since their drops add.
      - source
    * - ``dpd_tile``
      - 0.5%
-     - 0.085% (0.60 mV)
-     - 0.075% (0.53 mV)
-     - ``signoff`` ``ir``, run tile 5
+     - 0.083% (0.58 mV)
+     - 0.082% (0.57 mV)
+     - ``signoff`` ``ir``, run tile 7
    * - ``dpd_top`` (estimate)
      - 2.5%
-     - 1.336% (9.35 mV, at the SRAM of lane 7)
-     - 1.423% (9.96 mV, at the SRAM of lane 3)
-     - ``signoff`` ``ir``, run top 13
+     - 1.859% (13.0 mV, in tile 2)
+     - 1.914% (13.4 mV, in tile 4)
+     - ``signoff`` ``ir``, run top 17, each tile at 31.23 mW
    * - both
      - 3%
-     - 1.42%
-     - 1.50%
+     - 1.94%
+     - 2.00%
      -
 
 Sign-off's drop is static, with ideal supplies at the source points, and its
 percentages are of 0.70 V. The flow's analysis of ``6_final`` at SS gave 1.90%
-on ``VDD`` and 1.73% on ``VSS``, with the tiles at zero power as noted above.
-Dynamic drop was not analysed.
+on ``VDD`` and 1.73% on ``VSS`` in run top 13 (not read on run top 17), with
+the tiles at zero power as noted above. Dynamic drop was not analysed.
 
 Open rows and what was not checked
 ----------------------------------
 
-``signoff/pending`` holds three rows.
+``signoff/pending`` holds two rows.
 
 .. list-table::
    :header-rows: 1
 
    * - row
-     - figure (run top 13, ``9_eco_vt``)
+     - figure (run top 17, ``9_eco_vt``)
    * - ``dpd_top:electrical``
-     - slew over the library's 320 ps on 42 pins at SS (up to 393.5 ps at
-       ``wire7874/A``), 12 at TT and 8 at FF. The drivers are repair buffers
-       of long nets, hold cells and output port buffers.
+     - slew over the library's 320 ps on 33 pins at SS (up to 370.5 ps at
+       ``wire11332/A``), 9 at TT and 4 at FF. The drivers are long-wire repair
+       buffers, cells behind them and output port buffers of the DAC ports.
    * - ``dpd_top:clocks``
-     - port register skew 45.4 ps at SS against 44.4 ps, on
-       ``u_record.dac_record_index[10]``. FF, TT and the clock slew pass.
-   * - ``flat_timing``
-     - setup -1.8 ps at SS on 2 endpoints (the record's mute copy into tile
-       0) and hold -6.7 ps at FF on 41 endpoints inside tile 2, whose clock
-       arrives about 60 ps after the other tiles', in
-       ``scripts/flat_timing.sh``
+     - clock pin slew over 60 ps at TT on 25 of 3,863 register clock pins,
+       up to 186.2 ps on ``u_record.sram_write_data[196]``, all on one
+       north-strip leaf of the record's write data. Port register skew
+       passes at SS, TT and FF.
 
-Our flat session at TT, a corner that ``scripts/flat_timing.sh`` does not
-run, found hold -4.3 ps on 14 endpoints inside tile 2 (scan inputs of its
-configuration registers), the same kind of path as at FF. Setup there is
-+117.8 ps.
+We are building a closing repair stage (``8_eco_close``, run top 18) on the
+routed database of run top 17 to clear these two rows.
+
+``scripts/flat_timing.sh`` passes on run top 17, with setup +5.4 ps at SS and
+hold +3.0 ps at FF, so its row has gone. On run top 13, our flat session at
+TT, a corner that the script does not run, found hold -4.3 ps on 14 endpoints
+inside tile 2 (scan inputs of its configuration registers) and setup
++117.8 ps. That session was not repeated on run top 17.
 
 These were not checked, or were checked only in part:
 
-* ``make signoff`` has not been run as one command. Its steps were run one by
-  one.
+* ``make signoff`` ran once as one command (run tile 7 and run top 17), but
+  the top's scan shift and the views check had not finished when the session
+  ended. Their results in these notes are those of run top 13.
 * The SRAM has no layout. DRC and LVS take it as its LEF pins, and its timing
   and power rest on a typical view.
 * ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias to the cells'
   pins and extracted no device, and it traced the tiles to their pins only.
 * The DRC deck ran on 404 of the top's 2,016 windows and 36 of the tile's 121.
-  Markers in rules that stock blocks also break (250,347 at the top) are not
+  Markers in rules that stock blocks also break (250,615 at the top) are not
   judged. The kit has no antenna rules.
 * Equivalence was proved with ``scan_en`` at 0 only, and the ``scan_out``
   ports were not compared. The crossing check did not search shift mode.
 * ``scan_en`` is timed in no mode. Its delay above was measured for these
   notes and is not a check.
 * Power comes from simulation without cell delays, so glitch power is left
-  out. In the idle power run 4,059 of 913,844 leaf cells have a driver without
-  parasitics, and which drivers these are has not been examined.
+  out. In the idle power run 3,918 of 912,284 leaf cells have a driver without
+  parasitics. The script lists them as 3,758 dummy clock loads and 160 outputs
+  that nothing reads.
 * Only static IR drop was analysed, with ideal supplies at the bumps.
 * No ATPG was run, so the test coverage of the chains is not known.

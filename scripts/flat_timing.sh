@@ -88,20 +88,7 @@ if [ "${1:-}" = "--selftest" ]; then
   # in every tile, and the run must fail on it.
   selftest=$work/selftest
   mkdir -p "$selftest"
-  awk '
-    /^\*NAME_MAP/ { naming = 1 }
-    /^\*PORTS/ { naming = 0 }
-    naming && /^\*[0-9]+ / { names[$1] = $2 }
-    /^\*D_NET / { if (held != "") { flush() } ; held = $0 "\n"; inside = 1; next }
-    inside { held = held $0 "\n"; if ($1 == "*I" && $3 == "O") driver = 1; if ($1 == "*I" && $3 == "I") load = 1
-             if ($1 == "*END") { flush() }; next }
-    { print }
-    function flush() {
-      if (!dropped && driver && load) { dropped = 1; split(held, first, "\n"); split(first[1], words, " "); print names[words[2]] > "/dev/stderr" }
-      else { printf "%s", held }
-      held = ""; inside = 0; driver = 0; load = 0
-    }
-  ' "$FLAT_TILE_SPEF" > "$selftest/tile_one_net_dropped.spef" 2> "$selftest/dropped_net.txt"
+  awk -f scripts/spef_drop_net.awk "$FLAT_TILE_SPEF" > "$selftest/tile_one_net_dropped.spef" 2> "$selftest/dropped_net.txt"
   if [ ! -s "$selftest/dropped_net.txt" ]; then
     echo "flat timing self-test: no net was dropped from $FLAT_TILE_SPEF"
     exit 1

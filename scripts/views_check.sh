@@ -109,6 +109,18 @@ run_session() {
   grep -q '^RESULT PASS' "$out/summary.txt" && [ "$status" -eq 0 ]
 }
 
+# A session on a broken input must fail, and for the reason given.
+# Usage: [VARIABLE=value] expect_failure OUT REASON WHAT MODE CORNER
+expect_failure() {
+  local out=$1 reason=$2 what=$3
+  if run_session "$4" "$5" "$out"; then
+    fail "self-test: the check passed with $what"
+  fi
+  grep -q "$reason" "$out/summary.txt" ||
+    { cat "$out/summary.txt"; fail "self-test: the check failed, but not on $what"; }
+  grep '^FAIL' "$out/summary.txt"
+}
+
 # SELF-TEST
 # The intact views must pass at func and SS, and each broken input must fail for its own reason.
 if [ "$selftest" = 1 ]; then
@@ -126,44 +138,18 @@ if [ "$selftest" = 1 ]; then
        END { if (!dropped) exit 1 }' "$views/dpd_tile/dpd_tile_slow.lib" > "$root/dpd_tile_slow.lib" ||
     fail "self-test: no timing group of dac_data[0] in $views/dpd_tile/dpd_tile_slow.lib"
   echo "views check self-test: tile Liberty without the clock to output timing group of dac_data[0]"
-  if TILE_LIBERTY=$root/dpd_tile_slow.lib run_session func slow "$root/liberty"; then
-    fail "self-test: the check passed with a timing group missing from the tile's Liberty"
-  fi
-  grep -q 'endpoints timed only at sign-off' "$root/liberty/summary.txt" ||
-    { cat "$root/liberty/summary.txt"; fail "self-test: the check failed, but not on the missing timing group"; }
-  grep '^FAIL' "$root/liberty/summary.txt"
+  TILE_LIBERTY=$root/dpd_tile_slow.lib expect_failure "$root/liberty" 'endpoints timed only at sign-off' \
+    "a timing group missing from the tile's Liberty" func slow
 
   # The first net with a driver and a load inside the top is left out of the copy.
-  awk '
-    /^\*NAME_MAP/ { naming = 1 }
-    /^\*PORTS/ { naming = 0 }
-    naming && /^\*[0-9]+ / { names[$1] = $2 }
-    /^\*D_NET / { held = $0 "\n"; inside = 1; next }
-    inside { held = held $0 "\n"; if ($1 == "*I" && $3 == "O") driver = 1; if ($1 == "*I" && $3 == "I") load = 1
-             if ($1 == "*END") { flush() }; next }
-    { print }
-    function flush() {
-      if (!dropped && driver && load) { dropped = 1; split(held, first, "\n"); split(first[1], words, " "); print names[words[2]] > "/dev/stderr" }
-      else { printf "%s", held }
-      held = ""; inside = 0; driver = 0; load = 0
-    }
-  ' "$views/dpd_top/dpd_top.spef" > "$root/dpd_top.spef" 2> "$root/dropped_net.txt"
+  awk -f scripts/spef_drop_net.awk "$views/dpd_top/dpd_top.spef" > "$root/dpd_top.spef" 2> "$root/dropped_net.txt"
   [ -s "$root/dropped_net.txt" ] || fail "self-test: no net was dropped from $views/dpd_top/dpd_top.spef"
   echo "views check self-test: top SPEF without net $(cat "$root/dropped_net.txt")"
-  if TOP_SPEF=$root/dpd_top.spef run_session func slow "$root/spef"; then
-    fail "self-test: the check passed with a net missing from the SPEF"
-  fi
-  grep -q 'have no parasitics' "$root/spef/summary.txt" ||
-    { cat "$root/spef/summary.txt"; fail "self-test: the check failed, but not on the missing net"; }
-  grep '^FAIL' "$root/spef/summary.txt"
+  TOP_SPEF=$root/dpd_top.spef expect_failure "$root/spef" 'have no parasitics' "a net missing from the SPEF" func slow
 
   echo "views check self-test: the func SDC view of the slow corner timed at FF"
-  if TOP_SDC=$views/dpd_top/dpd_top_func_slow.sdc run_session func fast "$root/corner"; then
-    fail "self-test: the check passed with the slow corner's constraints at FF"
-  fi
-  grep -q 'hold endpoints over' "$root/corner/summary.txt" ||
-    { cat "$root/corner/summary.txt"; fail "self-test: the check failed, but not on the port paths"; }
-  grep '^FAIL' "$root/corner/summary.txt"
+  TOP_SDC=$views/dpd_top/dpd_top_func_slow.sdc expect_failure "$root/corner" 'hold endpoints over' \
+    "the slow corner's constraints at FF" func fast
 
   echo "VIEWS CHECK SELF-TEST PASS: the three broken inputs fail the check"
   exit 0
