@@ -371,6 +371,22 @@ each read the extraction of the one before:
   then hold.
 * ``make top-eco-setup`` (``eco_setup.tcl``, ``8_eco_setup``) does the same on
   the extraction of ``7_eco``.
+* ``make top-eco-close`` (``eco_close.tcl``, ``8_eco_close``) loads the SS,
+  TT and FF corners on the extraction of ``8_eco_setup``. The two rounds
+  before it repair slew with ``repair_design``, which times the nets that it
+  changes on wire-load models once a SPEF is read, so their slew misses
+  stayed. This stage gives a net with a pin over 295 ps the weakest larger
+  driver that brings the net under 295 ps on the same extracted wires, and a
+  BUFx12f repeater halfway along, outside the macros, where no driver does.
+  A clock leaf with a register pin over 52 ps at TT gets a BUFx12f, and its
+  sinks are split into stretches of at most 50 um, each with a copy of the
+  driver fed from the same net and placed in its middle, so every sink keeps
+  its number of stages from the root. From the second round on it repairs
+  hold. Each round routes the touched nets and extracts, and the rounds end
+  when the extraction shows no miss, when a round does not lower the count,
+  or after three. The stage is not in the chain yet: in run top 18 it
+  extracted inside its working session, which drops every net's min-area
+  patches, and it now extracts a written copy in a session of its own.
 * ``make top-eco-vt`` (``eco_vt.tcl``, ``9_eco_vt``, the top's final
   database) closes the last setup misses by a threshold-voltage swap. LVT
   and SLVT cells of ASAP7 share footprint and pins, so the swap moves no wire

@@ -747,12 +747,15 @@ Open rows and what was not checked
        buffers, cells behind them and output port buffers of the DAC ports.
    * - ``dpd_top:clocks``
      - clock pin slew over 60 ps at TT on 25 of 3,863 register clock pins,
-       up to 186.2 ps on ``u_record.sram_write_data[196]``, all on one
-       north-strip leaf of the record's write data. Port register skew
+       up to 186.2 ps on ``u_record.sram_write_data[196]``, on seven leaves
+       whose driver stands far from its sinks. Port register skew
        passes at SS, TT and FF.
 
-We are building a closing repair stage (``8_eco_close``, run top 18) on the
-routed database of run top 17 to clear these two rows.
+A closing repair stage (``8_eco_close``, run top 18) on run top 17's routed
+database cleared every ``clocks`` item and left one pin over the slew limit
+(332.6 ps at SS), but its database lost the min-area patches of every net to
+an extraction in the same session and failed ``routing`` and ``lvs``. The
+block delivered is run top 17's database until the corrected stage has run.
 
 ``scripts/flat_timing.sh`` passes on run top 17, with setup +5.4 ps at SS and
 hold +3.0 ps at FF, so its row has gone. On run top 13, our flat session at

@@ -273,3 +273,36 @@ f93bcf1; runs after it change only the flow and the ECO.
      - not routed
      - not recorded
      - top_clock_tree.rst
+   * - tile 7
+     - 8d58914
+     - dpd_tile, 4 taps
+     - rebuilt from an empty build folder by ``make signoff``, the same 123 swaps to SLVT as run tile 6; SIGNOFF PASS (27 passed), and SIGNOFF PASS under ``--release`` (28 passed)
+     - +7.2 (sign-off)
+     - 0
+     - +0.4 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - top_signoff_4.rst
+   * - top 17
+     - 8d58914
+     - dpd_top
+     - rebuilt from an empty build folder by ``make signoff`` with run top 14's flow; whole signoff run SIGNOFF OPEN (27 passed; clocks, electrical); flat timing, idle power, views and floorplan checks pass
+     - +35.6 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0 (router); drc passed
+     - not recorded
+     - top_signoff_4.rst, full_run_1.txt
+   * - top 18
+     - 238254f, b689c57
+     - dpd_top
+     - closing repair stage (8_eco_close) on run top 17's 8_eco_setup, two rounds; sign-off stopped after routing and lvs failed: every net had lost its min-area patches to the stage's own extraction. Clock pin slew passes and one slew pin is left (332.6 ps); not the product
+     - +44.4 (flow, 8_eco_close); +3.7 (flat)
+     - 0
+     - +5.5 (flow); +3.0 at FF (flat)
+     - 0
+     - 0 (router); sign-off routing 26,715 markers
+     - not recorded
+     - top_signoff_4.rst

@@ -172,3 +172,24 @@ What limits the balance, as read from these runs:
 The clean rebuild that ``make signoff`` ran (run top 17, runs/full_run_1.txt) uses
 run top 14's clock tree stage, with the supply pins of its trunk and pad
 buffers tied in the clock tree stage itself.
+
+Clock pin slew, run top 18
+--------------------------
+
+Run top 17's 25 clock pins over 60 ps at TT sat on seven leaves whose driver
+stood far from its sinks: ``clkbuf_4_15__f_core_clk_north`` drove seven
+flops 60 to 136 um to its east (186.2 ps at TT), and two row-channel leaves
+of ``core_clk_channel`` reached registers over 158 and 145 um. The tree stage
+sets no slew target for clock nets, and it still does not. The closing repair
+stage (``flow/dpd_top/eco_close.tcl``, runs/top_signoff_4.rst) splits such a
+leaf's sinks into stretches of at most 50 um, each with a copy of the driver
+fed from the same net, so every sink keeps its number of stages from the
+root. It made nine such copies on seven leaves, the hold repair of its second
+round then added 23 buffers. In the sign-off run on run top 18, ``clocks``
+passed all 16 of its items on the design (clock pin slew at TT, port register
+skew at SS, TT and FF, and the tree in both modes) and failed only on its
+pending row, which was still in place with nothing under it. Run top 18's
+database lost its min-area patches in the same stage and is not the product,
+so the row stands for run top 17's database. The aims of the clock specification (about
+50 ps of spread over the top's registers and SRAM clock pins, tile means
+within 15 ps of the top's mean) are not met.

@@ -434,9 +434,26 @@ proc um { value } {
   return [format %.1f [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]]
 }
 
+# EXTRACTION
+# extract_parasitics writes every net's wire back in its own order and drops the min-area
+# patches (RECT) that detailed routing added: in run top 18 the stage extracted in its own
+# session, and its database came out with none of 8_eco_setup's 36,261 patches. The database is
+# therefore written first and extracted in a session of its own, which writes only the SPEF.
+proc extract_copy { odb spef } {
+  write_db $odb
+  set script [file rootname $spef].tcl
+  set channel [open $script w]
+  puts $channel "read_db $odb"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script > [file rootname $spef].log 2>@1
+  read_extraction $spef
+}
+
 # ROUNDS
 source $::env(PLATFORM_DIR)/fastroute.tcl
-define_process_corner -ext_model_index 0 X
 read_extraction $::env(RESULTS_DIR)/$input_stage.spef
 set clock_pins [clock_sink_pins]
 utl::info FLW 980 "ECO close: [llength $clock_pins] clock pins of registers and SRAMs"
@@ -554,9 +571,7 @@ for { set round 1 } { $round <= $max_rounds && $misses > 0 } { incr round } {
 
   eco_legalize $block $before $free
   eco_route $block [eco_touched $block $before {} $free] $::env(REPORTS_DIR)/${output_stage}_drc_$round.rpt
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/${output_stage}_round$round.spef
-  read_extraction $::env(RESULTS_DIR)/${output_stage}_round$round.spef
+  extract_copy $::env(RESULTS_DIR)/${output_stage}_round$round.odb $::env(RESULTS_DIR)/${output_stage}_round$round.spef
   set last $misses
   set misses [count_misses $clock_pins]
   if { $misses > 0 && $misses >= $last } {
@@ -572,11 +587,8 @@ if { $misses > 0 } {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-write_db $::env(RESULTS_DIR)/$output_stage.odb
 write_def $::env(RESULTS_DIR)/$output_stage.def
 write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/$output_stage.v
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$output_stage.sdc
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$output_stage.spef
-read_extraction $::env(RESULTS_DIR)/$output_stage.spef
+extract_copy $::env(RESULTS_DIR)/$output_stage.odb $::env(RESULTS_DIR)/$output_stage.spef
 count_misses $clock_pins

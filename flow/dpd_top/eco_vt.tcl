@@ -1,4 +1,5 @@
-# Last setup misses of the routed top by threshold-voltage swap, on 8_eco_close.
+# Last setup misses of the routed top by threshold-voltage swap, on 8_eco_setup (or on the
+# database that ECO_VT_INPUT names).
 #
 # A repair round that resizes or buffers must route the nets that it touches again, and the new
 # wires move the timing that the round judged by: run top 12's second round left -45.6 ps where
@@ -7,7 +8,8 @@
 # sees. Cells on the paths within the margin go from LVT to SLVT; a swap that takes the worst
 # hold slack of the design below the hold margin, or below where it stood, is undone.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 8_eco_close.odb 8_eco_close.sdc
+set input $::env(ECO_VT_INPUT)
+load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
 
 # SUPPLY PINS
@@ -39,7 +41,7 @@ if { $loose > 0 } {
 }
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/8_eco_close.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
 }
 
 proc slack_ps { min_max } {
@@ -110,9 +112,9 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators -format end
 
 # RESULTS
-# No wire changed, so the extraction of 8_eco_close holds for this database.
+# No wire changed, so the extraction of the input holds for this database.
 write_db $::env(RESULTS_DIR)/9_eco_vt.odb
 write_def $::env(RESULTS_DIR)/9_eco_vt.def
 write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/9_eco_vt.v
 write_sdc -no_timestamp $::env(RESULTS_DIR)/9_eco_vt.sdc
-file copy -force $::env(RESULTS_DIR)/8_eco_close.spef $::env(RESULTS_DIR)/9_eco_vt.spef
+file copy -force $::env(RESULTS_DIR)/$input.spef $::env(RESULTS_DIR)/9_eco_vt.spef
