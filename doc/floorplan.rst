@@ -392,7 +392,12 @@ each read the extraction of the one before:
   and SLVT cells of ASAP7 share footprint and pins, so the swap moves no wire
   and works on the extraction that sign-off reads. Cells on paths within 5 ps
   of setup, clock cells excepted, go to SLVT, and a swap that would lower the
-  worst hold slack below 5 ps, or below where it stood, is undone.
+  worst hold slack below 5 ps, or below where it stood, is undone. Then the
+  driver of each data net with a standard-cell pin over 305 ps at SS or FF
+  goes to SLVT, which drives harder on the same wires; the swap stays only if
+  the net's worst slew falls and hold holds as above. A long wire's own
+  resistance is not helped by this, so such nets need the repeaters of the
+  stage before.
 
 The platform's dont-use list applies in every round, and the HB delay cells
 stay barred. Each round routes again only the nets of new, moved or resized
