@@ -92,11 +92,11 @@ top-eco-setup: top-eco
 # Closing rounds on the extraction of 8_eco_setup, with the slow, typical and fast corners loaded:
 # drivers sized on the extracted wires, repeaters on nets that no driver serves, clock leaves
 # whose sinks spread too far split and moved, then hold; each round routes the touched nets again
-# and extracts, until no miss is left (at most three rounds). Not in the chain: run top 18
-# (commit b689c57) extracted in the working session, whose extract_parasitics writes every net's
-# wire back without the min-area patches of detailed routing, and sign-off's routing check then
-# found 25,571 Min_Area and 1,136 Corner_Spacing markers. The stage now extracts a written copy
-# in a session of its own, and has not been run since.
+# and extracts, until no miss is left (at most three rounds). Each round extracts a written copy
+# in a session of its own: in run top 18 (commit b689c57) the working session's extract_parasitics
+# wrote every net's wire back without the min-area patches of detailed routing, and sign-off's
+# routing check found 25,571 Min_Area and 1,136 Corner_Spacing markers. Run top 19 kept all
+# patches.
 top-eco-close: top-eco-setup
 	@scripts/stage.sh $(TOP_WORK)/eco_close.done $(TOP_WORK)/eco_setup.done $(TOP_COMMON) $(TOP_TILE_VIEWS)/dpd_tile_typ.lib \
 	  flow/dpd_top/eco_close.tcl flow/dpd_top/eco_route.tcl -- \
@@ -105,8 +105,8 @@ top-eco-close: top-eco-setup
 # The last setup misses are fixed by a threshold-voltage swap on the routed database (9_eco_vt):
 # LVT and SLVT cells share footprint and pins, so no wire moves and the extraction of its input
 # holds. The stage writes its own database, netlist, SDC, SPEF and GDS.
-# TOP_ECO_VT_INPUT=8_eco_close (after make top-eco-close) rebuilds run top 18.
-TOP_ECO_VT_INPUT ?= 8_eco_setup
+# It follows the closing rounds; TOP_ECO_VT_INPUT=8_eco_setup leaves them out, as in run top 17.
+TOP_ECO_VT_INPUT ?= 8_eco_close
 TOP_ECO_VT_STAMP = $(if $(filter 8_eco_close,$(TOP_ECO_VT_INPUT)),eco_close,eco_setup)
 top-eco-vt: $(if $(filter 8_eco_close,$(TOP_ECO_VT_INPUT)),top-eco-close,top-eco-setup)
 	@scripts/stage.sh $(TOP_WORK)/eco_vt.done $(TOP_WORK)/$(TOP_ECO_VT_STAMP).done $(TOP_COMMON) flow/dpd_top/eco_vt.tcl \
