@@ -306,3 +306,14 @@ f93bcf1; runs after it change only the flow and the ECO.
      - 0 (router); sign-off routing 26,715 markers
      - not recorded
      - top_signoff_4.rst
+   * - top 19
+     - 0e49c9f, 143d6b4
+     - dpd_top
+     - run top 17's 8_eco_setup through the corrected closing stage (two rounds, every min-area patch kept) and the Vt stage with its slew swaps (1 cell); whole signoff run SIGNOFF PASS (29 passed); flat timing, idle power, scan shift, views and views check pass
+     - +45.1 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 (router); drc passed
+     - 3,395.7 (the top's own cells, sign-off)
+     - top_signoff_5.rst, full_run_2.txt

@@ -193,3 +193,19 @@ database lost its min-area patches in the same stage and is not the product,
 so the row stands for run top 17's database. The aims of the clock specification (about
 50 ps of spread over the top's registers and SRAM clock pins, tile means
 within 15 ps of the top's mean) are not met.
+
+Clock pin slew, run top 19
+--------------------------
+
+Run top 19 ran the corrected closing stage on run top 17's routed top
+(runs/top_signoff_5.rst). It split the same seven leaves with the same nine
+driver copies as run top 18 and kept every min-area patch. A fresh
+three-corner session on its final database counted no register or SRAM clock
+pin over 52 ps at TT, and sign-off's ``clocks`` check passed all 16 items.
+The flat timing of run top 19 (runs/top19_flat_timing.txt) puts the top's
+registers between 423.3 and 521.4 ps at SS (mean 469.1 ps), the SRAM clock
+pins between 441.1 and 476.8 ps, and the tile means between 487.4 and
+524.6 ps, 35.3 ps after the top's mean on average. The aims of the clock
+specification, about 50 ps of spread over the top's registers and SRAM
+clock pins and the tile means within 15 ps of the top's mean, are still
+not met (98.1 ps and up to 55.5 ps).

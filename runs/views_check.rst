@@ -225,3 +225,26 @@ Not checked
 * The LEF and GDS views beyond linking the netlist.
 * Pulse width, minimum period, slew, capacitance and fanout.
 * No new sign-off run was made. The figures are those of run top 13.
+
+Run top 19
+----------
+
+``make views-check`` in ``scripts/full_run.sh --top`` at commit 143d6b4
+(runs/full_run_2.txt) compared the views of run top 19 with its whole
+sign-off run (SIGNOFF PASS). All twelve figures matched to 0.1 ps, and the
+self-test failed on its broken inputs, as it must::
+
+    mode   corner check       views   sign-off difference
+    func   SS    setup        45.1       45.1        0.0
+    func   SS    hold         10.1       10.1        0.0
+    func   TT    setup       146.1      146.1        0.0
+    func   TT    hold          9.6        9.6        0.0
+    func   FF    setup       196.7      196.7        0.0
+    func   FF    hold          5.5        5.5        0.0
+    shift  SS    setup       463.7      463.7        0.0
+    shift  SS    hold         10.1       10.1        0.0
+    shift  TT    setup       564.1      564.1        0.0
+    shift  TT    hold          9.6        9.6        0.0
+    shift  FF    setup       612.6      612.6        0.0
+    shift  FF    hold          5.5        5.5        0.0
+    VIEWS CHECK PASS: func:slow func:typ func:fast shift:slow shift:typ shift:fast within 0.5 ps of sign-off
