@@ -384,9 +384,13 @@ each read the extraction of the one before:
   its number of stages from the root. From the second round on it repairs
   hold. Each round routes the touched nets and extracts, and the rounds end
   when the extraction shows no miss, when a round does not lower the count,
-  or after three. The stage is not in the chain yet: in run top 18 it
-  extracted inside its working session, which drops every net's min-area
-  patches, and it now extracts a written copy in a session of its own.
+  or after three. Each round extracts a written copy of its database in a
+  session of its own: in run top 18 it extracted inside its working session,
+  which drops every net's min-area patches. Its own count of misses is not
+  the judge: in runs top 18 and 19 it read one BUFx2 (``place8892``) under
+  the limit that a fresh session and sign-off read at 332.6 ps, for a cause
+  inside the working session that is not found. The next stage, in a
+  session of its own, catches such pins.
 * ``make top-eco-vt`` (``eco_vt.tcl``, ``9_eco_vt``, the top's final
   database) closes the last setup misses by a threshold-voltage swap. LVT
   and SLVT cells of ASAP7 share footprint and pins, so the swap moves no wire

@@ -8,12 +8,12 @@ other) and two active-low resets. It contains the eight ``dpd_tile`` macros and
 the eight ``fakeram_256x64`` record SRAMs, and the chip places it as one
 macro.
 
-The figures below come from run top 17 (final database ``9_eco_vt``) with the
-tile of run tile 7, both rebuilt from an empty build folder by one
-``make signoff`` at commit 8d58914, unless its line names another source. The
-block is not signed off. The tile gives SIGNOFF PASS, and the top's whole run
-ended SIGNOFF OPEN with ``clocks`` and ``electrical`` open (see the last
-section). The SRAM has a typical timing view only, and the figures that rest
+The figures below come from run top 19 (final database ``9_eco_vt``, commit
+143d6b4) with the tile of run tile 7, unless its line names another source.
+Run top 19 is run top 17's routed top, from the clean ``make signoff`` at
+commit 8d58914, taken through the closing repair rounds and the
+threshold-voltage stage. Both levels give SIGNOFF PASS: the tile in run tile 7
+and the top in run top 19 (see the last section). The SRAM has a typical timing view only, and the figures that rest
 on it are marked as estimates.
 
 Hand-off views
@@ -27,7 +27,7 @@ SDC file come from a separate OpenROAD session
 Liberty views (``flow/common/compare_views.tcl``) and writes a checksum file. A
 stage runs again when one of its inputs has changed or one of its files has
 gone. ``make views`` stops with a message while the top's final database
-``9_eco_vt`` is missing. Run top 17 wrote its views with their checksum
+``9_eco_vt`` is missing. Run top 19 wrote its views with their checksum
 files, and the GDS listed there is the ``9_eco_vt.gds`` that sign-off read.
 The tile's views are needed only to time the block flat.
 
@@ -54,7 +54,7 @@ The tile's views are needed only to time the block flat.
      - ``9_eco_vt.v``
    * - ``dpd_top.spef``
      - parasitics of the routed top
-     - ``9_eco_vt.spef``, the extraction of ``8_eco_setup``, since the
+     - ``9_eco_vt.spef``, the extraction of ``8_eco_close``, since the
        threshold-voltage swap moved no wire
    * - ``dpd_top_MODE_CORNER.sdc``, for ``func`` and ``shift`` at ``slow``,
        ``typ`` and ``fast``
@@ -79,9 +79,9 @@ registers behind the root gates stay untimed.
 mode and corner and holds every endpoint's setup and hold slack within 0.5 ps
 of the top's last whole sign-off run. Both read the same netlist, parasitics
 and Liberty views, the tile's included, so only rounding separates them. On
-run top 13's views all six sessions matched within 0.01 ps
-(``runs/views_check.rst``). The check had not finished on the views of run
-top 17.
+run top 13's views all six sessions matched within 0.01 ps, and on run top
+19's views all six matched sign-off's worst setup and hold to 0.1 ps
+(``runs/views_check.rst``).
 
 The record SRAM's Liberty file has a typical view only. It stands in all three
 corners with a derate of 10% each way (``constraints/dpd_top.sdc``). These
@@ -100,9 +100,11 @@ Pins and layers
 The LEF is the reference for pin positions. Pins on the north and south edges
 are M5 shapes and pins on the west and east edges are M4 shapes, each
 0.024 x 0.192 um at the die edge. Positions are pin centres in um from the
-die's south-west corner, along the edge, read from run top 13's LEF (not read
-again on run top 17). The floorplan check of run top 17 found all 2,784 signal
-pins on their sides and every bus in index order.
+die's south-west corner, along the edge, read from run top 13's LEF. The first
+and last pin of each row below, and ``core_clk``, ``mon_clk`` and ``scan_en``,
+stand at the same positions in run top 19's LEF, which has the same 2,784
+signal pins. The floorplan check of run top 19 found all of them on their
+sides and every bus in index order.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +153,7 @@ The DAC pins of lane N run west to east from bit 0 to bit 255, in lane order
 along the edge, and lanes 2p and 2p+1 stand above column p of the tile array.
 
 The block routes signals on M2 to M7. Sign-off's ``routing`` found no net above
-M7 (10,055 um of wire on M7, none on M8 or M9). Supply is a mesh on M8 and
+M7 (10,173 um of wire on M7 in run top 19, none on M8 or M9). Supply is a mesh on M8 and
 M9 over the whole die. Its M9 straps are the supply pins, 77 for ``VDD`` and 78
 for ``VSS`` in run top 13's LEF, 1.6 um wide at an 8 um pitch and running
 south to north over the full height. The LEF obstructs M1 to M9 over the
@@ -171,12 +173,13 @@ Neither is divided or generated inside.
 
 The insertion delay below is the midpoint of the early and late arrival at each
 register clock pin, as sign-off and ``scripts/flat_timing.sh`` count it, with
-5% OCV. The SS and FF columns are from ``scripts/flat_timing.sh`` on run top 17.
-The script has no typical corner. The TT column is from our run of its session
-(``flow/common/flat_timing.tcl``) at TT on run top 13 for these notes, and it
-was not repeated on run top 17. Sign-off's ``clocks`` figures put the top's
-mean at 467.2 ps at SS, 350.2 ps at TT and 283.5 ps at FF in run top 17, and
-the script's means at SS and FF agree with them.
+5% OCV. The SS and FF columns are from ``scripts/flat_timing.sh`` on run top 19
+(``runs/top19_flat_timing.txt``). The script has no typical corner. The TT
+column is from our run of its session (``flow/common/flat_timing.tcl``) at TT
+on run top 13 for these notes, and it was not repeated on run top 17 or 19.
+Sign-off's ``clocks`` figures put the top's mean at 469.1 ps at SS, 351.5 ps
+at TT and 284.5 ps at FF in run top 19, and the script's means at SS and FF
+agree with them.
 
 .. list-table::
    :header-rows: 1
@@ -188,26 +191,26 @@ the script's means at SS and FF agree with them.
      - FF (ps)
    * - top registers, ``core_clk``, min / mean / max
      - 3,612
-     - 435.8 / 467.2 / 515.6
+     - 423.3 / 469.1 / 521.4
      - 356.5 / 421.1 / 602.8
-     - 263.2 / 283.5 / 341.6
+     - 263.2 / 284.5 / 329.5
    * - SRAM clock pins, min / mean / max (estimate)
      - 8
-     - 441.1 / 453.7 / 476.6
+     - 441.1 / 453.7 / 476.8
      - 445.0 / 533.4 / 658.8
-     - 277.6 / 282.5 / 288.0
+     - 277.6 / 282.6 / 288.1
    * - tile registers, min / mean / max
      - 33,904
-     - 479.2 / 504.3 / 546.7
+     - 479.2 / 504.3 / 546.6
      - 379.8 / 417.6 / 491.8
-     - 292.4 / 303.9 / 324.3
+     - 292.4 / 303.9 / 324.4
    * - top registers, ``mon_clk``, min / mean / max
      - 251
      - 102.4 / 127.6 / 132.5
      - 92.0 / 93.8 / 98.5
      - 59.3 / 72.6 / 74.9
 
-The tiles' means at SS lie between 487.4 ps (tile 6) and 524.7 ps (tile 5).
+The tiles' means at SS lie between 487.4 ps (tile 6) and 524.6 ps (tile 5).
 
 .. list-table::
    :header-rows: 1
@@ -222,12 +225,12 @@ The tiles' means at SS lie between 487.4 ps (tile 6) and 524.7 ps (tile 5).
      - 6
      - 7
    * - SS
-     - 488.6
-     - 507.6
+     - 489.0
+     - 507.7
      - 504.9
      - 507.4
-     - 509.5
-     - 524.7
+     - 509.6
+     - 524.6
      - 487.4
      - 504.1
    * - TT, run top 13, not rerun
@@ -240,7 +243,7 @@ The tiles' means at SS lie between 487.4 ps (tile 6) and 524.7 ps (tile 5).
      - 418.3
      - 412.1
    * - FF
-     - 300.8
+     - 301.1
      - 304.3
      - 307.8
      - 299.0
@@ -250,9 +253,10 @@ The tiles' means at SS lie between 487.4 ps (tile 6) and 524.7 ps (tile 5).
      - 301.4
 
 The Liberty views give the same trees as early minimum and late maximum
-(``min_clock_tree_path`` and ``max_clock_tree_path``). In run top 17's views
-the minimum and maximum for ``core_clk`` are 411.3 and 252.6 ps at SS, 316.0
-and 186.3 ps at TT and 251.4 and 343.7 ps at FF. The maximum is below the minimum at SS and TT,
+(``min_clock_tree_path`` and ``max_clock_tree_path``). In run top 19's views
+the minimum and maximum for ``core_clk`` are 399.6 and 252.5 ps at SS, 307.8
+and 186.2 ps at TT and 251.3 and 331.2 ps at FF (run top 17's were 411.3 and
+252.6, 316.0 and 186.3, and 251.4 and 343.7 ps). The maximum is below the minimum at SS and TT,
 and at SS it is below every arrival in the table above. This has not been
 explained yet, and until it is, the chip should take the tree from that table
 and not from these two arcs. For ``mon_clk`` the figures are from run top 13's
@@ -262,7 +266,7 @@ views (96.4 to 110.4, 73.0 to 83.3 and 59.5 to 67.8 ps), because
 The port budgets count from the mean arrival of their clock at the top's
 registers. Sign-off's ``clocks`` check holds each register on a port path
 within 5% of the period of that mean. The windows and the largest distance
-from the mean in run top 17 are below.
+from the mean in run top 19 are below.
 
 .. list-table::
    :header-rows: 1
@@ -276,9 +280,9 @@ from the mean in run top 17 are below.
    * - ``core_clk``, func
      - 593
      - 44.4
-     - 20.0
-     - 20.0
-     - 20.7
+     - 37.8
+     - 33.6
+     - 32.1
    * - ``mon_clk``, func
      - 26
      - 200
@@ -288,9 +292,9 @@ from the mean in run top 17 are below.
    * - ``core_clk``, shift
      - 598
      - 500
-     - 28.1
-     - 24.4
-     - 22.7
+     - 37.8
+     - 34.9
+     - 34.8
    * - ``mon_clk``, shift
      - 28
      - 500
@@ -299,8 +303,12 @@ from the mean in run top 17 are below.
      - 2.8
 
 No port register is outside its window. The farthest in func mode is
-``u_cfg_engine.fr_rsp_data[3]``, at 487.1 ps against the mean of 467.2 ps at
-SS, and in shift mode ``u_record.column_lms_apply[0]``, at 495.3 ps.
+``u_cfg_engine.fr_rsp_data[3]``, at 506.8 ps against the mean of 469.1 ps at
+SS, and the same register in shift mode at SS; at TT and FF in shift mode it
+is ``u_record.column_lms_apply[0]``. In run top 17 the func figures were 20.0,
+20.0 and 20.7 ps; after the closing rounds ``fr_rsp_data[3]`` arrives 19.7 ps
+later at SS (487.1 to 506.8 ps). Which of their edits moved it was not
+traced.
 
 Port budgets and constraints
 ----------------------------
@@ -364,16 +372,17 @@ the two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of
 reason in the SDC.
 
 The budgets hold only if the chip's registers on the far side of each port see
-their clock at the block's mean arrival (467.2 ps after the ``core_clk`` pin at
+their clock at the block's mean arrival (469.1 ps after the ``core_clk`` pin at
 SS). A chip that balances its tree to the pin instead should time the ports
 with the Liberty views, which count from the clock pin. Their arcs are below,
 each the first entry of its table (the sharpest transition or the lightest
 load). A negative setup time means that data may arrive after the clock edge
 at the pin. The table is from run top 13's views and was not read again from
-those of run top 17. For run top 17 ``make views`` printed only
-``dac0_data[0]`` and ``fr_data[0]``, with a clock to output of 609.0 ps and a
-setup of -311.1 ps at SS. The first lies below the range in the table, so chip
-timing must read these arcs from run top 17's views.
+those of runs top 17 and 19. For run top 19 ``make views`` printed only
+``dac0_data[0]`` and ``fr_data[0]``: a clock to output of 609.3 ps at SS,
+452.3 ps at TT and 363.2 ps at FF, a setup of -311.1, -233.3 and -188.0 ps and
+a hold of 355.1, 263.3 and 210.7 ps. These lie outside the ranges in the
+table, so chip timing must read these arcs from run top 19's views.
 
 .. list-table::
    :header-rows: 1
@@ -413,13 +422,13 @@ to output (up to 902.0 ps at SS), because their nets cross the upper tile.
 The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input, clocks
 included, and 3 fF on each output, as the specification's limits give. A
 weaker driver or a larger load must be timed again with the Liberty views. The
-input pin capacitance in run top 13's ``dpd_top_typ.lib`` (not read on run
-top 17) is 3.4 fF on ``core_clk``, 6.7 fF on ``mon_clk``, 0.8 to 4.2 fF on the
+input pin capacitance in run top 13's ``dpd_top_typ.lib`` (not read on runs
+top 17 and 19) is 3.4 fF on ``core_clk``, 6.7 fF on ``mon_clk``, 0.8 to 4.2 fF on the
 ``fr_`` inputs, 2.1 to 6.2 fF on the ``obs_`` inputs, 3.4 fF on ``rst_n``,
 1.1 fF on ``mon_rst_n``, 3.1 fF on ``scan_en`` and 1.7 to 21.2 fF on
 ``scan_in``.
 
-Sign-off of run top 17 met setup and hold in both modes at all three corners.
+Sign-off of run top 19 met setup and hold in both modes at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -429,29 +438,29 @@ Sign-off of run top 17 met setup and hold in both modes at all three corners.
      - TT
      - FF
    * - setup, func
-     - +66.8
-     - +197.1
-     - +270.5
+     - +45.1
+     - +195.7
+     - +269.3
    * - hold, func
-     - +10.0
-     - +8.6
-     - +9.2
+     - +10.1
+     - +9.6
+     - +5.5
    * - output setup, func
-     - +35.6
-     - +139.2
-     - +193.3
+     - +54.1
+     - +146.1
+     - +196.7
    * - output hold, func
-     - +85.2
-     - +68.3
-     - +57.7
+     - +96.0
+     - +74.9
+     - +62.9
    * - setup, shift
      - +463.7
      - +564.1
      - +612.6
    * - hold, shift
-     - +10.0
-     - +8.6
-     - +9.2
+     - +10.1
+     - +9.6
+     - +5.5
 
 Resets
 ------
@@ -528,8 +537,9 @@ Scan
 The block has 52 mux-D scan chains of SDFH flops, stitched by location after
 global placement. Each chain holds one clock domain and needs no lockup
 latch. The 30 synchronizer flops of the top are left out. The chain
-lengths are from the stitch reports of run tile 7 and run top 17, and
-``scripts/scan_shift.sh`` found the same lengths in both netlists.
+lengths are from the stitch reports of run tile 7 and run top 17, whose
+chains run top 19 keeps, and ``scripts/scan_shift.sh`` found the same lengths
+in both final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -555,16 +565,15 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. The clock gates
 take ``scan_en`` as their test enable, and all scan flops are clocked in shift.
 A full load takes 1,199 shift cycles (12.0 us). SDFH has an inverted output,
 and a chain of odd length returns its input inverted.
-``scripts/scan_shift.sh top`` shifted all 52 chains of run top 13's netlist in
-Icarus for 1,359 cycles and passed. On run top 17 this shift had not finished
-when the run ended, so the result stays that of run top 13. The tile's six
-chains of run tile 7 shifted and passed. The script drives both clocks from
+``scripts/scan_shift.sh top`` shifted all 52 chains of run top 19's netlist in
+Icarus for 1,359 cycles and passed (1,976 s). The tile's six chains of run
+tile 7 shifted and passed. The script drives both clocks from
 one 100 MHz clock and holds both resets high. The phase between the two
 clocks in shift is free, because no chain mixes them.
 
 ``scan_en`` is held at 0 in func mode and at 1 in shift mode, and its net is
 timed in neither. No capture mode is defined. We measured its delay for these
-notes on run top 13, and not again on run top 17, in the flat sessions
+notes on run top 13, and not again on runs top 17 and 19, in the flat sessions
 described under Clocks, with the constant on ``scan_en`` lifted, and the root
 gates in a session on the top's database with the tiles as their Liberty
 views. Each figure is the late arrival at the SE pin less the arrival at the
@@ -607,7 +616,7 @@ Power and supply
 ----------------
 
 The block has a single supply, and ``VDD`` and ``VSS`` carry the same current.
-The figures below are from ``scripts/idle_power.sh`` on run top 17 with tile
+The figures below are from ``scripts/idle_power.sh`` on run top 19 with tile
 7. It takes the final netlists of both levels with their SPEF files and the
 activity of the ``workload`` run on those netlists, at TT (0.70 V). Full load
 is the window from 1,421 to 3,197 ns of that run and muted the window from
@@ -626,22 +635,22 @@ is the window from 1,421 to 3,197 ns of that run and muted the window from
      - 22.5
      - 6.4
    * - top's clock tree
-     - 6.7
-     - 5.0
+     - 6.8
+     - 5.1
    * - standard cells
-     - 275.2
-     - 12.1
+     - 275.3
+     - 12.2
    * - eight SRAMs (estimate)
      - 25.4
      - 25.3
    * - block (estimate)
-     - 300.6
-     - 37.4
+     - 300.7
+     - 37.5
    * - current on each rail at 0.70 V (estimate)
-     - 429 mA
-     - 53 mA
+     - 430 mA
+     - 54 mA
 
-Muted standard-cell power is 4.40% of full load, against the specification's
+Muted standard-cell power is 4.43% of full load, against the specification's
 15%.
 
 The project's power figures do not agree yet, and they are being reconciled
@@ -657,12 +666,12 @@ apart from these notes. The table above uses the full-load and muted windows of
    * - 7.05 mW for each tile
      - one tile alone, average over the tile's ``workload`` run, TT
      - ``signoff`` ``power``, run tile 7
-   * - 314.7 mW for the block
+   * - 314.8 mW for the block
      - average over the whole ``workload`` run (19,092 ns) at TT. The top's
-       standard cells take 15.5 mW and the macros 299.2 mW. Each tile counts
+       standard cells take 15.6 mW and the macros 299.2 mW. Each tile counts
        with 31.23 mW, the full load of the busiest tile, which leaves 49.4 mW
        for the SRAMs, from their Liberty view and the limits' 3 mW.
-     - ``signoff`` ``power``, run top 17
+     - ``signoff`` ``power``, run top 19
    * - 14 mW for each tile
      - the plan's estimate for the power map of the grid, which the tile's
        record says the top's IR analysis still used
@@ -671,10 +680,10 @@ apart from these notes. The table above uses the full-load and muted windows of
      - the flow's static IR analysis at SS (0.63 V) on ``6_final``, before the
        ECO, with the tool's default activity. The tiles count zero in it,
        because their Liberty views hold no power tables.
-     - ``6_report.log`` of run top 13, not read on run top 17
+     - ``6_report.log`` of run top 13, not read on runs top 17 and 19
    * - 30.7 mW for each tile
      - the mean of the eight tiles in the full-load window above
-     - ``scripts/idle_power.sh``, run top 17 with tile 7
+     - ``scripts/idle_power.sh``, run top 19 with tile 7
 
 We found no report of run top 13 that gives 14 mW for each tile.
 
@@ -719,7 +728,7 @@ for the top, since their drops add.
      - 2.5%
      - 1.859% (13.0 mV, in tile 2)
      - 1.914% (13.4 mV, in tile 4)
-     - ``signoff`` ``ir``, run top 17, each tile at 31.23 mW
+     - ``signoff`` ``ir``, run top 19, each tile at 31.23 mW
    * - both
      - 3%
      - 1.94%
@@ -728,60 +737,59 @@ for the top, since their drops add.
 
 Sign-off's drop is static, with ideal supplies at the source points, and its
 percentages are of 0.70 V. The flow's analysis of ``6_final`` at SS gave 1.90%
-on ``VDD`` and 1.73% on ``VSS`` in run top 13 (not read on run top 17), with
+on ``VDD`` and 1.73% on ``VSS`` in run top 13 (not read on runs top 17 and 19), with
 the tiles at zero power as noted above. Dynamic drop was not analysed.
 
 Open rows and what was not checked
 ----------------------------------
 
-``signoff/pending`` holds two rows.
+``signoff/pending`` is empty. The top's whole sign-off run on run top 19
+(``signoff run signoff/dpd_top.toml -j 5 --record`` at commit 143d6b4) gave
+SIGNOFF PASS with 29 checks passed. The two rows that run top 17 left open
+are closed there:
 
-.. list-table::
-   :header-rows: 1
+* ``electrical``: run top 17 had 33 pins over the library's 320 ps slew at SS,
+  up to 370.5 ps. In run top 19 no pin is over at any corner or mode, and the
+  worst is 300.0 ps at SS. The closing rounds gave small drivers a larger
+  size on the extracted wires and put repeaters on the long DAC nets, and the
+  threshold-voltage stage put one BUFx2 in SLVT.
+* ``clocks``: run top 17 had 25 clock pins over 60 ps at TT, up to
+  186.2 ps. In run top 19 the worst is 47.7 ps, after the closing rounds
+  split seven leaves whose driver stood far from its sinks.
 
-   * - row
-     - figure (run top 17, ``9_eco_vt``)
-   * - ``dpd_top:electrical``
-     - slew over the library's 320 ps on 33 pins at SS (up to 370.5 ps at
-       ``wire11332/A``), 9 at TT and 4 at FF. The drivers are long-wire repair
-       buffers, cells behind them and output port buffers of the DAC ports.
-   * - ``dpd_top:clocks``
-     - clock pin slew over 60 ps at TT on 25 of 3,863 register clock pins,
-       up to 186.2 ps on ``u_record.sram_write_data[196]``, on seven leaves
-       whose driver stands far from its sinks. Port register skew
-       passes at SS, TT and FF.
-
-A closing repair stage (``8_eco_close``, run top 18) on run top 17's routed
-database cleared every ``clocks`` item and left one pin over the slew limit
-(332.6 ps at SS), but its database lost the min-area patches of every net to
-an extraction in the same session and failed ``routing`` and ``lvs``. The
-block delivered is run top 17's database until the corrected stage has run.
-
-``scripts/flat_timing.sh`` passes on run top 17, with setup +5.4 ps at SS and
-hold +3.0 ps at FF, so its row has gone. On run top 13, our flat session at
-TT, a corner that the script does not run, found hold -4.3 ps on 14 endpoints
-inside tile 2 (scan inputs of its configuration registers) and setup
-+117.8 ps. That session was not repeated on run top 17.
+``scripts/flat_timing.sh`` passes on run top 19, with setup +3.7 ps at SS and
+hold +3.0 ps at FF. On run top 13, our flat session at TT, a corner that the
+script does not run, found hold -4.3 ps on 14 endpoints inside tile 2 (scan
+inputs of its configuration registers) and setup +117.8 ps. That session was
+not repeated on runs top 17 and 19.
 
 These were not checked, or were checked only in part:
 
-* ``make signoff`` ran once as one command (run tile 7 and run top 17), but
-  the top's scan shift and the views check had not finished when the session
-  ended. Their results in these notes are those of run top 13.
+* ``make signoff`` ran once as one command from an empty build folder (run
+  tile 7 and run top 17, commit 8d58914). Run top 19 took run top 17's
+  routed top through the closing rounds and the threshold-voltage stage,
+  which have joined ``make signoff`` since, and ``scripts/full_run.sh --top``
+  then ran the top's half of it. ``make signoff`` has not been run from an
+  empty build folder since the closing rounds joined it.
+* The clock tree's own aims in the floorplan notes (about 50 ps of spread over
+  the top's registers and SRAM clock pins at SS, every tile's register mean
+  within 15 ps of the top's) are not met: 98.1 ps, and tile means 18.3 to
+  55.5 ps after the top's. No sign-off check holds them.
 * The SRAM has no layout. DRC and LVS take it as its LEF pins, and its timing
   and power rest on a typical view.
 * ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias to the cells'
   pins and extracted no device, and it traced the tiles to their pins only.
 * The DRC deck ran on 404 of the top's 2,016 windows and 36 of the tile's 121.
-  Markers in rules that stock blocks also break (250,615 at the top) are not
+  Markers in rules that stock blocks also break (250,781 at the top in run
+  top 19) are not
   judged. The kit has no antenna rules.
 * Equivalence was proved with ``scan_en`` at 0 only, and the ``scan_out``
   ports were not compared. The crossing check did not search shift mode.
 * ``scan_en`` is timed in no mode. Its delay above was measured for these
   notes and is not a check.
 * Power comes from simulation without cell delays, so glitch power is left
-  out. In the idle power run 3,918 of 912,284 leaf cells have a driver without
-  parasitics. The script lists them as 3,758 dummy clock loads and 160 outputs
-  that nothing reads.
+  out. In the idle power run of run top 19, 3,918 of 912,333 leaf cells have a
+  driver without parasitics. The script lists them as 3,758 dummy clock loads
+  (3,448 in the tiles, 310 at the top) and 160 outputs that nothing reads.
 * Only static IR drop was analysed, with ideal supplies at the bumps.
 * No ATPG was run, so the test coverage of the chains is not known.

@@ -10,62 +10,60 @@ crossing and the eight record SRAMs.
 
 ![Routed top: eight tiles in two rows, SRAM columns on the sides](runs/top_routed.png)
 
-The picture is the routed top of run top 14 (`9_eco_vt`, commit c7f579d), with the M8 and
-M9 supply mesh hidden; run top 17 rebuilt the same layout. The top's own cells sit in the south band, in the side
+The picture is the routed top of run top 19 (`9_eco_vt`, commit 143d6b4), with the M8 and
+M9 supply mesh hidden. The top's own cells sit in the south band, in the side
 strips beside the SRAMs and in the channels.
 
-**The design is not signed off.** `make signoff` ran once as one command from an
-empty build folder at commit 8d58914 (run tile 7 and run top 17; its summary is
-in runs/full_run_1.txt, which notes uncommitted files in the worktree; every
-input of both sign-off runs matches that commit). The tile `dpd_tile` gives
-SIGNOFF PASS (27 passed), and `signoff run --release` on it gives SIGNOFF PASS
-(28 passed). The top `dpd_top` ends SIGNOFF OPEN (27 passed): setup +35.6 ps
-and hold +8.6 ps at sign-off, met at every corner and mode, every net routed,
-drc, ir, power, equiv, gatesim and mutants passed. Two checks stay open, each
-with its row in `signoff/pending`: `electrical` (slew over 320 ps on 33 pins
-at SS, up to 370.5 ps, on DAC nets that go round the upper tile, small
-drivers of long nets and the DAC output buffers) and `clocks` (the slew of 25
-clock pins on seven leaves at TT, up to 186.2 ps against 60 ps; port
-register skew passes at every corner). Flat timing across both levels, idle
-power, the floorplan checks and the views pass in the same run. The clock
-tree's own aims are not met (top registers over 80 ps at SS, about 50 ps
-asked; tile means 20 to 57 ps after the top's mean, 15 ps asked), as
-runs/top_clock_tree.rst describes.
+**Both levels give SIGNOFF PASS.** The tile `dpd_tile` (run tile 7) and the
+top `dpd_top` (run top 19) are signed off by the machine's `signoff` command at
+their targets, and `signoff/pending` is empty:
 
-A closing repair stage on run top 17's routed top (`make top-eco-close`,
-run top 18, commits 238254f and b689c57) split the slow clock leaves and
-sized drivers and added repeaters on the extracted wires. Its sign-off run
-passed every item of `clocks` on the design and left one pin over the slew
-limit (332.6 ps at SS), but `routing` and `lvs` failed: the stage extracted
-inside its working session, which drops every net's min-area patches, and
-wrote its database after that (runs/top_signoff_4.rst). The stage now
-extracts a written copy in a session of its own and has not been run since,
-so it is not in the chain of `make signoff`, and run top 17's database stays
-the top's product.
+- `dpd_tile`: SIGNOFF PASS (27 passed) and SIGNOFF PASS under `--release`
+  (28 passed), from the clean `make signoff` at commit 8d58914 that rebuilt
+  both levels from an empty build folder (runs/full_run_1.txt).
+- `dpd_top`: SIGNOFF PASS (29 passed; setup +45.1 ps, hold +5.5 ps, no pin
+  over the slew limit at any corner, clock pin slew 47.7 ps at TT, drc, lvs,
+  ir and routing clean), from `scripts/full_run.sh --top`, the top half of
+  `make signoff`, at commit 143d6b4 (runs/full_run_2.txt,
+  runs/top_signoff_5.rst). It ran on run top 17's routed top from that clean
+  build, taken through the closing repair rounds (`make top-eco-close`) and
+  the threshold-voltage stage, which `make top-eco-vt` now runs. Flat timing
+  across both levels, idle power, the top's scan shift, the views and the
+  views check passed in the same run.
+
+The flow files that build the top up to `8_eco_setup`, and all of the tile's,
+are unchanged since 8d58914, but `make signoff` has not been run from an empty
+build folder at 143d6b4 as one command (about 8 hours). The clock tree's own
+aims in the floorplan notes are not met (98.1 ps of spread over the top's
+registers at SS against about 50 ps; tile means up to 55.5 ps after the top's
+mean against 15 ps), as runs/top_clock_tree.rst describes; no sign-off check
+holds them.
 
 ## Targets and results
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +7.2 ps, signed off; top: +35.6 ps at sign-off, met at every corner and mode; flat across both levels: +5.4 ps at SS | tile 7 and top 17 (`make signoff`, 8d58914); flat from top 17 |
-| hold | 8 ps uncertainty, SS and FF | tile: +0.4 ps, signed off; top: +8.6 ps at sign-off, met at every corner and mode; flat: +3.0 ps at FF | tile 7 and top 17 (8d58914) |
-| throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, f93bcf1 |
-| symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, f93bcf1 |
-| idle power | at most 15% of full load, standard cells | 4.40% (12.102 mW muted over 275.201 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`) | top 17 with tile 7 (8d58914) |
-| SLVT share | at most 32% of cells | tile 0.69% (378 of 55,152), top 0.49% (122 of 24,908), `scripts/vt_mix.tcl` on the final databases | tile 6, top 14 |
+| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +7.2 ps; top: +45.1 ps, met at every corner and mode; flat across both levels: +3.7 ps at SS | tile 7 (`make signoff`, 8d58914); top 19 (143d6b4), flat from top 19 |
+| hold | 8 ps uncertainty, SS and FF | tile: +0.4 ps; top: +5.5 ps, met at every corner and mode; flat: +3.0 ps at FF | tile 7 (8d58914); top 19 (143d6b4) |
+| slew, capacitance | the library's limits (320 ps) at every corner and mode | no pin over at either level; top's worst 300.0 ps at SS | tile 7 (8d58914); top 19 (143d6b4) |
+| clocks | clock pin slew at most 60 ps at TT; port registers within 5% of the period of the mean arrival | top: worst clock pin 47.7 ps at TT; port registers within 37.8 ps of the mean at SS (44.4 ps allowed) | top 19 (143d6b4) |
+| throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, f93bcf1; sign-off bench of top 19 |
+| symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, f93bcf1; sign-off bench of top 19 |
+| idle power | at most 15% of full load, standard cells | 4.43% (12.203 mW muted over 275.291 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`) | top 19 with tile 7 (143d6b4) |
+| SLVT share | at most 32% of cells | tile 0.69% (378 of 55,152), top 0.49% (123 of 24,957), `scripts/vt_mix.tcl` on the final databases | tile 6; top 19 (143d6b4) |
 | tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | tile 2 |
 | top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.1% | top 10 |
 | channels between tiles | at most 12 um | 11.59 um between columns, 11.96 um between rows | top 10 |
-| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 4, top 14 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.083% VDD, 0.082% VSS at its own power; top: 1.86% VDD, 1.91% VSS with every tile at 31.23 mW, the full load of the busiest tile (signoff's `ir`) | tile 7 and top 17 (8d58914) |
-| routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs` and `parasitics` pass at both | tile 6, top 14 |
-| cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps), 55,175 placed; top 13,352 after synthesis (the eight tiles and SRAMs among them), 22,489 placed | tile 3, top 10 |
+| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 7 (8d58914), top 19 (143d6b4) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.083% VDD, 0.082% VSS at its own power; top: 1.86% VDD, 1.91% VSS with every tile at 31.23 mW, the full load of the busiest tile (signoff's `ir`) | tile 7 (8d58914); top 19 (143d6b4) |
+| routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs`, `parasitics` and `drc` pass at both | tile 7 (8d58914); top 19 (143d6b4) |
+| cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps), 55,152 placed; top 13,336 after synthesis (the eight tiles and SRAMs among them), 25,117 placed | tile 7 (8d58914); top 19 (143d6b4) |
 
 The tile is twice the planned size. Four taps, the smallest count that the
 specification accepts, came nearest to it (run tile 1 has the five-tap figure).
 The flat timing across both levels (`scripts/flat_timing.sh`) passes on run
-top 14 and puts the tiles' register means between 487.4 and 524.7 ps at SS,
-against 467.2 ps at the top's registers (runs/top14_flat_timing.txt). The
+top 19 and puts the tiles' register means between 487.4 and 524.6 ps at SS,
+against 469.1 ps at the top's registers (runs/top19_flat_timing.txt). The
 run table and the record of each run are in `runs/`, and `runs/signoff.csv`
 holds the figures of the recorded runs.
 
@@ -81,7 +79,7 @@ the top are closed by the ECO on the routed database.
 - `doc/spec.rst`: the specification of the tile's function and clock gating
 - `doc/interface.rst`: ports, registers, packets, resets and what happens when requests meet
 - `doc/floorplan.rst`: sizes, pins, grid, port budgets and the clock tree specification of both levels
-- `doc/integration.rst`: what chip integration needs to place, power, clock, time and test the block (figures of run top 17, some older ones marked)
+- `doc/integration.rst`: what chip integration needs to place, power, clock, time and test the block (figures of run top 19, some older ones marked)
 - `doc/verification.rst`: the testbench runs, what each covers, and the mutants
 - `doc/design_review.rst`: the findings of the plan reviews and what covers each
 
@@ -110,8 +108,8 @@ content of its inputs has changed.
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top's clock tree, global route, detailed route, final reports and GDS |
 | `make top-eco` | repair of slew, setup and hold on the routed extraction, with the clock network left alone, and its own database, SPEF and GDS (7_eco) |
 | `make top-eco-setup` | a second repair round on the extraction of 7_eco: slew and setup, then hold (8_eco_setup) |
-| `make top-eco-close` | closing rounds on the extraction of 8_eco_setup with SS, TT and FF loaded: drivers sized on the extracted wires, repeaters where no driver serves, clock leaves split and moved to their sinks, then hold; each round routes the touched nets and extracts again, until no miss is left or three rounds (8_eco_close). Not in the chain yet; `make top-eco-vt TOP_ECO_VT_INPUT=8_eco_close` runs it before the Vt swap |
-| `make top-eco-vt` | the last setup misses closed by a threshold-voltage swap that moves no wire (9_eco_vt, the top's final database) |
+| `make top-eco-close` | closing rounds on the extraction of 8_eco_setup with SS, TT and FF loaded: drivers sized on the extracted wires, repeaters where no driver serves, clock leaves split and moved to their sinks, then hold; each round routes the touched nets, extracts a written copy in a session of its own, and counts again, until no miss is left or three rounds (8_eco_close) |
+| `make top-eco-vt` | the last setup misses, and the drivers of nets over 305 ps of slew, closed by a threshold-voltage swap that moves no wire (9_eco_vt, the top's final database, on 8_eco_close; `TOP_ECO_VT_INPUT=8_eco_setup` leaves the closing rounds out) |
 | `make signoff-top` | a whole `signoff run` of the top |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, and SDC for each mode and corner (`VIEWS=` writes them elsewhere) |
 | `make views-check`, `make views-check-selftest` | the top's views timed in a fresh OpenROAD session and compared, endpoint by endpoint, with the top's last sign-off run; the self-test breaks the tile's Liberty and the SPEF, and times the slow corner's SDC at FF |
