@@ -653,8 +653,9 @@ is the window from 1,421 to 3,197 ns of that run and muted the window from
 Muted standard-cell power is 4.43% of full load, against the specification's
 15%.
 
-The project's power figures do not agree yet, and they are being reconciled
-apart from these notes. The table above uses the full-load and muted windows of
+The project's power figures count different windows and parts, and
+``runs/power_breakdown.rst`` (runs top 13 and tile 5) rebuilds each from the
+others. The table above uses the full-load and muted windows of
 ``scripts/idle_power.sh`` only. The others are:
 
 .. list-table::
@@ -690,8 +691,18 @@ We found no report of run top 13 that gives 14 mW for each tile.
 Reconciled power breakdown
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not written yet. This section will hold the reconciled breakdown by rail and
-by part, and it will replace the figures above where they differ.
+A tile draws about 30 mW at full load. The tile's own sign-off figure
+(7.05 mW) is an average over the whole ``workload`` run, in which every lane
+is muted for about three quarters of the time and the root gate stops the
+tile's clock; built up from the flat full-load and muted windows, the same
+average comes within about 1% of it (``runs/power_breakdown.rst``, on runs
+top 13 and tile 5). The top's sign-off figure counts each tile at 31.23 mW
+(``[power] macro_mw``, the full load of the busiest tile) and each SRAM twice,
+by its Liberty view and by the 3 mW of the limits, so it is an upper bound
+for the IR check and not the block's average power. The flow's own IR
+report counts the tiles at zero, because the tile's Liberty view carries no
+power. For the chip, the full-load and muted rows of the table above are the
+figures to use, and the SRAM rows stay estimates.
 
 Bumps and IR drop
 ~~~~~~~~~~~~~~~~~
