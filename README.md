@@ -119,8 +119,11 @@ content of its inputs has changed.
 | `make ci` | everything that CI runs |
 
 The test command is `make ci`. It prints one line for each check and ends with
-`N passed, M failed`. It takes about 25 minutes on 15 cores from an empty
-build folder.
+`N passed, M failed`. It runs the function checks beside the tile's and the
+top's layout checks. From an empty build folder on 15 cores it took 1,718 s
+(about 29 minutes) at commit df17bb4, with two sign-off runs of the top and
+the tile beside it; its time on an idle machine was not measured after the
+two lanes came in.
 
 ## Tools
 
