@@ -13,7 +13,9 @@ The figures below come from run top 19 (final database ``9_eco_vt``, commit
 Run top 19 is run top 17's routed top, from the clean ``make signoff`` at
 commit 8d58914, taken through the closing repair rounds and the
 threshold-voltage stage. Both levels give SIGNOFF PASS: the tile in run tile 7
-and the top in run top 19 (see the last section). The SRAM has a typical timing view only, and the figures that rest
+and the top in run top 19 (see the last section), and both pass
+``signoff run --release`` for release 1.0, commit df17bb4
+(``runs/release_1.rst``). The SRAM has a typical timing view only, and the figures that rest
 on it are marked as estimates.
 
 Hand-off views

@@ -317,3 +317,14 @@ f93bcf1; runs after it change only the flow and the ECO.
      - 0 (router); drc passed
      - 3,395.7 (the top's own cells, sign-off)
      - top_signoff_5.rst, full_run_2.txt
+   * - release 1.0
+     - df17bb4 (top run at 143d6b4)
+     - both
+     - ``signoff run --release`` on run tile 7 and run top 19: SIGNOFF PASS at both levels (tile 28 passed, top 30 passed)
+     - +7.2 (tile), +45.1 (top)
+     - 0
+     - +0.4 (tile), +5.5 (top)
+     - 0
+     - drc passed at both
+     - as runs tile 7 and top 19
+     - release_1.rst

@@ -14,6 +14,11 @@ The picture is the routed top of run top 19 (`9_eco_vt`, commit 143d6b4), with t
 M9 supply mesh hidden. The top's own cells sit in the south band, in the side
 strips beside the SRAMs and in the channels.
 
+**Release 1.0 is commit df17bb4.** `signoff run --release` gives SIGNOFF
+PASS at both levels: `dpd_tile` (28 passed, run at df17bb4) and `dpd_top`
+(30 passed, run at 143d6b4, whose design, constraint, flow and sign-off files
+df17bb4 keeps); runs/release_1.rst records both verdicts.
+
 **Both levels give SIGNOFF PASS.** The tile `dpd_tile` (run tile 7) and the
 top `dpd_top` (run top 19) are signed off by the machine's `signoff` command at
 their targets, and `signoff/pending` is empty:
