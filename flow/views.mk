@@ -121,6 +121,14 @@ views-top: views-tile
 	done
 	@$(call views_level,dpd_top,dac0_data[0],fr_data[0])
 
+# SELF-TEST OF THE COMPARISON
+# The comparison above must pass the written views of each level and refuse a copy whose fast view
+# repeats the slow one and a copy whose max_clock_tree_path lies below its min_clock_tree_path.
+.PHONY: views-selftest
+views-selftest:
+	flow/common/compare_views_selftest.sh $(VIEWS)/dpd_tile dpd_tile "dac_data[0]" "sym_data[0]"
+	flow/common/compare_views_selftest.sh $(VIEWS)/dpd_top dpd_top "dac0_data[0]" "fr_data[0]"
+
 # CHECK AGAINST SIGN-OFF
 # The top's views timed in a fresh OpenROAD session for each mode and corner, against the
 # figures and endpoint slacks of the top's last sign-off run.

@@ -86,6 +86,7 @@ checks_lane() {
   step flat-timing env FLAT_PARALLEL=1 scripts/flat_timing.sh
   step flat-timing-selftest env FLAT_PARALLEL=1 scripts/flat_timing.sh --selftest
   step views make --no-print-directory views
+  step views-selftest make --no-print-directory views-selftest
   step check-floorplan-top make --no-print-directory check-floorplan-top
   step vt-mix-top env VT_ODB=build/dpd_top/main/results/asap7/dpd_top/base/9_eco_vt.odb \
     openroad -exit -no_init -no_splash -threads 2 scripts/vt_mix.tcl

@@ -98,6 +98,17 @@ if { !($fast < $typical && $typical < $slow) } {
   set failed 1
 }
 
+# A register behind the clock pin cannot be reached both before the earliest and after the
+# latest sink, so the maximum clock tree path must not lie below the minimum, at any corner.
+foreach corner {slow typ fast} {
+  set early $measured($clock_pin min_clock_tree_path,$corner)
+  set late $measured($clock_pin max_clock_tree_path,$corner)
+  if { $late < $early } {
+    puts "FAIL $design: the $corner view's max_clock_tree_path $late ps is below its min_clock_tree_path $early ps"
+    set failed 1
+  }
+}
+
 set common 0
 set same 0
 dict for {key numbers} $tables(slow) {

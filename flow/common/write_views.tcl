@@ -72,3 +72,78 @@ read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $output
+
+# CLOCK TREE PATHS
+# write_timing_model takes the latest sink of a clock with the Liberty tree of a macro behind
+# it, and then writes only the top's own latency to that macro's clock pin. In run top 19's
+# views max_clock_tree_path of core_clk was therefore 252.5 ps at SS, the top's latency to a
+# tile's clk pin, where the tile's registers come 289.8 ps after it, and below
+# min_clock_tree_path (399.6 ps). Both arcs of each clock port are written again from
+# report_clock_latency -include_internal_latency, which adds each macro's own tree, with the
+# derates taken off, as write_timing_model leaves them out too. The log gives both figures.
+unset_timing_derate
+sta::redirect_string_begin
+report_clock_latency -include_internal_latency -digits 3
+set report [sta::redirect_string_end]
+set clock ""
+set edge ""
+set latencies [dict create]
+foreach line [split $report "\n"] {
+  if { [regexp {^Clock (\S+)$} $line -> clock] } {
+    set edge ""
+  } elseif { [regexp {^(rise|fall) -> (rise|fall)$} $line -> from to] } {
+    set edge [expr { $from == $to ? $from : "" }]
+  } elseif { $edge != "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late] } {
+    dict set latencies $clock $edge [list $early $late]
+  }
+}
+
+set clock_of [dict create]
+foreach clock [all_clocks] {
+  foreach clock_source [get_property $clock sources] {
+    dict lappend clock_of [get_full_name $clock_source] [get_name $clock]
+  }
+}
+set source [open $output]
+set lines [split [read $source] "\n"]
+close $source
+set pin ""
+set type ""
+set edge ""
+set written 0
+set tree_pins {}
+set edited {}
+foreach line $lines {
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+    set type ""
+  } elseif { [regexp {^\s*timing\(\)} $line] } {
+    set type ""
+  } elseif { [regexp {^\s*timing_type\s*:\s*(\w+);} $line -> type] } {
+  } elseif { [regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> edge] } {
+  } elseif { [regexp {^(\s*)values\("([-0-9.eE+]+)"\);} $line -> indent model]
+             && ($type == "min_clock_tree_path" || $type == "max_clock_tree_path") } {
+    set clocks [expr { [dict exists $clock_of $pin] ? [dict get $clock_of $pin] : {} }]
+    if { [llength $clocks] != 1 } {
+      error "views: $pin has $type arcs and [llength $clocks] clocks"
+    }
+    set name [lindex $clocks 0]
+    if { ![dict exists $latencies $name $edge] } {
+      error "views: report_clock_latency gave no $edge latency for $name"
+    }
+    lassign [dict get $latencies $name $edge] early late
+    set value [expr { $type == "min_clock_tree_path" ? $early : $late }]
+    puts [format "views: %s %s %s: %.3f ps from write_timing_model, %.3f ps written" $pin $type $edge $model $value]
+    set line "${indent}values(\"[format %.5f $value]\");"
+    incr written
+    lappend tree_pins $pin
+  }
+  lappend edited $line
+}
+set tree_pins [lsort -unique $tree_pins]
+if { $written != 4 * [llength $tree_pins] } {
+  error "views: $written clock tree path values rewritten for [llength $tree_pins] clock pins, 4 each expected"
+}
+set target [open $output w]
+puts -nonewline $target [join $edited "\n"]
+close $target
+puts "views: $written clock tree path values written for [join $tree_pins {, }]"
