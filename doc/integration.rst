@@ -29,8 +29,9 @@ SDC file come from a separate OpenROAD session
 Liberty views (``flow/common/compare_views.tcl``) and writes a checksum file. A
 stage runs again when one of its inputs has changed or one of its files has
 gone. ``make views`` stops with a message while the top's final database
-``9_eco_vt`` is missing. Run top 19 wrote its views with their checksum
-files, and the GDS listed there is the ``9_eco_vt.gds`` that sign-off read.
+``9_eco_vt`` is missing. Run top 19's views were written again at commit
+10d3ccb with their checksum files, and the GDS listed there is the
+``9_eco_vt.gds`` that sign-off read.
 The tile's views are needed only to time the block flat.
 
 .. list-table::
@@ -255,15 +256,19 @@ The tiles' means at SS lie between 487.4 ps (tile 6) and 524.6 ps (tile 5).
      - 301.4
 
 The Liberty views give the same trees as early minimum and late maximum
-(``min_clock_tree_path`` and ``max_clock_tree_path``). In run top 19's views
-the minimum and maximum for ``core_clk`` are 399.6 and 252.5 ps at SS, 307.8
-and 186.2 ps at TT and 251.3 and 331.2 ps at FF (run top 17's were 411.3 and
-252.6, 316.0 and 186.3, and 251.4 and 343.7 ps). The maximum is below the minimum at SS and TT,
-and at SS it is below every arrival in the table above. This has not been
-explained yet, and until it is, the chip should take the tree from that table
-and not from these two arcs. For ``mon_clk`` the figures are from run top 13's
-views (96.4 to 110.4, 73.0 to 83.3 and 59.5 to 67.8 ps), because
-``make views`` prints no ``mon_clk`` arc.
+(``min_clock_tree_path`` and ``max_clock_tree_path``), without derates, each
+counted to the registers inside the tiles too. In the views of run top 19,
+written at commit 10d3ccb, they are 399.6 and 542.3 ps for ``core_clk`` at SS,
+307.8 and 401.1 ps at TT, and 251.3 and 331.2 ps at FF (rise). The maximum at
+SS and TT is a tile's register tree, reached through its ``clk`` pin; the
+table above gives midpoints with OCV, so the two do not compare figure for
+figure. ``write_timing_model`` alone left the tiles' own tree out of the
+maximum (252.5 ps at SS, below the minimum). ``make views`` now writes both
+arcs from ``report_clock_latency`` and checks that the maximum is not below the
+minimum (runs/views_tree_path.rst). Views written before 10d3ccb must not be
+used for these two arcs. For ``mon_clk`` they are 74.1 and 108.6 ps at SS,
+57.0 and 80.9 ps at TT and 47.4 and 65.3 ps at FF, read from the same view
+files, since ``make views`` prints only ``core_clk``'s arcs.
 
 The port budgets count from the mean arrival of their clock at the top's
 registers. Sign-off's ``clocks`` check holds each register on a port path

@@ -117,6 +117,7 @@ content of its inputs has changed.
 | `make top-eco-vt` | the last setup misses, and the drivers of nets over 305 ps of slew, closed by a threshold-voltage swap that moves no wire (9_eco_vt, the top's final database, on 8_eco_close; `TOP_ECO_VT_INPUT=8_eco_setup` leaves the closing rounds out) |
 | `make signoff-top` | a whole `signoff run` of the top |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, and SDC for each mode and corner (`VIEWS=` writes them elsewhere) |
+| `make views-selftest` | shows that the views' comparison refuses a fast Liberty view that repeats the slow one, and a `max_clock_tree_path` below `min_clock_tree_path` |
 | `make views-check`, `make views-check-selftest` | the top's views timed in a fresh OpenROAD session and compared, endpoint by endpoint, with the top's last sign-off run; the self-test breaks the tile's Liberty and the SPEF, and times the slow corner's SDC at FF |
 | `make scan-shift`, `make flat-timing`, `make idle-power` | the project's own checks on the final netlists, each with its failing self-test |
 | `make check-floorplan-top` | floorplan and scan targets on the top's databases |
