@@ -52,6 +52,27 @@ stage's counting procedures, run unchanged in a fresh session on run top
 session, after its edits and incremental routing, that reads the net lower.
 The cause inside that session is not found.
 
+Later test sessions narrowed it; each loaded the SS, TT and FF corners, the
+flow's SDC and the closing stage's procedures on run top 19's round 1
+database (``8_eco_close_round1.odb``):
+
+* Read fresh, round 1's extraction puts three pins over 320 ps:
+  ``place8892/Y``, at 332.6 ps, and the two that the stage also saw. It puts
+  14 pins over the 295 ps aim. The stage's round 2 listed 11 pins over the aim,
+  and left out four nets into the tiles' inputs: ``net8891`` (the one above),
+  ``net8905`` and ``column_sym_data[459]`` and ``[399]``. Read fresh, round 2's
+  extraction has ``place8892/Y`` alone over 320 ps (332.6 ps).
+* A second ``read_spef`` replaces the first. With ``8_eco_setup``'s extraction
+  read first, ``place8892/Y`` reads 268.4 ps, and after round 1's extraction
+  it reads 332.6 ps, as in a fresh session. So round 1's wiring made the net
+  slower, and a stale SPEF in the session is not the cause.
+* Re-placing one of the net's tile loads with ``setLocation`` and running
+  ``replace_cell`` on it left 332.6 ps, and so did another read after them.
+
+The steps that the test sessions left out are the incremental global route
+and the detailed route inside the working session. Those remain the suspects;
+they have not been tested.
+
 The threshold-voltage stage (``flow/dpd_top/eco_vt.tcl``) now also swaps the
 driver of each data net with a standard-cell pin over 305 ps at SS or FF to
 SLVT, which has the same footprint, so no wire moves. It works in a session

@@ -128,8 +128,8 @@ The test command is `make ci`. It prints one line for each check and ends with
 `N passed, M failed`. It runs the function checks beside the tile's and the
 top's layout checks. From an empty build folder on 15 cores it took 1,718 s
 (about 29 minutes) at commit df17bb4, with two sign-off runs of the top and
-the tile beside it; its time on an idle machine was not measured after the
-two lanes came in.
+the tile beside it. CI's own run on a clean checkout of commit 0688a1f took
+1,190 s, just under the 20-minute aim; its load at that time is not known.
 
 ## Tools
 
