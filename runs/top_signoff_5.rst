@@ -69,9 +69,14 @@ database (``8_eco_close_round1.odb``):
 * Re-placing one of the net's tile loads with ``setLocation`` and running
   ``replace_cell`` on it left 332.6 ps, and so did another read after them.
 
-The steps that the test sessions left out are the incremental global route
-and the detailed route inside the working session. Those remain the suspects;
-they have not been tested.
+* ``global_route -start_incremental`` and ``-end_incremental`` with no edit
+  between them (four threads, the platform's layer settings) left 332.6 ps,
+  and the three pins over 320 ps stayed.
+
+Not tested: the stage's own edits (resizes, repeaters on the tiles' outputs,
+clock leaf copies and the cell moves of ``eco_route.tcl``) together with the
+incremental and detailed route. The cause lies there or in their order, and it
+is not found. The four nets that the stage missed all end on tile inputs.
 
 The threshold-voltage stage (``flow/dpd_top/eco_vt.tcl``) now also swaps the
 driver of each data net with a standard-cell pin over 305 ps at SS or FF to
