@@ -328,3 +328,14 @@ f93bcf1; runs after it change only the flow and the ECO.
      - drc passed at both
      - as runs tile 7 and top 19
      - release_1.rst
+   * - views of top 19
+     - 10d3ccb
+     - dpd_top
+     - ``make views`` on run top 19 and run tile 7 again: both clock tree path arcs of each clock port now include the tiles' own trees (``core_clk`` maximum 542.3 ps at SS, was 252.5 ps); views check passes with 0.0 ps difference; ``make views-selftest`` passes
+     - +45.1 (views check)
+     - 0
+     - +5.5 (views check)
+     - 0
+     - as run top 19
+     - as run top 19
+     - views_tree_path.rst
