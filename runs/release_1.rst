@@ -36,3 +36,11 @@ What the release does not cover is listed in the integration notes under
 "Open rows and what was not checked": ``make signoff`` has not been run from an
 empty build folder since the closing rounds joined it, and the clock tree's
 own aims in the floorplan notes are not met.
+
+The top's Liberty views that ``make views`` wrote at the release commit give
+``core_clk`` a ``max_clock_tree_path`` below its ``min_clock_tree_path`` at SS
+and TT (252.5 against 399.6 ps at SS). Commit 10d3ccb writes both arcs again
+with the tiles' own trees counted (542.3 ps at SS), and runs/views_tree_path.rst
+gives the cause. Those two arcs must be taken from views written at 10d3ccb or
+later. The design, the databases and the sign-off verdicts above are not
+changed by it.
