@@ -17,7 +17,11 @@ strips beside the SRAMs and in the channels.
 **Release 1.0 is commit df17bb4.** `signoff run --release` gives SIGNOFF
 PASS at both levels: `dpd_tile` (28 passed, run at df17bb4) and `dpd_top`
 (30 passed, run at 143d6b4, whose design, constraint, flow and sign-off files
-df17bb4 keeps); runs/release_1.rst records both verdicts.
+df17bb4 keeps); runs/release_1.rst records both verdicts. The top's Liberty
+views written at the release commit give `core_clk` a `max_clock_tree_path`
+below its minimum at SS and TT, because `write_timing_model` left the tiles'
+own trees out; views written at 10d3ccb or later count them (542.3 ps at SS,
+runs/views_tree_path.rst).
 
 **Both levels give SIGNOFF PASS.** The tile `dpd_tile` (run tile 7) and the
 top `dpd_top` (run top 19) are signed off by the machine's `signoff` command at
