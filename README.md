@@ -132,8 +132,10 @@ The test command is `make ci`. It prints one line for each check and ends with
 `N passed, M failed`. It runs the function checks beside the tile's and the
 top's layout checks. From an empty build folder on 15 cores it took 1,718 s
 (about 29 minutes) at commit df17bb4, with two sign-off runs of the top and
-the tile beside it. CI's own run on a clean checkout of commit 0688a1f took
-1,190 s, just under the 20-minute aim; its load at that time is not known.
+the tile beside it, and 1,688 s at commit 473ddb8 (18 passed, 0 failed)
+beside the top's detailed route on 12 threads. CI's own run on a clean
+checkout of commit 0688a1f took 1,190 s, just under the 20-minute aim; its
+load at that time is not known.
 
 ## Tools
 
