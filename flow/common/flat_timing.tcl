@@ -22,7 +22,7 @@ note "mode $mode, corner $corner"
 
 # LIBERTY
 # RVT is read as well, so that a leakage swap to RVT links without a change here.
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typ TT fast FF} $corner]
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavour {LVT SLVT RVT} {
   foreach name [list AO_${flavour}_${corner_tag}_nldm_211120.lib.gz \
