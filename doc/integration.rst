@@ -176,13 +176,12 @@ Neither is divided or generated inside.
 
 The insertion delay below is the midpoint of the early and late arrival at each
 register clock pin, as sign-off and ``scripts/flat_timing.sh`` count it, with
-5% OCV. The SS and FF columns are from ``scripts/flat_timing.sh`` on run top 19
-(``runs/top19_flat_timing.txt``). The script has no typical corner. The TT
-column is from our run of its session (``flow/common/flat_timing.tcl``) at TT
-on run top 13 for these notes, and it was not repeated on run top 17 or 19.
-Sign-off's ``clocks`` figures put the top's mean at 469.1 ps at SS, 351.5 ps
-at TT and 284.5 ps at FF in run top 19, and the script's means at SS and FF
-agree with them.
+5% OCV. All three columns are from ``scripts/flat_timing.sh`` on run top 19:
+SS and FF from its default sessions (``runs/top19_flat_timing.txt``), TT from
+its typical sessions (``FLAT_SESSIONS="func:typ shift:typ"``,
+``runs/top19_flat_timing_tt.txt``). Sign-off's ``clocks`` figures put the
+top's mean at 469.1 ps at SS, 351.5 ps at TT and 284.5 ps at FF in run top 19,
+and the script's means agree with them at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -190,27 +189,27 @@ agree with them.
    * - from the pin to
      - pins
      - SS (ps)
-     - TT (ps), run top 13, not rerun
+     - TT (ps)
      - FF (ps)
    * - top registers, ``core_clk``, min / mean / max
      - 3,612
      - 423.3 / 469.1 / 521.4
-     - 356.5 / 421.1 / 602.8
+     - 324.3 / 351.5 / 399.0
      - 263.2 / 284.5 / 329.5
    * - SRAM clock pins, min / mean / max (estimate)
      - 8
      - 441.1 / 453.7 / 476.8
-     - 445.0 / 533.4 / 658.8
+     - 340.1 / 345.2 / 357.3
      - 277.6 / 282.6 / 288.1
    * - tile registers, min / mean / max
      - 33,904
      - 479.2 / 504.3 / 546.6
-     - 379.8 / 417.6 / 491.8
+     - 360.7 / 376.8 / 404.2
      - 292.4 / 303.9 / 324.4
    * - top registers, ``mon_clk``, min / mean / max
      - 251
      - 102.4 / 127.6 / 132.5
-     - 92.0 / 93.8 / 98.5
+     - 74.9 / 92.6 / 95.7
      - 59.3 / 72.6 / 74.9
 
 The tiles' means at SS lie between 487.4 ps (tile 6) and 524.6 ps (tile 5).
@@ -236,15 +235,15 @@ The tiles' means at SS lie between 487.4 ps (tile 6) and 524.6 ps (tile 5).
      - 524.6
      - 487.4
      - 504.1
-   * - TT, run top 13, not rerun
-     - 384.6
-     - 399.3
-     - 477.2
-     - 393.2
-     - 456.0
-     - 399.7
-     - 418.3
-     - 412.1
+   * - TT
+     - 369.2
+     - 378.3
+     - 379.4
+     - 374.9
+     - 382.9
+     - 386.7
+     - 367.8
+     - 375.1
    * - FF
      - 301.1
      - 304.3
@@ -383,13 +382,10 @@ their clock at the block's mean arrival (469.1 ps after the ``core_clk`` pin at
 SS). A chip that balances its tree to the pin instead should time the ports
 with the Liberty views, which count from the clock pin. Their arcs are below,
 each the first entry of its table (the sharpest transition or the lightest
-load). A negative setup time means that data may arrive after the clock edge
-at the pin. The table is from run top 13's views and was not read again from
-those of runs top 17 and 19. For run top 19 ``make views`` printed only
-``dac0_data[0]`` and ``fr_data[0]``: a clock to output of 609.3 ps at SS,
-452.3 ps at TT and 363.2 ps at FF, a setup of -311.1, -233.3 and -188.0 ps and
-a hold of 355.1, 263.3 and 210.7 ps. These lie outside the ranges in the
-table, so chip timing must read these arcs from run top 19's views.
+load), and the larger of its rise and fall entries; setup and hold are the
+worst over a group's ports. A negative setup time means that data may arrive
+after the clock edge at the pin. The table is from run top 19's views as
+written at commit 10d3ccb, read by ``flow/common/view_arcs.py``.
 
 .. list-table::
    :header-rows: 1
@@ -399,40 +395,42 @@ table, so chip timing must read these arcs from run top 19's views.
      - TT (ps)
      - FF (ps)
    * - ``fr_`` inputs, setup, worst
-     - -241.7
-     - -197.0
-     - -166.7
+     - -258.4
+     - -208.7
+     - -176.3
    * - ``fr_`` inputs, hold, worst
-     - 432.4
-     - 325.9
-     - 269.6
+     - 377.4
+     - 279.5
+     - 224.5
    * - ``fr_rsp_*``, ``fr_ready``, clock to output
-     - 683.8 to 721.7
-     - 517.6 to 540.6
-     - 421.5 to 437.7
+     - 607.1 to 614.2
+     - 453.3 to 458.9
+     - 361.5 to 371.7
    * - ``dac*``, clock to output
-     - 629.4 to 902.0
-     - 472.6 to 703.4
-     - 382.2 to 587.1
+     - 591.9 to 888.5
+     - 442.4 to 678.9
+     - 357.7 to 557.1
    * - ``obs_*``, setup, worst
-     - 74.9
-     - 44.2
-     - 29.6
+     - 7.2
+     - 0.6
+     - -1.5
    * - ``obs_*``, hold, worst
-     - 28.1
-     - 20.2
-     - 19.1
+     - 72.4
+     - 51.4
+     - 42.4
 
-In run top 13, lanes 1, 3 and 5, in the lower tile row, had the longest clock
-to output (up to 902.0 ps at SS), because their nets cross the upper tile.
+Lanes 1, 3 and 5 have the longest clock to output (up to 870.9, 876.3 and
+888.5 ps at SS, against at most 795.2 ps for the other lanes). Run top 13's
+views had the same pattern, up to 902.0 ps, where those lanes' nets crossed
+the upper tile; run top 19's routes were not read for it.
 
 The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input, clocks
 included, and 3 fF on each output, as the specification's limits give. A
 weaker driver or a larger load must be timed again with the Liberty views. The
-input pin capacitance in run top 13's ``dpd_top_typ.lib`` (not read on runs
-top 17 and 19) is 3.4 fF on ``core_clk``, 6.7 fF on ``mon_clk``, 0.8 to 4.2 fF on the
-``fr_`` inputs, 2.1 to 6.2 fF on the ``obs_`` inputs, 3.4 fF on ``rst_n``,
-1.1 fF on ``mon_rst_n``, 3.1 fF on ``scan_en`` and 1.7 to 21.2 fF on
+input pin capacitance in run top 19's ``dpd_top_typ.lib`` (``flow/common/view_arcs.py``)
+is 2.6 fF on ``core_clk``, 6.2 fF on ``mon_clk``, 0.7 to 1.7 fF on the
+``fr_`` inputs, 1.2 to 10.2 fF on the ``obs_`` inputs, 2.9 fF on ``rst_n``,
+1.0 fF on ``mon_rst_n``, 3.7 fF on ``scan_en`` and 1.7 to 23.1 fF on
 ``scan_in``.
 
 Sign-off of run top 19 met setup and hold in both modes at all three corners.
@@ -776,10 +774,10 @@ are closed there:
   split seven leaves whose driver stood far from its sinks.
 
 ``scripts/flat_timing.sh`` passes on run top 19, with setup +3.7 ps at SS and
-hold +3.0 ps at FF. On run top 13, our flat session at TT, a corner that the
-script does not run, found hold -4.3 ps on 14 endpoints inside tile 2 (scan
-inputs of its configuration registers) and setup +117.8 ps. That session was
-not repeated on runs top 17 and 19.
+hold +3.0 ps at FF. At TT, which the script runs only when asked, run top 19
+gives setup +155.4 ps and hold +6.7 ps in both modes, with no failing endpoint
+(``runs/top19_flat_timing_tt.txt``); run top 13 had failed hold there (-4.3 ps
+on 14 endpoints inside tile 2).
 
 These were not checked, or were checked only in part:
 

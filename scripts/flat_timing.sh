@@ -10,6 +10,7 @@ export FLAT_TILE_SPEF=${FLAT_TILE_SPEF:-$tile_results/6_final.spef}
 top_stage=${TOP_FINAL_STAGE:-9_eco_vt}
 export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_results/$top_stage.v}
 export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$top_results/$top_stage.spef}
+# Sessions are MODE:CORNER, the corner slow, typ or fast; by default the two corners of the hold check.
 sessions=${FLAT_SESSIONS:-"func:slow func:fast shift:slow shift:fast"}
 # Each session holds about 13 GB; FLAT_PARALLEL sessions run side by side.
 parallel=${FLAT_PARALLEL:-2}
