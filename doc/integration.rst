@@ -682,11 +682,11 @@ others. The table above uses the full-load and muted windows of
      - the plan's estimate for the power map of the grid, which the tile's
        record says the top's IR analysis still used
      - ``runs/tile_signoff_1.rst``
-   * - 57.1 mW for the block
+   * - 56.0 mW for the block (57.1 mW in run top 13)
      - the flow's static IR analysis at SS (0.63 V) on ``6_final``, before the
        ECO, with the tool's default activity. The tiles count zero in it,
        because their Liberty views hold no power tables.
-     - ``6_report.log`` of run top 13, not read on runs top 17 and 19
+     - ``6_report.log`` of run top 17, whose ``6_final`` run top 19 continues
    * - 30.7 mW for each tile
      - the mean of the eight tiles in the full-load window above
      - ``scripts/idle_power.sh``, run top 19 with tile 7
@@ -752,9 +752,11 @@ for the top, since their drops add.
      -
 
 Sign-off's drop is static, with ideal supplies at the source points, and its
-percentages are of 0.70 V. The flow's analysis of ``6_final`` at SS gave 1.90%
-on ``VDD`` and 1.73% on ``VSS`` in run top 13 (not read on runs top 17 and 19), with
-the tiles at zero power as noted above. Dynamic drop was not analysed.
+percentages are of 0.70 V. The flow's analysis of ``6_final`` at SS, in
+``6_report.log`` of run top 17 (the routed top that run top 19 continues),
+gave a worst drop of 11.9 mV on ``VDD`` and 13.3 mV on ``VSS``, 1.89% and
+2.11% of that corner's 0.63 V, with the tiles at zero power as noted above
+(run top 13: 1.90% and 1.73%). Dynamic drop was not analysed.
 
 Open rows and what was not checked
 ----------------------------------
