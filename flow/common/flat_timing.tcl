@@ -94,6 +94,10 @@ if { [catch {read_sdc constraints/dpd_top.sdc} error] } {
 }
 write_sdc $out/constraints.sdc
 
+if { [info exists ::env(FLAT_SCAN_EN_DELAY)] && $::env(FLAT_SCAN_EN_DELAY) } {
+  source [file join [file dirname [info script]] scan_en_delay.tcl]
+}
+
 foreach clock [all_clocks] {
   if { ![$clock is_propagated] } {
     fail "clock [get_name $clock] is not propagated"
