@@ -577,12 +577,14 @@ one 100 MHz clock and holds both resets high. The phase between the two
 clocks in shift is free, because no chain mixes them.
 
 ``scan_en`` is held at 0 in func mode and at 1 in shift mode, and its net is
-timed in neither. No capture mode is defined. We measured its delay for these
-notes on run top 13, and not again on runs top 17 and 19, in the flat sessions
-described under Clocks, with the constant on ``scan_en`` lifted, and the root
-gates in a session on the top's database with the tiles as their Liberty
-views. Each figure is the late arrival at the SE pin less the arrival at the
-``scan_en`` pin behind its ``BUFx2`` driver.
+timed in neither. No capture mode is defined. Its delay below is from flat
+sessions on run top 19 with tile 7 (``FLAT_SCAN_EN_DELAY=1`` of
+``flow/common/flat_timing.tcl``, one session a corner in func mode with the
+constant on ``scan_en`` lifted, ``runs/top19_scan_en_delay.txt``). Each figure
+is the late arrival at the SE pin less the late arrival at the input pin on the
+port's net (``input739/A``), behind the SDC's input delay and its ``BUFx2``
+driver; the wire from the port to that pin is left out. Run top 13's figures
+were 4,846.4, 3,314.4 and 2,479.9 ps at SS for the three rows.
 
 .. list-table::
    :header-rows: 1
@@ -592,26 +594,26 @@ views. Each figure is the late arrival at the SE pin less the arrival at the
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - SE pin of the top's flops (``u_record.sram_write_data[80]``)
+   * - SE pin of the top's flops (``u_record.sram_write_data[23]``)
      - 3,833
-     - 4,846.4
-     - 3,616.4
-     - 3,046.4
-   * - SE pin inside a tile (tile 1)
+     - 4,945.0
+     - 3,735.4
+     - 3,144.5
+   * - SE pin inside a tile (tile 0, the farthest at each corner)
      - 33,904
-     - 3,314.4
-     - 2,546.0
-     - 2,173.0
+     - 3,473.7
+     - 2,705.8
+     - 2,307.0
    * - test enable of a root clock gate (tile 0's)
      - 9
-     - 2,479.9
-     - 1,889.0
-     - 1,601.5
+     - 2,530.9
+     - 1,871.3
+     - 1,552.7
 
 The flow leaves the paths from ``scan_en`` false, since both sign-off modes
 hold it constant, and in run top 13 the net to the farthest pin was 45 buffers
-in series across the top. A change at ``scan_en`` therefore reaches the
-farthest SE pin 4.85 ns later at SS, and the chip must make it at least that
+in series across the top (not counted again in run top 19). A change at
+``scan_en`` therefore reaches the farthest SE pin 4.95 ns later at SS, and the chip must make it at least that
 long, plus the flop's setup time, ahead of the next clock edge that depends
 on it. At the 10 ns shift period one cycle is enough. Within one 888.8 ps
 functional cycle it cannot switch, and a launch from the last shift edge at
