@@ -789,8 +789,12 @@ These were not checked, or were checked only in part:
   tile 7 and run top 17, commit 8d58914). Run top 19 took run top 17's
   routed top through the closing rounds and the threshold-voltage stage,
   which have joined ``make signoff`` since, and ``scripts/full_run.sh --top``
-  then ran the top's half of it. ``make signoff`` has not been run from an
-  empty build folder since the closing rounds joined it.
+  then ran the top's half of it. A ``make signoff`` from an empty build
+  folder at commit 0688a1f, with the closing rounds in it, has run in part
+  (``runs/full_run_3.txt``): it rebuilt run tile 7 and run top 17 byte for
+  byte up to ``8_eco_setup`` (GDS aside, which differs in 1,112 bytes from
+  its header's date on), and the tile's sign-off passed. Its closing rounds,
+  threshold-voltage stage, top sign-off and final checks have not run.
 * The clock tree's own aims in the floorplan notes (about 50 ps of spread over
   the top's registers and SRAM clock pins at SS, every tile's register mean
   within 15 ps of the top's) are not met: 98.1 ps, and tile means 18.3 to

@@ -339,3 +339,14 @@ f93bcf1; runs after it change only the flow and the ECO.
      - as run top 19
      - as run top 19
      - views_tree_path.rst
+   * - tile 8, top 20 (in part)
+     - 0688a1f
+     - both
+     - ``make signoff`` from an empty build folder, as far as 8_eco_setup: tile rebuilt identical to run tile 7, whole signoff run SIGNOFF PASS (26 passed, ``lock`` not applicable in that clone); top rebuilt identical to run top 17 up to 8_eco_setup; the closing rounds, Vt stage, top sign-off and final checks not run yet
+     - as tile 7 and top 17
+     - as tile 7 and top 17
+     - as tile 7 and top 17
+     - 0
+     - as tile 7 and top 17
+     - as tile 7 and top 17
+     - full_run_3.txt

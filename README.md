@@ -40,9 +40,18 @@ their targets, and `signoff/pending` is empty:
   across both levels, idle power, the top's scan shift, the views and the
   views check passed in the same run.
 
-The flow files that build the top up to `8_eco_setup`, and all of the tile's,
-are unchanged since 8d58914, but `make signoff` has not been run from an empty
-build folder at 143d6b4 as one command (about 8 hours). The clock tree's own
+A `make signoff` from an empty build folder at commit 0688a1f has run in part
+(runs/full_run_3.txt); it takes about 9 hours as one command. Its build stages
+and sign-off files are unchanged at the head of main, where later commits
+change only the views, optional flat timing sessions and the records. The
+tile half rebuilt run tile 7's databases byte for byte and gave SIGNOFF PASS
+(26 passed; `lock` stood not applicable, since that checkout had no lock
+folder beside it), and the tile's own checks passed. The top half rebuilt run
+top 17's databases, DEF, netlists and SPEF (but for its date line) byte for
+byte up to `8_eco_setup`; that stage's GDS has the same size and differs in
+1,112 bytes, starting at the header's date, and was not compared shape by shape. The closing rounds, the
+threshold-voltage stage, the top's sign-off, the views and the checks on the
+final netlists have not run in it yet. The clock tree's own
 aims in the floorplan notes are not met (98.1 ps of spread over the top's
 registers at SS against about 50 ps; tile means up to 55.5 ps after the top's
 mean against 15 ps), as runs/top_clock_tree.rst describes; no sign-off check
