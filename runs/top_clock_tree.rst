@@ -209,3 +209,117 @@ pins between 441.1 and 476.8 ps, and the tile means between 487.4 and
 specification, about 50 ps of spread over the top's registers and SRAM
 clock pins and the tile means within 15 ps of the top's mean, are still
 not met (98.1 ps and up to 55.5 ps).
+
+Attempt 3, run top 22: the balance on routed figures
+-----------------------------------------------------
+
+Run top 22 is a trial of the clock tree stage on the placed top of run top 21,
+the top of the clean ``make signoff`` at commit 50db116 (runs/full_run_4.txt),
+whose clock tree stage is run top 14's. It is run outside the product flow by
+``flow/dpd_top/clock_trial/run.sh``: the stage's ``post_cts.tcl`` with
+``flow/dpd_top/clock_trial/attempt3.patch`` applied. Every figure below comes
+from ``flow/dpd_top/clock_trial/judge.tcl``: arrivals of the rising edge at
+SS without the OCV derates, tile means taken as the tile's pin plus its
+insertion delay. The judge's files are in runs/clock_trial/.
+
+What run top 21 shows
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 21, estimate (4_cts)
+     - top 21, global route of the clock nets
+     - top 21, routed (6_final with its SPEF)
+   * - group means (regions, feeder, tiles, SRAMs)
+     - 522.8 to 553.1 ps
+     - 522.4 to 574.6 ps
+     - 452.8 to 534.8 ps
+   * - top's registers and SRAM clock pins
+     - 510.9 to 606.7 ps (95.8 ps)
+     - 516.7 to 620.3 ps (103.6 ps)
+     - 448.2 to 529.7 ps (81.5 ps; 1st to 99th percentile 53.9 ps)
+   * - tile means after the top's register mean
+     - +5.1 to +22.6 ps
+     - +3.0 to +21.1 ps
+     - +15.8 to +53.7 ps
+
+Three causes, read on these figures:
+
+* The stage balances with the late derate of 5% on the top's paths and adds
+  the tile's insertion delay (the midpoint of the slow view's clock tree
+  paths, 269.7 ps) without it. On its own estimate the tiles lie -8.2 to
+  +10.2 ps from the top's mean with derates and +5.1 to +22.6 ps without.
+  The midpoint itself is right: ``tile_mean.tcl`` puts the tile's register
+  mean at SS on its extraction at 270.1 ps (4,238 registers, 261.7 to
+  289.8 ps).
+* Routing makes every group faster than the estimate on M5, by different
+  amounts: the west and east region trunks by 76.6 and 72.2 ps, the south
+  band by 42.9 ps, the SRAM trunks by 51.9 to 77.4 ps and the tile trunks by
+  only 17.9 to 46.6 ps. A balance on the estimate therefore leaves the tiles
+  late once routed.
+* The south tree has late leaves: on the estimate the record's write index
+  registers on leaves 165 to 168 lie 30 to 50 ps after the region's mean,
+  and one register of the other side, ``gen_side[1].write_index[9]``, hangs
+  72.8 ps late on a leaf across the band. The gate enable registers, which
+  join the nearest south leaf, make two leaves later still.
+
+Changes in the trial
+~~~~~~~~~~~~~~~~~~~~
+
+* The balance is timed without derates, with the tile's measured register
+  mean (``TRIAL_TILE_MEAN=270.1``).
+* Each group's estimate is corrected by its routed-minus-estimate difference
+  in run top 21 (``flow/dpd_top/clock_trial/offsets_top21.txt``, written by
+  ``run.sh offsets``), so that groups are balanced on their routed figures.
+* A leaf more than 10 ps late tries the five nearest nets of its region's
+  tree that drive no register as its input, and keeps the one that lands it
+  nearest the mean as long as no leaf below the old or new net ends farther
+  from it; a register more than 15 ps after its region's and its leaf's mean
+  moves to the nearest other leaf if that lands it nearer. This runs after
+  the leaf trim and again after the gate enable registers join their leaves.
+* Fine landing: the pad step is 23 to 24 ps, so each group's last pad is
+  resized (BUFx3 to BUFx6f move a group by -3.7 to -8.4 ps, measured on the
+  feeder group) or one more pad is added, whichever lands nearest.
+
+The correction holds only if a group's routed-minus-estimate difference does
+not move when the tree changes. At global route, where both trees were
+judged, each group's difference to the estimate moved by at most 3.5 ps
+between run top 21 and run top 22 (the SRAM and register groups by +0.7 to
++3.5 ps, the tiles by -2.8 to 0.0 ps).
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 22, the stage's own balance (corrected estimate)
+     - top 22, estimate plus top 21's routed difference
+     - top 22, global route plus top 21's routed difference
+   * - group means
+     - 497.1 to 504.1 ps
+     - 496.8 to 503.8 ps
+     - 496.4 to 507.2 ps
+   * - tile means from the top's register mean
+     - -3.7 to +3.3 ps (register mean weighted by count)
+     - -4.0 to +2.9 ps
+     - -6.1 to +0.6 ps
+   * - top's registers and SRAM clock pins
+     -
+     - 474.6 to 524.4 ps (49.9 ps)
+     - 470.6 to 546.5 ps (76.0 ps)
+
+Hold repair before routing inserted 4,040 buffers (run top 21: 4,005). On
+the two inferred columns the tiles meet their aim, and the spread comes to
+about 50 ps on the estimate and 76 ps on the global route, where the channel
+tree (21 registers over 320 um) and one north-strip leaf spread wider. The
+re-fed south leaves 165 and 166 land 8 and 35 ps early: no net near them
+lands them nearer, and the rule takes an early leaf for a later one.
+
+Run top 22 has not been judged on its own routed extraction, the basis on
+which runs top 14 and 15 were judged: the inferred columns add run top 21's
+routed differences to the trial's figures. Its detailed route was started
+beside the clean ``make signoff``, at low priority.
