@@ -350,3 +350,25 @@ f93bcf1; runs after it change only the flow and the ECO.
      - as tile 7 and top 17
      - as tile 7 and top 17
      - full_run_3.txt
+   * - tile 9, top 21 (in part)
+     - 50db116
+     - both
+     - ``make signoff`` from an empty build folder on a new machine: tile, whole signoff run SIGNOFF PASS (27 passed, ``lock`` compared) and the tile's checks passed; top through its first repair round (7_eco) when recorded, in its second; the top's clock tree judged on its routed 6_final (81.5 ps over the top's registers and SRAM clock pins, tile means +15.8 to +53.7 ps after the top's, at SS without derates)
+     - tile as tile 7 (its recorded figures unchanged); top +24.6 (6_final, before the repair rounds)
+     - tile as tile 7; top not recorded
+     - tile as tile 7; top -15.3 (6_final, before the repair rounds)
+     - 0
+     - 0 (router) at both
+     - not recorded
+     - full_run_4.txt, top_clock_tree.rst
+   * - top 22 (clock tree trial)
+     - babbe74
+     - dpd_top
+     - clock tree stage only, on run top 21's placement, with attempt3.patch: balance on routed figures, without derates, late leaves re-fed, pads resized; group means 497.1 to 504.1 ps on its corrected estimate, tile means -4.0 to +2.9 ps and 49.9 ps of spread inferred from run top 21's routed differences (76.0 ps by the global route); not judged on its own routed extraction
+     - not timed
+     - not timed
+     - 4,040 hold buffers before routing
+     - not routed
+     - not routed
+     - not recorded
+     - top_clock_tree.rst

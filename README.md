@@ -40,22 +40,30 @@ their targets, and `signoff/pending` is empty:
   across both levels, idle power, the top's scan shift, the views and the
   views check passed in the same run.
 
-A `make signoff` from an empty build folder at commit 0688a1f has run in part
-(runs/full_run_3.txt); it takes about 9 hours as one command. Its build stages
-and sign-off files are unchanged at the head of main, where later commits
-change only the views, optional flat timing sessions and the records. The
-tile half rebuilt run tile 7's databases byte for byte and gave SIGNOFF PASS
-(26 passed; `lock` stood not applicable, since that checkout had no lock
-folder beside it), and the tile's own checks passed. The top half rebuilt run
-top 17's databases, DEF, netlists and SPEF (but for its date line) byte for
-byte up to `8_eco_setup`; that stage's GDS has the same size and differs in
-1,112 bytes, starting at the header's date, and was not compared shape by shape. The closing rounds, the
-threshold-voltage stage, the top's sign-off, the views and the checks on the
-final netlists have not run in it yet. The clock tree's own
-aims in the floorplan notes are not met (98.1 ps of spread over the top's
-registers at SS against about 50 ps; tile means up to 55.5 ps after the top's
-mean against 15 ps), as runs/top_clock_tree.rst describes; no sign-off check
-holds them.
+A `make signoff` from an empty build folder takes about 9 hours as one
+command, and its stages are stamped by content, so a stopped run goes on from
+its last finished stage. The run at 0688a1f (runs/full_run_3.txt) reached
+`8_eco_setup` before its machine and build folder were lost. A new run at
+commit 50db116 (runs/full_run_4.txt, runs tile 9 and top 21) started from an
+empty build folder on a new machine. Its tile half is complete: SIGNOFF PASS
+(27 passed, with its `lock` check applied this time) and the
+tile's own checks passed, and the figures that `--record` wrote to
+runs/signoff.csv equal the recorded ones of run tile 7. Its top half had
+finished `7_eco`, its first repair round on the routed extraction, and was in
+its second (`8_eco_setup`) when these records were written; the rest of the top,
+its sign-off, the views and the checks on the final netlists have not run in
+it. Later commits change no build stage and no sign-off file.
+
+The clock tree's own aims in the floorplan notes are not met by the product's
+tree (run top 19: 98.1 ps of spread over the top's registers at SS against
+about 50 ps, tile means up to 55.5 ps after the top's mean against 15 ps; run
+top 21 on its routed `6_final`, without derates: 81.5 ps and +15.8 to
++53.7 ps). No sign-off check holds them. A third attempt, run top 22, balances
+the tree on routed figures (runs/top_clock_tree.rst): on its estimate and
+global route, corrected by run top 21's routed differences, its tile means
+land within 6.1 ps of the top's mean and its spread at 49.9 to 76.0 ps. It
+has not been judged on its own routed extraction, and the product's clock
+tree stage does not carry it (`flow/dpd_top/clock_trial/`).
 
 ## Targets and results
 
@@ -136,6 +144,7 @@ content of its inputs has changed.
 | `make check-floorplan-top` | floorplan and scan targets on the top's databases |
 | `make signoff` | both levels rebuilt to GDS, the command at each level, the views and the checks above (hours); `scripts/full_run.sh --top` runs its top half on a standing tile |
 | `make ci` | everything that CI runs |
+| `flow/dpd_top/clock_trial/run.sh` | clock tree trials of the top outside the product flow: the clock tree stage with a patch, a judge of the tree on the estimate, a global route of the clock nets or an extraction, and the tile's register mean (runs/top_clock_tree.rst) |
 
 The test command is `make ci`. It prints one line for each check and ends with
 `N passed, M failed`. It runs the function checks beside the tile's and the
