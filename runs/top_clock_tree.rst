@@ -321,5 +321,9 @@ lands them nearer, and the rule takes an early leaf for a later one.
 
 Run top 22 has not been judged on its own routed extraction, the basis on
 which runs top 14 and 15 were judged: the inferred columns add run top 21's
-routed differences to the trial's figures. Its detailed route was started
-beside the clean ``make signoff``, at low priority.
+routed differences to the trial's figures. Its detailed route
+(``run.sh route``, 8 threads) ran beside the clean ``make signoff`` and was in
+its second pass, with 4,396 of the first pass's 5,504 violations left, when
+these records were written; it was not finished. The next step is that route
+and a judgement on its extraction; if the figures hold, the patch joins the
+clock tree stage and the top is rebuilt from its clock tree.
