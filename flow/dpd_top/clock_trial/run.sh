@@ -13,6 +13,8 @@
 #                                   to WORK/OUT.odb and WORK/OUT.spef
 #   run.sh route WORK               the flow's global and detailed route of WORK's 4_cts, then
 #                                   extract.tcl to WORK/5_2_route.spef
+#   run.sh eco WORK                 the flow's fill and final stages on WORK's 5_2_route, then its
+#                                   first repair round (flow/dpd_top/eco.tcl) to 7_eco, without GDS
 #   run.sh tile-mean TILE_WORK      tile_mean.tcl on the tile's 7_eco with its 6_final extraction
 #   run.sh offsets ROUTED ESTIMATE OUT
 #                                   each group's routed mean minus its estimate, from two judge
@@ -51,6 +53,11 @@ case $command in
     EXTRACT_ODB=5_2_route.odb EXTRACT_SDC=4_cts.sdc EXTRACT_SPEF="$work/5_2_route.spef" \
       orfs_top "$work" run RUN_SCRIPT="$here/extract.tcl" RUN_LOG_NAME_STEM=extract
     ;;
+  eco)
+    work=$(realpath "$1")
+    orfs_top "$work" do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+    orfs_top "$work" run RUN_SCRIPT=flow/dpd_top/eco.tcl RUN_LOG_NAME_STEM=7_eco
+    ;;
   judge)
     work=$1 name=$2 odb=$3 sdc=$4 wires=$5 spef=${6:-}
     JUDGE_ODB=$odb JUDGE_SDC=$sdc JUDGE_WIRES=$wires JUDGE_SPEF=$spef \
@@ -81,7 +88,7 @@ case $command in
     cat "$out"
     ;;
   *)
-    sed -n '2,23p' "$0"
+    sed -n '2,25p' "$0"
     exit 2
     ;;
 esac
