@@ -794,17 +794,17 @@ These were not checked, or were checked only in part:
   (``runs/full_run_3.txt``): it rebuilt run tile 7 and run top 17 byte for
   byte up to ``8_eco_setup`` (GDS aside, which differs in 1,112 bytes from
   its header's date on), and the tile's sign-off passed; its machine and
-  build folder were then lost. A new run at commit 50db116
-  (``runs/full_run_4.txt``) passed the tile's half, sign-off included, and
-  had finished the top's first repair round (``7_eco``) when these notes were
-  written.
+  build folder were then lost. Runs at commits 50db116 and 3a7faff
+  (``runs/full_run_4.txt``, ``runs/full_run_5.txt``) each passed the tile's
+  half, sign-off included, and had finished the top's first repair round
+  (``7_eco``) when these notes were written.
 * The clock tree's own aims in the floorplan notes (about 50 ps of spread over
   the top's registers and SRAM clock pins at SS, every tile's register mean
   within 15 ps of the top's) are not met: 98.1 ps, and tile means 18.3 to
   55.5 ps after the top's. No sign-off check holds them. A trial of the
   clock tree stage that balances on routed figures (run top 22,
-  ``runs/top_clock_tree.rst``) has been judged only on its estimate and
-  global route.
+  ``runs/top_clock_tree.rst``) gives 57.5 ps and tile means within 5.6 ps on
+  its own routed extraction; the product's stage does not carry it.
 * The SRAM has no layout. DRC and LVS take it as its LEF pins, and its timing
   and power rest on a typical view.
 * ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias to the cells'

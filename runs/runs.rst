@@ -372,3 +372,25 @@ f93bcf1; runs after it change only the flow and the ECO.
      - not routed
      - not recorded
      - top_clock_tree.rst
+   * - tile 10, top 23 (in part)
+     - 3a7faff
+     - both
+     - ``make signoff`` from an empty build folder on a new machine: tile, whole signoff run SIGNOFF PASS (27 passed, ``lock`` compared) and the tile's checks passed; top through its first repair round (7_eco), in its second when recorded; its routed 6_final judged identical to run top 21's clock figures
+     - tile as tile 7 (its recorded figures unchanged); top +24.6 (6_final), +40.8 (7_eco)
+     - tile as tile 7; top not recorded
+     - tile as tile 7; top -15.3 (6_final), +11.6 (7_eco)
+     - 0
+     - 0 (router) at both
+     - not recorded
+     - full_run_5.txt, top_clock_tree.rst
+   * - top 22 (clock tree trial, routed)
+     - 3a7faff (clock tree and route), a8893a4 (first repair round)
+     - dpd_top
+     - run top 22's clock tree stage again on run top 23's placement (judge identical to before), routed, extracted and judged: 57.5 ps over the top's registers and SRAM clock pins, tile means -5.6 to +2.7 ps from the top's, at SS without derates; then the flow's final stage and first repair round (7_eco): 849 hold buffers (run top 23: 1,088), 39 pins over the slew limit after it (run top 23: 36)
+     - +40.6 (6_final), +57.2 (7_eco)
+     - not recorded
+     - -7.9 (6_final), +10.4 (7_eco)
+     - 0
+     - 0 (router)
+     - not recorded
+     - top_clock_tree.rst

@@ -319,11 +319,118 @@ tree (21 registers over 320 um) and one north-strip leaf spread wider. The
 re-fed south leaves 165 and 166 land 8 and 35 ps early: no net near them
 lands them nearer, and the rule takes an early leaf for a later one.
 
-Run top 22 has not been judged on its own routed extraction, the basis on
-which runs top 14 and 15 were judged: the inferred columns add run top 21's
-routed differences to the trial's figures. Its detailed route
-(``run.sh route``, 8 threads) ran beside the clean ``make signoff`` and was in
-its second pass, with 4,396 of the first pass's 5,504 violations left, when
-these records were written; it was not finished. The next step is that route
-and a judgement on its extraction; if the figures hold, the patch joins the
-clock tree stage and the top is rebuilt from its clock tree.
+The columns above add run top 21's routed differences to the trial's own
+figures; the routed judgement follows.
+
+Run top 22 routed
+~~~~~~~~~~~~~~~~~
+
+The clean ``make signoff`` at commit 3a7faff (run top 23,
+``runs/full_run_5.txt``) placed the top again on a new machine. Its routed
+``6_final`` gives a judge file identical to run top 21's
+(``runs/clock_trial/top21_routed.txt``), so the placement and the product's
+tree came out unchanged. Run top 22's clock tree stage ran again on that
+placement (``run.sh cts``, 4 threads, 24.6 min) and its judge file is
+identical to ``runs/clock_trial/top22_est.txt``. Its global and detailed
+route (``run.sh route``, 8 threads) ended with no violation, and
+``extract.tcl`` extracted it. The judge on ``5_2_route.odb``
+with that extraction is ``runs/clock_trial/top22_routed.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 21, routed (6_final)
+     - top 22, inferred (estimate plus top 21's routed difference)
+     - top 22, routed (5_2_route with its extraction)
+   * - group means (regions, feeder, tiles, SRAMs)
+     - 452.8 to 534.8 ps
+     - 496.8 to 503.8 ps
+     - 495.7 to 504.0 ps
+   * - top's registers and SRAM clock pins
+     - 448.2 to 529.7 ps (81.5 ps; 1st to 99th percentile 53.9 ps)
+     - 474.6 to 524.4 ps (49.9 ps)
+     - 470.4 to 527.9 ps (57.5 ps; 1st to 99th percentile 37.6 ps)
+   * - tile means after the top's register mean
+     - +15.8 to +53.7 ps
+     - -4.0 to +2.9 ps
+     - -5.6 to +2.7 ps
+
+* Every tile's register mean lies within 5.6 ps of the top's register mean
+  (aim: 15 ps).
+* The spread over the top's registers and SRAM clock pins is 57.5 ps, 7.5 ps
+  over the aim of about 50 ps; between the 1st and 99th percentile it is
+  37.6 ps. The earliest registers are in the south region, 32.0 ps before
+  its mean (25.6 ps on the estimate, where the re-fed south leaves landed
+  early), and the latest in the north strip, 30.3 ps after its mean. Which
+  leaves hold them was not read out.
+* Each group's routed-minus-estimate difference moved by -3.8 to +2.4 ps
+  from run top 21's, so the correction that the trial rests on held.
+
+First repair round on run top 22
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's fill and final stages and its first repair round
+(``flow/dpd_top/eco.tcl``) ran on run top 22 (``run.sh eco``, 8 threads),
+to see what the tree changes downstream. Run top 23 is the product's tree
+through the same stages (12 threads). Figures from each ``7_eco`` log
+(lines in ``runs/clock_trial/top22_top23_eco.txt``): the
+worst slack over the SS and FF corners that the round loads, with the OCV
+derates, and the pins over the slew limit that it reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 23 (product's tree)
+     - top 22 (trial tree)
+   * - setup before the round (6_final)
+     - +24.6 ps
+     - +40.6 ps
+   * - hold before the round
+     - -15.3 ps on 945 endpoints
+     - -7.9 ps on 796 endpoints
+   * - pins over the 320 ps slew limit before the round
+     - 120
+     - 117
+   * - buffers inserted for slew / for hold
+     - 43 / 1,088
+     - 36 / 849
+   * - nets routed again
+     - 2,353
+     - 1,880
+   * - setup after the round (its own extraction)
+     - +40.8 ps
+     - +57.2 ps
+   * - hold after the round
+     - +11.6 ps
+     - +10.4 ps
+   * - pins over the slew limit after the round
+     - 36 (worst 391.8 ps)
+     - 39 (worst 419.1 ps)
+
+With the balanced tree the round starts with 16.0 ps more setup slack and
+7.5 ps less hold miss, and needs 239 fewer hold buffers. The slew misses
+left after the round are of the same kinds in both: output port buffers (18
+in the trial, 14 in the product), buffers on long wires (11 and 15) and pins
+of synthesized cells (10 and 7). In the product the later rounds and the
+threshold-voltage stage repair them.
+
+The trial has not run the second and closing repair rounds, the
+threshold-voltage stage or the sign-off, so the ``clocks`` check (the port
+registers' window) and the rest are not known for it.
+
+What follows
+~~~~~~~~~~~~
+
+The product's clock tree stage does not carry ``attempt3.patch``. Taking it
+in restarts the top from its clock tree and the top's sign-off: the trial's
+clock tree, global and detailed route and final stages took 1 h 54 min, the
+product's three repair stages about 4 h (run top 23's first took 60 min),
+the threshold-voltage stage about 10 min and the top's sign-off about 2 h,
+about 8 h in all. The
+patch's balance rests on run top 21's routed differences
+(``offsets_top21.txt``), which are taken from the product's tree; once the
+patch is the product's tree, the offsets are to be taken from its own routed
+judgement (``run.sh offsets`` on ``top22_routed.txt`` and
+``top22_est.txt``), which differ from them by at most 3.8 ps.

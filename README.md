@@ -42,28 +42,35 @@ their targets, and `signoff/pending` is empty:
 
 A `make signoff` from an empty build folder takes about 9 hours as one
 command, and its stages are stamped by content, so a stopped run goes on from
-its last finished stage. The run at 0688a1f (runs/full_run_3.txt) reached
-`8_eco_setup` before its machine and build folder were lost. A new run at
-commit 50db116 (runs/full_run_4.txt, runs tile 9 and top 21) started from an
-empty build folder on a new machine. Its tile half is complete: SIGNOFF PASS
-(27 passed, with its `lock` check applied this time) and the
-tile's own checks passed, and the figures that `--record` wrote to
-runs/signoff.csv equal the recorded ones of run tile 7. Its top half had
-finished `7_eco`, its first repair round on the routed extraction, and was in
-its second (`8_eco_setup`) when these records were written; the rest of the top,
-its sign-off, the views and the checks on the final netlists have not run in
-it. Later commits change no build stage and no sign-off file.
+its last finished stage. Three runs from an empty build folder have not
+finished: those at 0688a1f (runs/full_run_3.txt) and 50db116
+(runs/full_run_4.txt, runs tile 9 and top 21) stopped when their machine and
+build folder were lost, and the run at 3a7faff (runs/full_run_5.txt, runs
+tile 10 and top 23) was still running when these records were written. In
+the last two the tile half is complete: SIGNOFF PASS (27 passed, with its
+`lock` check applied) and the tile's own checks passed, and the figures that
+`--record` wrote to runs/signoff.csv equal the recorded ones of run tile 7.
+Their top halves had finished `7_eco`, the first repair round on the routed
+extraction, and were in the second (`8_eco_setup`) when the records were
+written; run top 23's routed `6_final` gives clock figures identical to run
+top 21's. The top's closing rounds, Vt stage and sign-off, the views and the
+checks on the final netlists have not run in these two. Commits after
+50db116 change no build stage and no sign-off file.
 
 The clock tree's own aims in the floorplan notes are not met by the product's
 tree (run top 19: 98.1 ps of spread over the top's registers at SS against
 about 50 ps, tile means up to 55.5 ps after the top's mean against 15 ps; run
 top 21 on its routed `6_final`, without derates: 81.5 ps and +15.8 to
-+53.7 ps). No sign-off check holds them. A third attempt, run top 22, balances
-the tree on routed figures (runs/top_clock_tree.rst): on its estimate and
-global route, corrected by run top 21's routed differences, its tile means
-land within 6.1 ps of the top's mean and its spread at 49.9 to 76.0 ps. It
-has not been judged on its own routed extraction, and the product's clock
-tree stage does not carry it (`flow/dpd_top/clock_trial/`).
++53.7 ps). No sign-off check holds them. A third attempt, run top 22,
+balances the tree on routed figures (runs/top_clock_tree.rst). On its own
+routed extraction (run at 3a7faff, without derates) its tile means lie
+within 5.6 ps of the top's register mean, meeting that aim, and its spread is
+57.5 ps (37.6 ps from the 1st to the 99th percentile), 7.5 ps over the
+spread aim. Through the flow's first repair round it starts with more setup
+slack than the product's tree (+40.6 against +24.6 ps) and needs 849 hold
+buffers against 1,088. The product's clock tree stage does not carry
+it (`flow/dpd_top/clock_trial/`): taking it in rebuilds the top from its
+clock tree and signs it off again, about 8 hours.
 
 ## Targets and results
 
