@@ -796,8 +796,9 @@ These were not checked, or were checked only in part:
   its header's date on), and the tile's sign-off passed; its machine and
   build folder were then lost. Runs at commits 50db116 and 3a7faff
   (``runs/full_run_4.txt``, ``runs/full_run_5.txt``) each passed the tile's
-  half, sign-off included, and had finished the top's first repair round
-  (``7_eco``) when these notes were written.
+  half, sign-off included. The first stopped in the top's second repair
+  round with its machine; the second finished that round, and its closing
+  rounds were killed for want of memory beside other runs.
 * The clock tree's own aims in the floorplan notes (about 50 ps of spread over
   the top's registers and SRAM clock pins at SS, every tile's register mean
   within 15 ps of the top's) are not met: 98.1 ps, and tile means 18.3 to

@@ -375,10 +375,10 @@ f93bcf1; runs after it change only the flow and the ECO.
    * - tile 10, top 23 (in part)
      - 3a7faff
      - both
-     - ``make signoff`` from an empty build folder on a new machine: tile, whole signoff run SIGNOFF PASS (27 passed, ``lock`` compared) and the tile's checks passed; top through its first repair round (7_eco), in its second when recorded; its routed 6_final judged identical to run top 21's clock figures
-     - tile as tile 7 (its recorded figures unchanged); top +24.6 (6_final), +40.8 (7_eco)
+     - ``make signoff`` from an empty build folder on a new machine: tile, whole signoff run SIGNOFF PASS (27 passed, ``lock`` compared) and the tile's checks passed; top through its second repair round (8_eco_setup); its closing rounds killed for want of memory beside the clock tree trial and CI, so the rest did not run; its routed 6_final judged identical to run top 21's clock figures
+     - tile as tile 7 (its recorded figures unchanged); top +24.6 (6_final), +40.8 (7_eco), +40.9 (8_eco_setup)
      - tile as tile 7; top not recorded
-     - tile as tile 7; top -15.3 (6_final), +11.6 (7_eco)
+     - tile as tile 7; top -15.3 (6_final), +11.6 (7_eco), +11.6 (8_eco_setup)
      - 0
      - 0 (router) at both
      - not recorded

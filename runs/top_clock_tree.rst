@@ -426,11 +426,11 @@ What follows
 The product's clock tree stage does not carry ``attempt3.patch``. Taking it
 in restarts the top from its clock tree and the top's sign-off: the trial's
 clock tree, global and detailed route and final stages took 1 h 54 min, the
-product's three repair stages about 4 h (run top 23's first took 60 min),
-the threshold-voltage stage about 10 min and the top's sign-off about 2 h,
-about 8 h in all. The
-patch's balance rests on run top 21's routed differences
-(``offsets_top21.txt``), which are taken from the product's tree; once the
-patch is the product's tree, the offsets are to be taken from its own routed
-judgement (``run.sh offsets`` on ``top22_routed.txt`` and
-``top22_est.txt``), which differ from them by at most 3.8 ps.
+product's three repair stages about 3.5 to 4 h (run top 23's first two took
+60 and 46 min), the threshold-voltage stage about 10 min and the top's
+sign-off about 2 h, about 8 h in all. The patch's balance rests on run top
+21's routed differences (``offsets_top21.txt``), which are taken from the
+product's tree; once the patch is the product's tree, the offsets are to be
+taken from its own routed judgement (``run.sh offsets`` on
+``top22_routed.txt`` and ``top22_est.txt``), which differ from them by at
+most 3.8 ps.

@@ -43,19 +43,19 @@ their targets, and `signoff/pending` is empty:
 A `make signoff` from an empty build folder takes about 9 hours as one
 command, and its stages are stamped by content, so a stopped run goes on from
 its last finished stage. Three runs from an empty build folder have not
-finished: those at 0688a1f (runs/full_run_3.txt) and 50db116
-(runs/full_run_4.txt, runs tile 9 and top 21) stopped when their machine and
-build folder were lost, and the run at 3a7faff (runs/full_run_5.txt, runs
-tile 10 and top 23) was still running when these records were written. In
-the last two the tile half is complete: SIGNOFF PASS (27 passed, with its
+finished. Those at 0688a1f (runs/full_run_3.txt) and 50db116
+(runs/full_run_4.txt, runs tile 9 and top 21) stopped in the top's second
+repair round (`8_eco_setup`) when their machine and build folder were lost.
+The run at 3a7faff (runs/full_run_5.txt, runs tile 10 and top 23) finished
+that round, and its closing rounds were killed by the kernel for want of
+memory while a clock tree trial's repair round and a CI run ran beside it.
+In the last two the tile half is complete: SIGNOFF PASS (27 passed, with its
 `lock` check applied) and the tile's own checks passed, and the figures that
 `--record` wrote to runs/signoff.csv equal the recorded ones of run tile 7.
-Their top halves had finished `7_eco`, the first repair round on the routed
-extraction, and were in the second (`8_eco_setup`) when the records were
-written; run top 23's routed `6_final` gives clock figures identical to run
-top 21's. The top's closing rounds, Vt stage and sign-off, the views and the
-checks on the final netlists have not run in these two. Commits after
-50db116 change no build stage and no sign-off file.
+Run top 23's routed `6_final` gives clock figures identical to run top 21's.
+The top's closing rounds, Vt stage and sign-off, the views and the checks on
+the final netlists have not run in these two. Commits after 50db116 change
+no build stage and no sign-off file.
 
 The clock tree's own aims in the floorplan notes are not met by the product's
 tree (run top 19: 98.1 ps of spread over the top's registers at SS against
