@@ -785,27 +785,28 @@ on 14 endpoints inside tile 2).
 
 These were not checked, or were checked only in part:
 
-* ``make signoff`` ran once as one command from an empty build folder (run
-  tile 7 and run top 17, commit 8d58914). Run top 19 took run top 17's
-  routed top through the closing rounds and the threshold-voltage stage,
-  which have joined ``make signoff`` since, and ``scripts/full_run.sh --top``
-  then ran the top's half of it. A ``make signoff`` from an empty build
-  folder at commit 0688a1f, with the closing rounds in it, has run in part
-  (``runs/full_run_3.txt``): it rebuilt run tile 7 and run top 17 byte for
-  byte up to ``8_eco_setup`` (GDS aside, which differs in 1,112 bytes from
-  its header's date on), and the tile's sign-off passed; its machine and
-  build folder were then lost. Runs at commits 50db116 and 3a7faff
-  (``runs/full_run_4.txt``, ``runs/full_run_5.txt``) each passed the tile's
-  half, sign-off included. The first stopped in the top's second repair
-  round with its machine; the second finished that round, and its closing
-  rounds were killed for want of memory beside other runs.
+* The figures of these notes come from run top 19, which took run top 17's
+  routed top through the closing rounds and the threshold-voltage stage.
+  The clean ``make signoff`` at commit 3a7faff, with those stages in it,
+  ran to its end in two sittings on one machine and build folder, the second
+  going on from the first's last finished stage by content stamps
+  (``runs/full_run_5.txt``, ``runs/full_run_6.txt``; runs tile 10 and top
+  23). It gave SIGNOFF PASS at both levels and passed every check of the
+  project. The figures that sign-off recorded for both levels equal those of
+  runs tile 7 and top 19, the flat timing output equals run top 19's line
+  for line, and its idle power, IR drop, clock pin slew, port register skew,
+  worst slew and Vt mix equal run top 19's. The other figures of these notes
+  were not compared one by one.
+  Run top 23's databases were not compared with run top 19's, which this
+  machine did not hold.
 * The clock tree's own aims in the floorplan notes (about 50 ps of spread over
   the top's registers and SRAM clock pins at SS, every tile's register mean
-  within 15 ps of the top's) are not met: 98.1 ps, and tile means 18.3 to
-  55.5 ps after the top's. No sign-off check holds them. A trial of the
-  clock tree stage that balances on routed figures (run top 22,
-  ``runs/top_clock_tree.rst``) gives 57.5 ps and tile means within 5.6 ps on
-  its own routed extraction; the product's stage does not carry it.
+  within 15 ps of the top's) are not met by this macro's tree: 98.1 ps, and
+  tile means 18.3 to 55.5 ps after the top's. No sign-off check holds them.
+  A clock tree stage that balances on routed figures and pads early leaves
+  (run top 25, ``runs/top_clock_tree.rst``) gives 51.1 ps and tile means
+  within 5.0 ps on its own routed extraction, but has not been signed off,
+  so this macro does not carry it.
 * The SRAM has no layout. DRC and LVS take it as its LEF pins, and its timing
   and power rest on a typical view.
 * ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias to the cells'

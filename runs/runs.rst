@@ -394,3 +394,14 @@ f93bcf1; runs after it change only the flow and the ECO.
      - 0 (router)
      - not recorded
      - top_clock_tree.rst
+   * - tile 10, top 23 (complete)
+     - 3a7faff
+     - both
+     - the same ``make signoff`` resumed in its clone and build folder, which the machine kept: stages up to the top's 8_eco_setup kept by their content stamps, then the closing rounds, the Vt stage and every later step; 24 passed, 0 failed. Tile SIGNOFF PASS (27 passed), top SIGNOFF PASS (29 passed, ``lock`` compared at both); flat timing, idle power, scan shift, views, views check, Vt mix and floorplan checks passed with their self-tests. The 20 figures that ``--record`` wrote for the top equal run top 19's in runs/signoff.csv, and the flat timing output equals run top 19's line for line
+     - tile as tile 7; top +45.1 (sign-off), flat +3.7
+     - tile as tile 7; top 0
+     - tile as tile 7; top +5.5 (sign-off), flat +3.0 at FF
+     - 0
+     - 0 (router); signoff's drc, lvs and routing pass at both
+     - not recorded
+     - full_run_5.txt, full_run_6.txt, signoff_tile10_top23.txt

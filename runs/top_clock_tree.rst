@@ -420,17 +420,120 @@ The trial has not run the second and closing repair rounds, the
 threshold-voltage stage or the sign-off, so the ``clocks`` check (the port
 registers' window) and the rest are not known for it.
 
+The stage carries attempt 3 (run top 24)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On branch ``clock-fold`` (commit f60aa95) the clock tree stage
+(``flow/dpd_top/post_cts.tcl``) carries attempt 3 itself, with its two
+measured inputs committed and passed by ``top.mk``:
+
+* the tile's register mean, 270.1 ps (``TOP_CLOCK_TILE_MEAN``); the stage
+  stops if it lies more than 10 ps from the tile slow view's midpoint
+  (269.7 ps), since the tile would then have changed since it was measured;
+* each group's routed-minus-estimate offset
+  (``flow/dpd_top/clock_offsets.txt``), written by ``run.sh offsets`` from
+  ``top22_routed.txt`` and ``top22_est.txt``; they differ from
+  ``offsets_top21.txt`` by -3.8 to +2.4 ps. A missing file, a missing group
+  or an unparsed line stops the stage. ``run.sh offsets`` was run once on a
+  routed judge file with the sram0 line removed, and failed with ``no
+  routed figure for sram0``, as it must.
+
+Run top 24 is the product's flow of that commit (``make top-grt`` and on,
+12 threads) in a build folder seeded with run top 23's synthesis, floorplan
+and placement, which their content stamps kept. It ran beside the clean
+``make signoff``. The clock tree stage took 20.1 min and inserted 4,089
+hold buffers before routing (run top 22: 4,040); the global route inserted
+95 more; the detailed route took 46.4 min (peak 20.9 GB) and ended with no
+violation. The judge on ``6_final`` with its SPEF is
+``runs/clock_trial/top24_routed.txt``, with the 40 earliest and latest pins;
+the stage's balance lines are in ``top24_cts.txt``.
+
+* Tile means -5.5 to +4.0 ps from the top's register mean (aim 15 ps).
+* Spread over the top's registers and SRAM clock pins 60.7 ps (470.4 to
+  531.1 ps), 36.5 ps from the 1st to the 99th percentile; group means 499.8
+  to 503.7 ps for the regions and the feeder, SRAM pins 499.2 to 505.0 ps.
+* The early end is 13 south registers at 470.4 to 472.9 ps on leaves 165
+  and 166. These are the leaves that the late-leaf step fed anew from +52.8
+  and +37.6 ps after their region's mean, and which landed 7.7 and 34.6 ps
+  before it on the estimate (``top24_cts.txt``), as run top 22 had shown.
+  The step takes an early landing for a late one when it is nearer, and
+  nothing afterwards corrects an early leaf. The next 27 earliest
+  registers, at 480.1 to 481.9 ps, are on south leaves 45 to 47, which were
+  20 to 23 ps early on the estimate already.
+* The late end is six north-strip registers on leaf ``clknet_4_15`` (525.6
+  to 531.1 ps) and the channel leaf ``clknet_1_1_0`` (up to 527.7 ps).
+
+Its first repair round was killed by the kernel for want of memory beside
+the clean run's sign-off, as planned: it had been given the kernel's first
+choice for that kill.
+
+Attempt 4: early leaves padded (run top 25)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause as above: nothing lifts a leaf that lands early. Commit 7959cda (branch
+``clock-fold``) adds one step after the second look at late leaves: a leaf
+more than 12 ps before its region's mean gets a pad stage in front of its
+driver, of the size among BUFx2, BUFx3 and BUFx4 that lands it nearest the
+mean, and keeps it only if that is nearer. Everything else is as in run
+top 24. On the estimate it padded 28 south leaves and 2 north leaves, from
+-12.0 to -27.6 ps to -2.5 to +4.0 ps of their region's mean
+(``top25_cts.txt``); leaves 165 and 166 took a BUFx4 each (-24.3 to +2.2 ps
+and -27.6 to -0.9 ps).
+
+The clock tree stage took 25.0 min (4,100 hold buffers), the global route
+10.5 min (100 hold buffers) and the detailed route 34.6 min (peak 21.1 GB),
+with no violation. Judge on ``6_final`` with its SPEF
+(``runs/clock_trial/top25_routed.txt``, 15 earliest and latest pins), at SS
+without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 21 (product's tree)
+     - top 22 (attempt 3, trial)
+     - top 24 (attempt 3 in the stage)
+     - top 25 (attempt 4)
+   * - spread over the top's registers and SRAM clock pins
+     - 81.5 ps
+     - 57.5 ps
+     - 60.7 ps
+     - 51.1 ps (482.9 to 534.0)
+   * - 1st to 99th percentile
+     - 53.9 ps
+     - 37.6 ps
+     - 36.5 ps
+     - 26.5 ps
+   * - tile means from the top's register mean
+     - +15.8 to +53.7 ps
+     - -5.6 to +2.7 ps
+     - -5.5 to +4.0 ps
+     - -5.0 to +4.4 ps
+   * - group means, regions and feeder
+     - 452.8 to 534.8 ps (all groups)
+     - 496.4 to 502.7 ps
+     - 499.8 to 503.7 ps
+     - 499.2 to 503.5 ps
+
+* The tile aim (15 ps) is met with 10.6 ps to spare. The spread is 51.1 ps
+  against about 50 ps.
+* Its ends are now single leaves whose registers spread along one wire.
+  The channel leaf ``clknet_1_1_0`` alone spans 482.9 to 523.5 ps: its
+  registers lie along the channel between the tile rows (the channel tree
+  has 21 registers over about 320 um). The north leaf ``clknet_4_15`` holds
+  the latest six registers (528.6 to 534.0 ps); on the estimate the north
+  region's latest registers were 21.8 ps after its mean, and the late-leaf
+  step moved no north leaf. Which of its rules refused this leaf was not
+  read out.
+* Run top 25's own routed offsets differ from ``clock_offsets.txt`` by -1.9
+  to +4.5 ps, so the correction holds across the change.
+
 What follows
 ~~~~~~~~~~~~
 
-The product's clock tree stage does not carry ``attempt3.patch``. Taking it
-in restarts the top from its clock tree and the top's sign-off: the trial's
-clock tree, global and detailed route and final stages took 1 h 54 min, the
-product's three repair stages about 3.5 to 4 h (run top 23's first two took
-60 and 46 min), the threshold-voltage stage about 10 min and the top's
-sign-off about 2 h, about 8 h in all. The patch's balance rests on run top
-21's routed differences (``offsets_top21.txt``), which are taken from the
-product's tree; once the patch is the product's tree, the offsets are to be
-taken from its own routed judgement (``run.sh offsets`` on
-``top22_routed.txt`` and ``top22_est.txt``), which differ from them by at
-most 3.8 ps.
+Run top 25 went on into the product's repair rounds on the branch. The
+product's clock tree stage on main does not carry attempts 3 and 4 yet:
+main's flow is the one that the clean ``make signoff`` at 3a7faff signed
+off (runs tile 10 and top 23). The branch is merged once run top 25, or a
+clean ``make signoff`` of the branch, gives SIGNOFF PASS for the top; the
+tile is unchanged by it.

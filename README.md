@@ -23,74 +23,60 @@ below its minimum at SS and TT, because `write_timing_model` left the tiles'
 own trees out; views written at 10d3ccb or later count them (542.3 ps at SS,
 runs/views_tree_path.rst).
 
-**Both levels give SIGNOFF PASS.** The tile `dpd_tile` (run tile 7) and the
-top `dpd_top` (run top 19) are signed off by the machine's `signoff` command at
-their targets, and `signoff/pending` is empty:
+**Both levels give SIGNOFF PASS from one clean `make signoff`.** At commit
+3a7faff, `make signoff` from an empty build folder rebuilt both levels to GDS
+with every repair stage and gave (runs/full_run_5.txt, runs/full_run_6.txt,
+runs/signoff_tile10_top23.txt; runs tile 10 and top 23):
 
-- `dpd_tile`: SIGNOFF PASS (27 passed) and SIGNOFF PASS under `--release`
-  (28 passed), from the clean `make signoff` at commit 8d58914 that rebuilt
-  both levels from an empty build folder (runs/full_run_1.txt).
-- `dpd_top`: SIGNOFF PASS (29 passed; setup +45.1 ps, hold +5.5 ps, no pin
-  over the slew limit at any corner, clock pin slew 47.7 ps at TT, drc, lvs,
-  ir and routing clean), from `scripts/full_run.sh --top`, the top half of
-  `make signoff`, at commit 143d6b4 (runs/full_run_2.txt,
-  runs/top_signoff_5.rst). It ran on run top 17's routed top from that clean
-  build, taken through the closing repair rounds (`make top-eco-close`) and
-  the threshold-voltage stage, which `make top-eco-vt` now runs. Flat timing
-  across both levels, idle power, the top's scan shift, the views and the
-  views check passed in the same run.
+- `dpd_tile`: SIGNOFF PASS (27 passed, `lock` compared);
+- `dpd_top`: SIGNOFF PASS (29 passed, `lock` compared; setup +45.1 ps,
+  hold +5.5 ps, no pin over the slew limit at any corner, drc, lvs, ir and
+  routing clean);
+- flat timing across both levels, idle power, scan shift at both levels,
+  four-state, the reset runs, the views and the views check, Vt mix and the
+  floorplan checks: all passed, with the self-tests that must fail on broken
+  inputs; 24 passed, 0 failed.
 
-A `make signoff` from an empty build folder takes about 9 hours as one
-command, and its stages are stamped by content, so a stopped run goes on from
-its last finished stage. Three runs from an empty build folder have not
-finished. Those at 0688a1f (runs/full_run_3.txt) and 50db116
-(runs/full_run_4.txt, runs tile 9 and top 21) stopped in the top's second
-repair round (`8_eco_setup`) when their machine and build folder were lost.
-The run at 3a7faff (runs/full_run_5.txt, runs tile 10 and top 23) finished
-that round, and its closing rounds were killed by the kernel for want of
-memory while a clock tree trial's repair round and a CI run ran beside it.
-In the last two the tile half is complete: SIGNOFF PASS (27 passed, with its
-`lock` check applied) and the tile's own checks passed, and the figures that
-`--record` wrote to runs/signoff.csv equal the recorded ones of run tile 7.
-Run top 23's routed `6_final` gives clock figures identical to run top 21's.
-The top's closing rounds, Vt stage and sign-off, the views and the checks on
-the final netlists have not run in these two. Commits after 50db116 change
-no build stage and no sign-off file.
+The run took two sittings on the same machine: it stopped in the top's
+closing rounds, and `make signoff` in the same clone and build folder went on
+from the last finished stage by its content stamps. The 20 figures that
+`--record` wrote for the top and those for the tile equal the recorded ones
+of runs top 19 and tile 7 in runs/signoff.csv, and the flat timing output
+equals run top 19's line for line, so the target table below holds for both.
+`signoff/pending` is empty. Commits after 3a7faff change no build stage and no
+sign-off file.
 
-The clock tree's own aims in the floorplan notes are not met by the product's
-tree (run top 19: 98.1 ps of spread over the top's registers at SS against
-about 50 ps, tile means up to 55.5 ps after the top's mean against 15 ps; run
-top 21 on its routed `6_final`, without derates: 81.5 ps and +15.8 to
-+53.7 ps). No sign-off check holds them. A third attempt, run top 22,
-balances the tree on routed figures (runs/top_clock_tree.rst). On its own
-routed extraction (run at 3a7faff, without derates) its tile means lie
-within 5.6 ps of the top's register mean, meeting that aim, and its spread is
-57.5 ps (37.6 ps from the 1st to the 99th percentile), 7.5 ps over the
-spread aim. Through the flow's first repair round it starts with more setup
-slack than the product's tree (+40.6 against +24.6 ps) and needs 849 hold
-buffers against 1,088. The product's clock tree stage does not carry
-it (`flow/dpd_top/clock_trial/`): taking it in rebuilds the top from its
-clock tree and signs it off again, about 8 hours.
+The clock tree that main's flow builds does not meet the clock
+specification's own aims in the floorplan notes (run top 21 on its routed
+`6_final`, without derates: 81.5 ps of spread over the top's registers and
+SRAM clock pins against about 50 ps, tile means +15.8 to +53.7 ps after the
+top's register mean against 15 ps). No sign-off check holds these aims. On
+branch `clock-fold` the clock tree stage balances on routed figures and
+pads early leaves (runs/top_clock_tree.rst, attempts 3 and 4). Its run top
+25, judged on its own routed extraction, gives 51.1 ps of spread (26.5 ps
+from the 1st to the 99th percentile) and tile means within 5.0 ps of the
+top's register mean. Its repair rounds and sign-off have not finished, so
+main does not carry it yet.
 
 ## Targets and results
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +7.2 ps; top: +45.1 ps, met at every corner and mode; flat across both levels: +3.7 ps at SS | tile 7 (`make signoff`, 8d58914); top 19 (143d6b4), flat from top 19 |
-| hold | 8 ps uncertainty, SS and FF | tile: +0.4 ps; top: +5.5 ps, met at every corner and mode; flat: +3.0 ps at FF | tile 7 (8d58914); top 19 (143d6b4) |
-| slew, capacitance | the library's limits (320 ps) at every corner and mode | no pin over at either level; top's worst 300.0 ps at SS | tile 7 (8d58914); top 19 (143d6b4) |
-| clocks | clock pin slew at most 60 ps at TT; port registers within 5% of the period of the mean arrival | top: worst clock pin 47.7 ps at TT; port registers within 37.8 ps of the mean at SS (44.4 ps allowed) | top 19 (143d6b4) |
+| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +7.2 ps; top: +45.1 ps, met at every corner and mode; flat across both levels: +3.7 ps at SS | tile 7 (`make signoff`, 8d58914) and tile 10 (`make signoff`, 3a7faff); top 19 (143d6b4) and top 23 (`make signoff`, 3a7faff), flat from top 19 |
+| hold | 8 ps uncertainty, SS and FF | tile: +0.4 ps; top: +5.5 ps, met at every corner and mode; flat: +3.0 ps at FF | tile 7 (8d58914) and tile 10 (3a7faff); top 19 (143d6b4) and top 23 (`make signoff`, 3a7faff) |
+| slew, capacitance | the library's limits (320 ps) at every corner and mode | no pin over at either level; top's worst 300.0 ps at SS | tile 7 (8d58914) and tile 10 (3a7faff); top 19 (143d6b4) and top 23 (`make signoff`, 3a7faff) |
+| clocks | clock pin slew at most 60 ps at TT; port registers within 5% of the period of the mean arrival | top: worst clock pin 47.7 ps at TT; port registers within 37.8 ps of the mean at SS (44.4 ps allowed) | top 19 (143d6b4) and top 23 (`make signoff`, 3a7faff) |
 | throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, f93bcf1; sign-off bench of top 19 |
 | symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, f93bcf1; sign-off bench of top 19 |
-| idle power | at most 15% of full load, standard cells | 4.43% (12.203 mW muted over 275.291 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`) | top 19 with tile 7 (143d6b4) |
-| SLVT share | at most 32% of cells | tile 0.69% (378 of 55,152), top 0.49% (123 of 24,957), `scripts/vt_mix.tcl` on the final databases | tile 6; top 19 (143d6b4) |
+| idle power | at most 15% of full load, standard cells | 4.43% (12.203 mW muted over 275.291 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`) | top 19 with tile 7 (143d6b4); top 23 with tile 10 (`make signoff`, 3a7faff) |
+| SLVT share | at most 32% of cells | tile 0.69% (378 of 55,152), top 0.49% (123 of 24,957), `scripts/vt_mix.tcl` on the final databases | tile 6; top 19 (143d6b4) and top 23 (`make signoff`, 3a7faff) |
 | tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | tile 2 |
 | top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.1% | top 10 |
 | channels between tiles | at most 12 um | 11.59 um between columns, 11.96 um between rows | top 10 |
-| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 7 (8d58914), top 19 (143d6b4) |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.083% VDD, 0.082% VSS at its own power; top: 1.86% VDD, 1.91% VSS with every tile at 31.23 mW, the full load of the busiest tile (signoff's `ir`) | tile 7 (8d58914); top 19 (143d6b4) |
-| routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs`, `parasitics` and `drc` pass at both | tile 7 (8d58914); top 19 (143d6b4) |
-| cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps), 55,152 placed; top 13,336 after synthesis (the eight tiles and SRAMs among them), 25,117 placed | tile 7 (8d58914); top 19 (143d6b4) |
+| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 7 (8d58914) and tile 10 (3a7faff), top 19 (143d6b4) and top 23 (`make signoff`, 3a7faff) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.083% VDD, 0.082% VSS at its own power; top: 1.86% VDD, 1.91% VSS with every tile at 31.23 mW, the full load of the busiest tile (signoff's `ir`) | tile 7 (8d58914) and tile 10 (3a7faff); top 19 (143d6b4) and top 23 (`make signoff`, 3a7faff) |
+| routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs`, `parasitics` and `drc` pass at both | tile 7 (8d58914) and tile 10 (3a7faff); top 19 (143d6b4) and top 23 (`make signoff`, 3a7faff) |
+| cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps), 55,152 placed; top 13,336 after synthesis (the eight tiles and SRAMs among them), 25,117 placed | tile 7 (8d58914) and tile 10 (3a7faff); top 19 (143d6b4) and top 23 (`make signoff`, 3a7faff) |
 
 The tile is twice the planned size. Four taps, the smallest count that the
 specification accepts, came nearest to it (run tile 1 has the five-tap figure).
