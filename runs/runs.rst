@@ -405,3 +405,25 @@ f93bcf1; runs after it change only the flow and the ECO.
      - 0 (router); signoff's drc, lvs and routing pass at both
      - not recorded
      - full_run_5.txt, full_run_6.txt, signoff_tile10_top23.txt
+   * - top 24 (clock tree stage with attempt 3)
+     - f60aa95 (branch ``clock-fold``)
+     - dpd_top
+     - the product's flow from the clock tree on run top 23's placement, the stage carrying attempt 3 with its offsets from run top 22: routed, 0 violations; judged on 6_final with its SPEF, 60.7 ps over the top's registers and SRAM clock pins, tile means -5.5 to +4.0 ps (SS, no derates); first repair round killed for want of memory beside the clean run's sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+     - top_clock_tree.rst
+   * - top 25 (clock tree attempt 4)
+     - 7959cda (branch ``clock-fold``)
+     - dpd_top
+     - as top 24 with early leaves padded (30 leaves): routed, 0 violations; judged on 6_final with its SPEF, 51.1 ps over the top's registers and SRAM clock pins (26.5 ps 1st to 99th percentile), tile means -5.0 to +4.4 ps; first repair round 962 hold buffers (run top 23: 1,088)
+     - +46.9 (6_final), +69.2 (7_eco)
+     - not recorded
+     - -7.9 (6_final), +11.0 (7_eco)
+     - 0
+     - 0 (router)
+     - not recorded
+     - top_clock_tree.rst

@@ -528,6 +528,43 @@ without derates:
 * Run top 25's own routed offsets differ from ``clock_offsets.txt`` by -1.9
   to +4.5 ps, so the correction holds across the change.
 
+Review of the stage on the branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The branch's changes to the stage were read once more against the clock
+specification, without running anything. The findings stand open on the
+branch, since every change to ``post_cts.tcl`` or to the stage's inputs
+restarts the top from its clock tree:
+
+* The fine landing keeps a group's change without judging whether it landed
+  nearer. In run top 25, tile 2 went from 4.7 ps before the target to 4.6 ps
+  after it, and the channel from 3.6 to 4.0 ps away. The second pass
+  changed no group, although four were 4.0 to 4.6 ps away, because no size
+  landed them nearer; the floorplan notes say it resizes every group more
+  than 3 ps away.
+* The late-leaf step's guard counts the moved leaf itself among the leaves
+  that must not end farther from the mean, so a move can push another leaf
+  of the new net farther away than the specification allows. The far-sink
+  step judges only the target leaf.
+* The tile-mean guard allows 10 ps between the committed register mean and
+  the view's midpoint, against a 15 ps aim. A tile rebuilt 9 ps later would
+  pass the guard and land its tiles about 10 ps late.
+* A leaf fed anew can leave its old parent buffer with no load (not checked
+  on a database). The early-leaf pad is placed one fixed step above its
+  leaf's driver and sized before legalization, and is not checked against
+  the core edge or a macro's keep-out.
+* The offsets file is not checked for duplicate or unknown groups or for
+  values out of range, and a missing group stops the stage only at the
+  balance.
+* The stage's messages FLW-0951 to FLW-0955 repeat numbers that
+  ``flow/dpd_top/eco_route.tcl`` uses, so a search of a whole make log by
+  number also finds the repair rounds' lines (``top25_cts.txt`` keeps the
+  stage's own, those with ``post-CTS``).
+* ``run.sh offsets`` wrote a partial file when it failed. This is fixed on
+  the branch (33b2dc4), which is not a stage input: run on a judge file
+  without sram0 it failed and left the old file unchanged, and on the run
+  top 22 files it wrote the committed file byte for byte.
+
 What follows
 ~~~~~~~~~~~~
 
