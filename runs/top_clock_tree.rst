@@ -560,6 +560,8 @@ restarts the top from its clock tree:
   ``flow/dpd_top/eco_route.tcl`` uses, so a search of a whole make log by
   number also finds the repair rounds' lines (``top25_cts.txt`` keeps the
   stage's own, those with ``post-CTS``).
+* The early-leaf step inserts its pad with the same nine lines as the
+  leaf trim's early pad; one procedure should serve both.
 * ``run.sh offsets`` wrote a partial file when it failed. This is fixed on
   the branch (33b2dc4), which is not a stage input: run on a judge file
   without sram0 it failed and left the old file unchanged, and on the run
