@@ -528,6 +528,50 @@ without derates:
 * Run top 25's own routed offsets differ from ``clock_offsets.txt`` by -1.9
   to +4.5 ps, so the correction holds across the change.
 
+Repair rounds on run top 25
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run top 25 went on through the product's first and second repair rounds
+(``make top-eco``, ``make top-eco-setup`` on the branch). Lines of both logs,
+beside run top 23's, are in ``runs/clock_trial/top25_top23_eco.txt``. The
+worst slack is over the SS and FF corners that each round loads, with the
+OCV derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 23 (main's tree)
+     - top 25 (attempt 4)
+   * - setup before the first round (6_final)
+     - +24.6 ps
+     - +46.9 ps
+   * - hold before the first round
+     - -15.3 ps on 945 endpoints
+     - -7.9 ps on 874 endpoints
+   * - hold buffers of the first round
+     - 1,088
+     - 962
+   * - nets routed again by the first round
+     - 2,353
+     - 2,108
+   * - setup and hold after the first round
+     - +40.8 / +11.6 ps
+     - +69.2 / +11.0 ps
+   * - setup and hold after the second round
+     - +40.9 / +11.6 ps
+     - +69.2 / +11.1 ps
+   * - pins over the slew limit after the second round
+     - 33 (worst 370.5 ps)
+     - 38 (worst 480.0 ps, ``wire7842/A``)
+
+The balanced tree leaves 28.3 ps more setup slack after both rounds and
+needs 126 fewer hold buffers. The slew misses that remain are on 17
+long-wire buffers, 12 output port buffers, 3 placement buffers and 6
+synthesized cells, the kinds that the closing rounds repair in main's flow;
+the worst is 109.5 ps larger than run top 23's. The closing rounds had started on
+run top 25 when this record was written.
+
 Review of the stage on the branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -570,8 +614,7 @@ restarts the top from its clock tree:
 What follows
 ~~~~~~~~~~~~
 
-Run top 25 went on into the product's repair rounds on the branch. The
-product's clock tree stage on main does not carry attempts 3 and 4 yet:
+The product's clock tree stage on main does not carry attempts 3 and 4 yet:
 main's flow is the one that the clean ``make signoff`` at 3a7faff signed
 off (runs tile 10 and top 23). The branch is merged once run top 25, or a
 clean ``make signoff`` of the branch, gives SIGNOFF PASS for the top; the
