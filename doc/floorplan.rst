@@ -340,9 +340,12 @@ Structure:
   the pin drives one BUFx12f at the pin (``flow/dpd_tile/clock_entry.tcl``),
   so that the common clock path of every pair of tile registers runs through
   it and the top's derates on the trunk are credited back.
-* Each SRAM clock pin joins the net of its region's tree whose estimate puts
-  the pin nearest the region's mean. The tree builder would otherwise give
-  the SRAMs a macro tree of their own, far ahead of the registers.
+* Each SRAM clock pin has a trunk of its own from ``clk_regs``, a chain of
+  BUFx12f along the south band and its side strip that ends in a BUFx8
+  beside the pin, and is balanced with the register groups. The tree
+  builder would otherwise give the SRAMs a macro tree far ahead of the
+  registers, and on a leaf of a region's tree the SRAMs at the ends of the
+  side columns hung 40 to 60 ps late behind 90 to 130 um of wire.
 * Groups are balanced by BUFx2 pad stages of about 24 ps: the delay that all
   register groups lack once after ``clk_regs``, the rest ahead of each
   region root, the feeder gate and each tile's first trunk buffer. A leaf of
