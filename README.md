@@ -55,8 +55,10 @@ branch `clock-fold` the clock tree stage balances on routed figures and
 pads early leaves (runs/top_clock_tree.rst, attempts 3 and 4). Its run top
 25, judged on its own routed extraction, gives 51.1 ps of spread (26.5 ps
 from the 1st to the 99th percentile) and tile means within 5.0 ps of the
-top's register mean. Its repair rounds and sign-off have not finished, so
-main does not carry it yet.
+top's register mean. Through the first two repair rounds it keeps 28.3 ps
+more setup slack than main's tree (+69.2 against +40.9 ps) and needs 126
+fewer hold buffers. Its closing rounds, Vt stage and sign-off have not
+finished, so main does not carry it yet.
 
 ## Targets and results
 
