@@ -788,7 +788,7 @@ These were not checked, or were checked only in part:
 * The figures of these notes come from run top 19, which took run top 17's
   routed top through the closing rounds and the threshold-voltage stage.
   The clean ``make signoff`` at commit 3a7faff, with those stages in it,
-  ran to its end in two sittings on one machine and build folder, the second
+  ran to its end in two parts on one machine and build folder, the second
   going on from the first's last finished stage by content stamps
   (``runs/full_run_5.txt``, ``runs/full_run_6.txt``; runs tile 10 and top
   23). It gave SIGNOFF PASS at both levels and passed every check of the

@@ -37,9 +37,9 @@ runs/signoff_tile10_top23.txt; runs tile 10 and top 23):
   floorplan checks: all passed, with the self-tests that must fail on broken
   inputs; 24 passed, 0 failed.
 
-The run took two sittings on the same machine: it stopped in the top's
-closing rounds, and `make signoff` in the same clone and build folder went on
-from the last finished stage by its content stamps. The 20 figures that
+The run was stopped in the top's closing rounds, and `make signoff` started
+again in the same clone and build folder on the same machine went on from the
+last finished stage by its content stamps. The 20 figures that
 `--record` wrote for the top and those for the tile equal the recorded ones
 of runs top 19 and tile 7 in runs/signoff.csv, and the flat timing output
 equals run top 19's line for line, so the target table below holds for both.
