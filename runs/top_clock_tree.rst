@@ -569,8 +569,27 @@ The balanced tree leaves 28.3 ps more setup slack after both rounds and
 needs 126 fewer hold buffers. The slew misses that remain are on 17
 long-wire buffers, 12 output port buffers, 3 placement buffers and 6
 synthesized cells, the kinds that the closing rounds repair in main's flow;
-the worst is 109.5 ps larger than run top 23's. The closing rounds had started on
-run top 25 when this record was written.
+the worst is 109.5 ps larger than run top 23's.
+
+The closing rounds (``make top-eco-close``) stopped in their first round::
+
+  [INFO FLW-0986] ECO close: net dac7_data[99], output2841 BUFx2_ASAP7_75t_L -> BUFx3_ASAP7_75t_L, 315.7 -> 210.8 ps
+  [ERROR FLW-0991] ECO close: no repeater found on net dac7_valid after insert_buffer
+
+The only load of ``dac7_valid`` is its output port, and its port buffer
+(``output2843``, BUFx2) stands 129 um from the port. No stronger size of the buffer
+meets the aim, so the stage inserts a repeater, and then looks for it as the
+new driver of the net's input pins, of which this net has none. The stage
+now also looks behind the net's output ports (``eco_close.tcl`` on the
+branch, bddfe1e). Run again from the saved ``8_eco_setup``, the round placed
+the repeater::
+
+  [INFO FLW-0987] ECO close: net dac7_valid, 655.5 ps with its driver BUFx2_ASAP7_75t_L, farthest load 129.2 um away: repeater eco_close_rep_217231 at (436.8, 250.4) um
+
+main's ``eco_close.tcl`` has the same fault; no run of main's flow has met
+a port-only net that needed a repeater. The closing rounds, the Vt stage
+and the sign-off of run top 25 had not finished when this record was
+written.
 
 Review of the stage on the branch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

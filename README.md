@@ -57,8 +57,11 @@ pads early leaves (runs/top_clock_tree.rst, attempts 3 and 4). Its run top
 from the 1st to the 99th percentile) and tile means within 5.0 ps of the
 top's register mean. Through the first two repair rounds it keeps 28.3 ps
 more setup slack than main's tree (+69.2 against +40.9 ps) and needs 126
-fewer hold buffers. Its closing rounds, Vt stage and sign-off have not
-finished, so main does not carry it yet.
+fewer hold buffers. Its closing rounds stopped on a net whose only load is
+an output port, where the stage could not find the repeater that it had
+inserted; main's closing rounds share the fault but never met such a net,
+and the branch fixes it. Run top 25's closing rounds, Vt stage and sign-off
+have not finished, so main does not carry the new tree yet.
 
 ## Targets and results
 
