@@ -437,7 +437,7 @@ measured inputs committed and passed by ``top.mk``:
   or an unparsed line stops the stage. ``run.sh offsets`` was run once on a
   routed judge file with the sram0 line removed, and failed with ``no
   routed figure for sram0``, as it must. The stage itself, run on run top
-  25's placement (``run.sh cts``, branch head bddfe1e), stopped with
+  23's placement (``run.sh cts``, branch head bddfe1e), stopped with
   FLW-0927 when given a tile mean of 290 ps (20.3 ps from the midpoint),
   and with FLW-0939 on an offsets file whose second line reads ``sram1
   oops``. The missing-group stop (FLW-0940) was not tried.
