@@ -427,3 +427,25 @@ f93bcf1; runs after it change only the flow and the ECO.
      - 0 (router)
      - not recorded
      - top_clock_tree.rst
+   * - tile 11
+     - c27f5cd
+     - dpd_tile
+     - rebuilt from an empty build folder on a new machine, as the base of run top 26, with the tile lane of ``make signoff`` run by hand with its commands: SIGNOFF PASS (27 passed, ``lock`` compared), figures that ``--record`` wrote equal to run tile 7's (runs/signoff.csv unchanged); four-state, random start, floorplan checks, scan shift and Vt mix passed with their self-tests (11 passed, 0 failed)
+     - as tile 7
+     - as tile 7
+     - as tile 7
+     - 0
+     - 0 (router); signoff's drc, lvs and routing pass
+     - not recorded
+     - top_clock_tree.rst
+   * - top 26 (clock tree attempt 5, in part)
+     - 79c273d (branch, carried on main as clock_trial/clock_fold.patch)
+     - dpd_top
+     - the patched flow from synthesis on run tile 11's views: the stage with the review's findings fixed and offsets from run top 25; routed, 0 violations; judged on 6_final with its SPEF, 47.6 ps over the top's registers and SRAM clock pins (31.8 ps 1st to 99th percentile), tile means -2.7 to +0.9 ps; first repair round 986 hold buffers (run top 23: 1,088); closing rounds running when this was written
+     - +61.3 (6_final), +66.7 (7_eco), +65.1 (8_eco_setup)
+     - not recorded
+     - -11.0 (6_final), +8.2 (7_eco), +10.1 (8_eco_setup)
+     - 0
+     - 0 (router)
+     - not recorded
+     - top_clock_tree.rst

@@ -50,18 +50,19 @@ The clock tree that main's flow builds does not meet the clock
 specification's own aims in the floorplan notes (run top 21 on its routed
 `6_final`, without derates: 81.5 ps of spread over the top's registers and
 SRAM clock pins against about 50 ps, tile means +15.8 to +53.7 ps after the
-top's register mean against 15 ps). No sign-off check holds these aims. On
-branch `clock-fold` the clock tree stage balances on routed figures and
-pads early leaves (runs/top_clock_tree.rst, attempts 3 and 4). Its run top
-25, judged on its own routed extraction, gives 51.1 ps of spread (26.5 ps
-from the 1st to the 99th percentile) and tile means within 5.0 ps of the
-top's register mean. Through the first two repair rounds it keeps 28.3 ps
-more setup slack than main's tree (+69.2 against +40.9 ps) and needs 126
-fewer hold buffers. Its closing rounds stopped on a net whose only load is
-an output port, where the stage could not find the repeater that it had
-inserted; main's closing rounds share the fault but never met such a net,
-and the branch fixes it. Run top 25's closing rounds, Vt stage and sign-off
-have not finished, so main does not carry the new tree yet.
+top's register mean against 15 ps). No sign-off check holds these aims.
+A clock tree stage that balances on routed figures is carried on main as a
+patch, `flow/dpd_top/clock_trial/clock_fold.patch` (runs/top_clock_tree.rst,
+attempts 3 to 5); main's flow does not read it. It also fixes a fault that it
+shares with main's closing rounds, on a net whose only load is an output port;
+no run of main's flow has met such a net. Run top 26 is the patched flow,
+built from an empty build folder. Judged on its own routed extraction, it
+meets both aims: 47.6 ps of spread, and tile means within 2.7 ps of the top's
+register mean. Through the first two repair rounds it keeps 24.2 ps more
+setup slack than main's tree (+65.1 against +40.9 ps, hold +10.1 ps) and
+needs 102 fewer hold buffers (986 against 1,088). Its closing rounds, Vt
+stage and sign-off had not finished when this was written, so main does not
+carry the new tree yet.
 
 ## Targets and results
 
