@@ -831,6 +831,21 @@ ends: the two channel leaves, south leaves 165 and 143, and north leaves
 they do in main's flow, so the routed judge above is the tree before that
 split. The tree that sign-off reads is the one after the closing rounds.
 
+The closing rounds took 75 minutes (main's, in run top 19: 111 minutes).
+
+* Round 1 sized 170 drivers, placed 12 repeaters and split the six clock
+  leaves above.
+* Round 2 began with 2 data pins over the limit and no clock pin. It sized 15
+  drivers, placed 1 repeater and inserted 23 hold buffers.
+* The stage's last count read no pin over a limit, setup +47.8 ps and hold
+  +3.4 ps.
+
+The Vt stage, in a session of its own, found three more data nets over 305 ps
+(up to 329.6 ps), the kind of under-read of the closing stage that the
+floorplan notes describe. It swapped their drivers to SLVT, after which the
+worst of them was 302.3 ps. Setup stayed at +47.85 ps and hold at +3.45 ps
+(run top 23: +45.1 / +5.5 ps at sign-off). The lines are in ``top26_eco.txt``.
+
 What follows
 ~~~~~~~~~~~~
 
@@ -841,8 +856,14 @@ patched flow gives SIGNOFF PASS for the top. The tile is unchanged by it.
 Run top 26 is that run, in its own clone, and it goes on from its last
 finished stage by the content stamps:
 
-1. its closing rounds and Vt stage (``make top-eco-vt``);
+1. its closing rounds and Vt stage (``make top-eco-vt``): finished, as above;
 2. the top lane of ``make signoff`` (``scripts/full_run.sh --top``): the top's
    sign-off, flat timing, idle power, scan shift, the views, the views
-   check, Vt mix and the floorplan check;
+   check, Vt mix and the floorplan check. It was started on the finished
+   ``9_eco_vt`` and was running when this record was written;
 3. then ``git apply`` of the patch on main, with the figures of that run.
+
+On a new machine, the patch goes on a branch of main and ``make signoff``
+rebuilds both levels. On this machine that takes about 7.5 hours: the tile
+55 minutes; the top through its second repair round about 2 h 45 min; the
+closing rounds and the Vt stage 80 minutes; the top lane about 1.5 hours.

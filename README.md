@@ -60,9 +60,10 @@ built from an empty build folder. Judged on its own routed extraction, it
 meets both aims: 47.6 ps of spread, and tile means within 2.7 ps of the top's
 register mean. Through the first two repair rounds it keeps 24.2 ps more
 setup slack than main's tree (+65.1 against +40.9 ps, hold +10.1 ps) and
-needs 102 fewer hold buffers (986 against 1,088). Its closing rounds, Vt
-stage and sign-off had not finished when this was written, so main does not
-carry the new tree yet.
+needs 102 fewer hold buffers (986 against 1,088). Its closing rounds and Vt
+stage finished with setup +47.85 ps and hold +3.45 ps, and no pin over the
+slew limit by their own counts. Its sign-off had not finished when this was
+written, so main does not carry the new tree yet.
 
 ## Targets and results
 
