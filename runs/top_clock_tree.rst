@@ -857,10 +857,29 @@ Run top 26 is that run, in its own clone, and it goes on from its last
 finished stage by the content stamps:
 
 1. its closing rounds and Vt stage (``make top-eco-vt``): finished, as above;
-2. the top lane of ``make signoff`` (``scripts/full_run.sh --top``): the top's
-   sign-off, flat timing, idle power, scan shift, the views, the views
-   check, Vt mix and the floorplan check. It was started on the finished
-   ``9_eco_vt`` and was running when this record was written;
+2. the top lane of ``make signoff`` (``scripts/full_run.sh --top``, on the
+   finished ``9_eco_vt``): the top's sign-off, flat timing, idle power, scan
+   shift, the views, the views check, Vt mix and the floorplan check. Its
+   output is in ``runs/signoff_tile11_top26.txt``.
+
+   * ``SIGNOFF PASS dpd_top: 29 passed``, ``lock`` compared. Setup
+     +47.8 ps, hold +3.4 ps; port registers within 20.4 ps of the mean at SS
+     (44.4 ps allowed; run top 23: 37.8 ps). IR drop 1.86% and 1.91%.
+   * The figures that ``--record`` wrote differ from main's recorded ones
+     (runs top 19 and 23) in five: setup slack 47.849 against 45.118 ps,
+     hold slack 3.445 against 5.501 ps, cell area 3,403.54 against
+     3,395.65 um2, power 314.898 against 314.845 mW, and wire length 787,497
+     against 787,257 um. runs/signoff.csv on main keeps the figures of main's
+     flow.
+   * Flat timing across both levels passed. At SS, setup +9.4 ps (run top
+     19: +3.7 ps). Tile register means lie 0.0 to 4.0 ps after the top's
+     register mean, with the derates on, and the top's registers span 471.7
+     to 514.3 ps. Worst hold is +3.0 ps at FF, inside a tile, as in run
+     top 19.
+   * Idle power 4.44%. The views, Vt mix and the floorplan check passed, and
+     so did the self-tests, each of which must fail on a broken input.
+     Scan shift at the top and the views check passed as well. The two
+     lanes gave 11 and 15 passed, 0 failed.
 3. then ``git apply`` of the patch on main, with the figures of that run.
 
 On a new machine, the patch goes on a branch of main and ``make signoff``

@@ -62,8 +62,12 @@ register mean. Through the first two repair rounds it keeps 24.2 ps more
 setup slack than main's tree (+65.1 against +40.9 ps, hold +10.1 ps) and
 needs 102 fewer hold buffers (986 against 1,088). Its closing rounds and Vt
 stage finished with setup +47.85 ps and hold +3.45 ps, and no pin over the
-slew limit by their own counts. Its sign-off had not finished when this was
-written, so main does not carry the new tree yet.
+slew limit by their own counts. Its sign-off gives `SIGNOFF PASS dpd_top: 29
+passed` with `lock` compared: port registers within 20.4 ps of the mean at
+SS against main's 37.8 ps, and flat timing across both levels passed. Its
+tile, rebuilt as run tile 11, gives `SIGNOFF PASS dpd_tile: 27 passed`
+(runs/signoff_tile11_top26.txt). Main does not carry the new tree yet: the
+patch is applied once the figures of that run are in the target table.
 
 ## Targets and results
 
