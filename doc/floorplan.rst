@@ -293,8 +293,8 @@ stage changes it: every net of the network is marked do-not-touch, so the
 repair steps, the repair rounds on the routed database and the
 threshold-voltage swap leave it alone.
 
-Aims, at the slow corner on the placement estimate and again on the routed
-extraction:
+Aims, at the slow corner without derates, on the placement estimate corrected
+by each group's measured routing offset and again on the routed extraction:
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +306,11 @@ extraction:
    * - SRAM clock pins
      - the mean of their region's registers
    * - Each tile's ``clk`` pin
-     - the top's register mean less the tile's published insertion delay
-       (the mean of the minimum and maximum clock tree paths in the tile's
-       slow view)
+     - the top's register mean less the tile's register mean at the slow
+       corner without derates on the tile's own extraction (270.1 ps,
+       ``TOP_CLOCK_TILE_MEAN``), which is committed with the midpoint of the
+       minimum and maximum clock tree paths of the tile's slow view that it
+       was measured beside (269.7 ps, ``TOP_CLOCK_TILE_MIDPOINT``)
    * - Skew over the top's registers and SRAM clock pins
      - about 50 ps
    * - Each tile's register mean
@@ -346,11 +348,44 @@ Structure:
   builder would otherwise give the SRAMs a macro tree far ahead of the
   registers, and on a leaf of a region's tree the SRAMs at the ends of the
   side columns hung 40 to 60 ps late behind 90 to 130 um of wire.
+* Leaves within a region: a leaf more than 15 ps after its region's mean gets
+  a larger driver or skips its parent buffer, and one more than 20 ps early
+  gets a BUFx2 pad stage. A leaf still more than 10 ps late then tries the
+  five nearest inner nets of its region's tree as its input and keeps the one
+  that lands it nearest, so long as no other leaf below the old and the new
+  net ends farther from the mean than the farthest of them did before; a
+  leaf whose parent net feeds nothing else stays, so that no buffer is left
+  without a load. A register more than 15 ps after both its region's mean
+  and its leaf's mean moves to the nearest other leaf when that lands it
+  nearer and leaves neither leaf farther out. After the gate enable
+  registers have joined south leaves this is done once more, and a leaf then
+  more than 12 ps early gets a pad of the size among BUFx2, BUFx3 and BUFx4
+  that lands it nearest, judged again after legalization.
 * Groups are balanced by BUFx2 pad stages of about 24 ps: the delay that all
   register groups lack once after ``clk_regs``, the rest ahead of each
-  region root, the feeder gate and each tile's first trunk buffer. A leaf of
-  a region more than 15 ps late gets a larger driver or skips its parent
-  buffer, and one more than 20 ps early gets a pad stage.
+  region root, the feeder gate and each tile's and SRAM's first trunk
+  buffer. Each group's estimate is corrected by its offset, its routed
+  arrival less its placement estimate on an earlier run of the same tree
+  (``flow/dpd_top/clock_offsets.txt``, written by
+  ``flow/dpd_top/clock_trial/run.sh offsets``), since routing speeds the
+  groups up unequally: in run top 21 the region trunks by 43 to 77 ps and
+  the tile trunks by 18 to 47 ps. The balance is timed without the OCV
+  derates, as the tile's register mean and the offsets are.
+* A pad stage leaves a group up to half a step from its aim. The fine
+  landing ranks, for each group, a faster size of its last pad, or one more
+  pad of such a size with the one before it resized as well, by the shift of
+  each size measured once on one group; the three ranked nearest are tried
+  on the group and measured, and the group keeps the one measured nearest,
+  only if it is nearer than where it stands. After legalization a change
+  that no longer leaves its group nearer is undone. Every pad must stand
+  within 10 um of where the stage placed it after legalization, or the stage
+  stops.
+* Both measured inputs are checked before the stage changes anything
+  (``flow/dpd_top/clock_inputs.tcl``): the view's midpoint must lie within
+  1 ps of the committed one, so that a rebuilt tile whose tree moved has its
+  register mean measured again; and the offsets file must give every group
+  once, no other name, and values from -120 to +20 ps.
+  ``make top-clock-inputs-selftest`` shows each check refusing a bad input.
 * Clock nets route on M5 to M7 (``MIN_CLK_ROUTING_LAYER``), and the trunks
   carry a non-default rule with twice the spacing on those layers. The
   estimate before routing takes M5, the most resistive of the three.
@@ -380,7 +415,8 @@ each read the extraction of the one before:
   changes on wire-load models once a SPEF is read, so their slew misses
   stayed. This stage gives a net with a pin over 295 ps the weakest larger
   driver that brings the net under 295 ps on the same extracted wires, and a
-  BUFx12f repeater halfway along, outside the macros, where no driver does.
+  BUFx12f repeater halfway along, outside the macros, where no driver does
+  (a net whose only load is an output port among them).
   A clock leaf with a register pin over 52 ps at TT gets a BUFx12f, and its
   sinks are split into stretches of at most 50 um, each with a copy of the
   driver fed from the same net and placed in its middle, so every sink keeps

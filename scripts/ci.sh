@@ -76,6 +76,7 @@ layout=$!
 
 # FUNCTION
 step model-selftest python3 model/test_dpd_model.py
+step clock-inputs-selftest make --no-print-directory top-clock-inputs-selftest
 step four-state scripts/four_state.sh
 step four-state-selftest scripts/four_state.sh --selftest
 step bench-selftest tests/bench_selftest/run.sh

@@ -529,6 +529,12 @@ for { set round 1 } { $round <= $max_rounds && $misses > 0 } { incr round } {
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } { lappend far_pins [sta_pin $iterm] }
     }
+    # A net whose only loads are output ports (dac7_valid in run top 25) has no input pin to
+    # find the repeater behind, so its ports are looked at as well.
+    set far_ports {}
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "OUTPUT" } { lappend far_ports [$bterm getName] }
+    }
     insert_buffer -net [get_nets [esc $name]] -buffer_cell BUFx12f_ASAP7_75t_L \
       -location [list [um $x] [um $y]] -buffer_name $buffer -net_name eco_close_net_$repeaters
     # The new buffer now drives the net's loads.
@@ -536,6 +542,11 @@ for { set round 1 } { $round <= $max_rounds && $misses > 0 } { incr round } {
     foreach pin $far_pins {
       set driver [driver_of [sta::sta_to_db_net [get_nets -of_objects $pin]]]
       if { $driver ne "NULL" && $driver ne $inst } { set new $driver; break }
+    }
+    foreach port $far_ports {
+      if { $new ne "NULL" } { break }
+      set driver [driver_of [[$block findBTerm $port] getNet]]
+      if { $driver ne "NULL" && $driver ne $inst } { set new $driver }
     }
     if { $new eq "NULL" } {
       utl::error FLW 991 "ECO close: no repeater found on net $name after insert_buffer"

@@ -3,6 +3,42 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# MEASURED INPUTS
+# The balance below takes two measured inputs that top.mk passes, and both are checked before
+# the stage changes anything (clock_inputs.tcl): the tile's register mean, which stands for the
+# tile's insertion delay, and each clock group's routed arrival less its placement estimate.
+source [file join [file dirname [info script]] clock_inputs.tcl]
+foreach name {TOP_CLOCK_TILE_MEAN TOP_CLOCK_TILE_MIDPOINT TOP_CLOCK_OFFSETS} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    utl::error FLW 1120 "post-CTS: $name is not set (top.mk passes it)"
+  }
+}
+if { [catch { tile_view_paths $::env(TILE_VIEWS)/dpd_tile_slow.lib } paths] } {
+  utl::error FLW 925 "post-CTS: $paths"
+}
+lassign $paths tile_min tile_max
+set view_midpoint [expr { ($tile_min + $tile_max) / 2 }]
+if { [catch { clock_tile_mean $::env(TOP_CLOCK_TILE_MEAN) $::env(TOP_CLOCK_TILE_MIDPOINT) $view_midpoint } result] } {
+  utl::error FLW 1120 "post-CTS: $result"
+}
+set ::tile_insertion $result
+utl::info FLW 1101 [format "post-CTS: tile insertion %.1f ps, the tile's register mean (view midpoint %.1f ps)" \
+  $::tile_insertion $view_midpoint]
+set groups [concat $::clock_regions feeder]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "dpd_tile" } {
+    lappend groups tile[regsub {.*gen_tile\\?\[(\d+)\\?\].*} [$inst getName] {\1}]
+  }
+}
+foreach pin $::sram_clock_pins {
+  lappend groups sram[regsub {.*gen_sram\\?\[(\d+)\\?\].*} [[$pin getInst] getName] {\1}]
+}
+if { [catch { clock_offsets $::env(TOP_CLOCK_OFFSETS) $groups } result] } {
+  utl::error FLW 1121 "post-CTS: $result"
+}
+set ::group_offsets $result
+utl::info FLW 1102 "post-CTS: group offsets from $::env(TOP_CLOCK_OFFSETS): $::group_offsets"
+
 proc pin_center { iterm } {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -107,6 +143,31 @@ proc leaf_mean { net } {
   return [mean_arrival $sinks]
 }
 
+# A pad stage in front of a leaf's driver: the driver's input moves to a new buffer of the given
+# master, placed on the driver, inside the core and clear of the macros, and legalized by the
+# next detailed placement. Like every buffer that the stage adds (add_buffer below), it is kept
+# from later repair. unpad_leaf takes it out again.
+proc pad_leaf { leaf master name } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set input [$leaf findITerm A]
+  lassign [$leaf getLocation] x y
+  set net [add_buffer $name $master [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] [$input getNet]]
+  $input disconnect
+  $input connect $net
+  return [[ord::get_db_block] findInst $name]
+}
+proc unpad_leaf { leaf stage } {
+  set input [$leaf findITerm A]
+  set stage_net [$input getNet]
+  set source [[$stage findITerm A] getNet]
+  $input disconnect
+  [$stage findITerm A] disconnect
+  $input connect $source
+  set ::trunk_buffers [lsearch -all -inline -not -exact $::trunk_buffers $stage]
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $stage_net
+}
+
 proc trim_region { region } {
   set block [ord::get_db_block]
   set aim [mean_arrival [tree_sinks [$block findNet core_clk_$region]]]
@@ -155,21 +216,10 @@ proc trim_region { region } {
         incr changed
       }
     } elseif { $late < -20 } {
-      set input [$leaf findITerm A]
-      if { $input == "NULL" } {
+      if { [$leaf findITerm A] == "NULL" } {
         continue
       }
-      lassign [$leaf getLocation] x y
-      set stage [odb::dbInst_create $block $pad ${name}_trim]
-      set stage_net [odb::dbNet_create $block ${name}_trim_clk]
-      $stage_net setSigType CLOCK
-      set source [$input getNet]
-      $input disconnect
-      $input connect $stage_net
-      [$stage findITerm A] connect $source
-      [$stage findITerm Y] connect $stage_net
-      $stage setLocation $x [expr { $y + 270 }]
-      $stage setPlacementStatus PLACED
+      pad_leaf $leaf $pad ${name}_trim
       incr changed
     }
   }
@@ -263,6 +313,7 @@ proc add_buffer { name master x y input_net } {
   $buffer setLocation [expr { int($x * $dbu) }] [expr { int($y * $dbu) }]
   $buffer setPlacementStatus PLACED
   lappend ::trunk_buffers $buffer
+  dict set ::placed_at $name [list [expr { int($x * $dbu) }] [expr { int($y * $dbu) }]]
   return $output
 }
 
@@ -321,6 +372,7 @@ proc remove_pad { prefix } {
 }
 
 set ::trunk_buffers {}
+set ::placed_at [dict create]
 set clock_port [$block findBTerm core_clk]
 set root_net [$clock_port getNet]
 lassign [pin_center $clock_port] root_x root_y
@@ -392,15 +444,6 @@ foreach region $::clock_regions {
 dict set branches feeder [list [$feeder_gate findITerm CLK] [tree_sinks [$block findNet feeder_clk]]]
 
 # Tile trunks
-set tile_view [open $::env(TILE_VIEWS)/dpd_tile_slow.lib]
-set text [read $tile_view]
-close $tile_view
-if { ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_min]
-     || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_max] } {
-  utl::error FLW 925 "post-CTS: the tile's slow view has no clock tree path"
-}
-set ::tile_insertion [expr { ($tile_min + $tile_max) / 2 }]
-
 set tiles {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "dpd_tile" } {
@@ -470,6 +513,182 @@ foreach region $::clock_regions {
 detailed_placement
 estimate_parasitics -placement
 
+# LATE LEAVES AND FAR SINKS
+# After the trim, a leaf still more than 10 ps after its region's mean tries each of the five
+# nearest nets of its region's tree that drive no register as its input, and keeps the one that
+# lands it nearest the mean, so long as no other leaf below the old and the new net ends farther
+# from the mean than the farthest of them did before: a new load slows the other leaves of the
+# net that takes it. The moved leaf itself is judged only by its own landing. A leaf whose parent
+# net feeds nothing else stays, since the move would leave the parent buffer without a load.
+# A register more than 15 ps after both its region's mean and its own leaf's mean moves to the
+# nearest other leaf of its region when that lands it nearer the mean and leaves neither leaf
+# farther from the mean than before, or than the register itself.
+proc driver_xy { net } {
+  lassign [pin_center [$net getFirstOutput]] x y
+  return [list $x $y]
+}
+proc region_nets { region } {
+  set inner {}
+  set leaves [leaf_drivers $region]
+  foreach net [clock_network [[ord::get_db_block] findNet core_clk_$region]] {
+    if { [$net getFirstOutput] == "NULL" } {
+      continue
+    }
+    if { ![dict exists $leaves [$net getName]] } {
+      lappend inner $net
+    }
+  }
+  return [list $inner [dict keys $leaves]]
+}
+proc below { net other } {
+  foreach candidate [clock_network $net] {
+    if { $candidate == $other } {
+      return 1
+    }
+  }
+  return 0
+}
+proc input_loads { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      incr count
+    }
+  }
+  return $count
+}
+# The farthest leaf from the mean among those below the given nets, the only ones that a move
+# between them changes, leaving out the leaf named by skip
+proc worst_leaf { nets leaf_names aim { skip "" } } {
+  set worst 0.0
+  foreach net $nets {
+    foreach below [clock_network $net] {
+      set name [$below getName]
+      if { $name ne $skip && [lsearch -exact $leaf_names $name] >= 0 } {
+        set worst [expr { max($worst, abs([leaf_mean $below] - $aim)) }]
+      }
+    }
+  }
+  return $worst
+}
+proc relink_region { region } {
+  set block [ord::get_db_block]
+  set aim [mean_arrival [tree_sinks [$block findNet core_clk_$region]]]
+  lassign [region_nets $region] inner leaf_names
+  set moved 0
+  set kept 0
+  foreach name $leaf_names {
+    set net [$block findNet $name]
+    set late [expr { [leaf_mean $net] - $aim }]
+    if { $late <= 10 } {
+      continue
+    }
+    set leaf [[$net getFirstOutput] getInst]
+    set input [$leaf findITerm A]
+    if { $input == "NULL" } {
+      continue
+    }
+    set parent [$input getNet]
+    if { [input_loads $parent] < 2 } {
+      incr kept
+      utl::info FLW 1109 [format "post-CTS: %s leaf %s, %+.1f ps of the mean, stays on %s, which feeds nothing else" \
+        $region $name $late [$parent getName]]
+      continue
+    }
+    lassign [driver_xy $net] x y
+    set near {}
+    foreach candidate $inner {
+      if { $candidate == $parent || [below $net $candidate] } {
+        continue
+      }
+      lassign [driver_xy $candidate] cx cy
+      lappend near [list [expr { abs($cx - $x) + abs($cy - $y) }] $candidate]
+    }
+    set best [list $parent $late {}]
+    set candidates [lmap entry [lrange [lsort -integer -index 0 $near] 0 4] { lindex $entry 1 }]
+    set before [dict create]
+    foreach candidate $candidates {
+      dict set before $candidate [worst_leaf [list $parent $candidate] $leaf_names $aim $name]
+    }
+    foreach candidate $candidates {
+      set worst [dict get $before $candidate]
+      $input disconnect
+      $input connect $candidate
+      estimate_parasitics -placement
+      set miss [expr { [leaf_mean $net] - $aim }]
+      set now [worst_leaf [list $parent $candidate] $leaf_names $aim $name]
+      $input disconnect
+      $input connect $parent
+      if { abs($miss) < abs([lindex $best 1]) - 0.5 && $now <= $worst + 0.5 } {
+        set best [list $candidate $miss [list $worst $now]]
+      }
+    }
+    if { [lindex $best 0] != $parent } {
+      $input disconnect
+      $input connect [lindex $best 0]
+      incr moved
+      lassign [lindex $best 2] worst now
+      utl::info FLW 1104 [format "post-CTS: %s leaf %s from %+.1f to %+.1f ps of the mean, fed from %s; the other leaves of both nets at most %.1f ps from the mean, before %.1f ps" \
+        $region $name $late [lindex $best 1] [[lindex $best 0] getName] $now $worst]
+    }
+    estimate_parasitics -placement
+  }
+  estimate_parasitics -placement
+  # Far sinks
+  set sinks_moved 0
+  foreach name $leaf_names {
+    set net [$block findNet $name]
+    set own [leaf_mean $net]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm getIoType] ne "INPUT" || [$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]] } {
+        continue
+      }
+      set arrival [arrival $iterm]
+      if { $arrival - $aim <= 15 || $arrival - $own <= 15 } {
+        continue
+      }
+      lassign [pin_center $iterm] x y
+      set nearest ""
+      foreach other $leaf_names {
+        if { $other eq $name } {
+          continue
+        }
+        lassign [driver_xy [$block findNet $other]] cx cy
+        set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+        if { $nearest eq "" || $distance < [lindex $nearest 0] } {
+          set nearest [list $distance $other]
+        }
+      }
+      if { $nearest eq "" } {
+        continue
+      }
+      set target_net [$block findNet [lindex $nearest 1]]
+      set worst [worst_leaf [list $target_net $net] $leaf_names $aim]
+      $iterm disconnect
+      $iterm connect $target_net
+      estimate_parasitics -placement
+      set after [arrival $iterm]
+      set now [worst_leaf [list $target_net $net] $leaf_names $aim]
+      if { abs($after - $aim) < abs($arrival - $aim) && $now <= max($worst, abs($after - $aim)) + 0.5 } {
+        incr sinks_moved
+        utl::info FLW 1105 [format "post-CTS: %s register %s from %+.1f to %+.1f ps of the mean, moved to %s; both leaves at most %.1f ps from the mean, before %.1f ps" \
+          $region [[$iterm getInst] getName] [expr { $arrival - $aim }] [expr { $after - $aim }] [lindex $nearest 1] $now $worst]
+      } else {
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+      }
+    }
+  }
+  utl::info FLW 1106 "post-CTS: $region tree, $moved late leaves fed anew, $kept kept on a parent that feeds nothing else, $sinks_moved far registers moved"
+}
+foreach region $::clock_regions {
+  relink_region $region
+}
+detailed_placement
+estimate_parasitics -placement
+
 # GATE ENABLE REGISTERS BESIDE THEIR GATES
 # A root gate samples its enable near the root, several hundred ps ahead of the register
 # tree, and has an 80 ps setup time at the slow corner. Each enable register moves beside
@@ -533,22 +752,99 @@ if { $moved != 9 } {
 detailed_placement
 estimate_parasitics -placement
 
+# EARLY LEAVES
+# The late leaves are looked at again, since the gate enable registers above joined south
+# leaves. A leaf fed anew can land early (run top 24: two south leaves at 7.7 and 34.6 ps
+# before their region's mean), and nothing above lifts an early leaf, so a leaf more than 12 ps
+# before its region's mean then gets a pad stage in front of its driver, of the size among
+# BUFx2, BUFx3 and BUFx4 that lands it nearest the mean, kept only if that is nearer. The pads
+# are judged again after legalization, and a pad that leaves its leaf no nearer the mean than
+# without it comes out.
+foreach region $::clock_regions {
+  relink_region $region
+}
+detailed_placement
+estimate_parasitics -placement
+
+proc region_aim { region } {
+  return [mean_arrival [tree_sinks [[ord::get_db_block] findNet core_clk_$region]]]
+}
+set early_pads {}
+foreach region $::clock_regions {
+  set aim [region_aim $region]
+  set padded 0
+  dict for {name driver} [leaf_drivers $region] {
+    set net [$block findNet $name]
+    set early [expr { [leaf_mean $net] - $aim }]
+    set leaf [$driver getInst]
+    if { $early >= -12 || [$leaf findITerm A] == "NULL" } {
+      continue
+    }
+    set best [list "" $early]
+    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+      set stage [pad_leaf $leaf [[ord::get_db] findMaster $size] ${name}_early]
+      estimate_parasitics -placement
+      set miss [expr { [leaf_mean $net] - $aim }]
+      unpad_leaf $leaf $stage
+      if { abs($miss) < abs([lindex $best 1]) } {
+        set best [list $size $miss]
+      }
+    }
+    if { [lindex $best 0] ne "" } {
+      pad_leaf $leaf [[ord::get_db] findMaster [lindex $best 0]] ${name}_early
+      lappend early_pads [list $region $name $early]
+      incr padded
+      utl::info FLW 1107 [format "post-CTS: %s leaf %s from %+.1f to %+.1f ps of the mean behind a %s, before legalization" \
+        $region $name $early [lindex $best 1] [lindex $best 0]]
+    }
+    estimate_parasitics -placement
+  }
+  utl::info FLW 1108 "post-CTS: $region tree, $padded early leaves padded"
+}
+detailed_placement
+estimate_parasitics -placement
+set removed 0
+foreach entry $early_pads {
+  lassign $entry region name early
+  set net [$block findNet $name]
+  set landed [expr { [leaf_mean $net] - [region_aim $region] }]
+  if { abs($landed) < abs($early) } {
+    utl::info FLW 1110 [format "post-CTS: %s leaf %s lands %+.1f ps of the mean after legalization" $region $name $landed]
+  } else {
+    unpad_leaf [[$net getFirstOutput] getInst] [$block findInst ${name}_early]
+    incr removed
+    utl::info FLW 1110 [format "post-CTS: %s leaf %s would land %+.1f ps of the mean after legalization, %+.1f ps without its pad: pad taken out" \
+      $region $name $landed $early]
+  }
+}
+if { $removed > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # BALANCE
 # Every group aims at the latest group's mean: the five regions and the feeder tree at their
-# registers' mean, each tile at its clock pin plus the tile's own insertion delay. The delay
-# that all register groups lack goes in once, after the register trunk head, and the rest in
-# each branch. A BUFx2 pad stage is worth about 24 ps at the slow corner.
+# registers' mean, each tile at its clock pin plus the tile's own insertion delay, and each SRAM
+# at its clock pin. Each group's estimate is corrected by its offset, its routed arrival less
+# its estimate on an earlier run of the same tree (MEASURED INPUTS above), since routing speeds
+# the groups up unequally (run top 21: region trunks by 43 to 77 ps, tile trunks by 18 to 47 ps).
+# The delay that all register groups lack goes in once, after the register trunk head, and the
+# rest in each branch. A BUFx2 pad stage is worth about 24 ps at the slow corner.
+proc group_mean { name } {
+  lassign [dict get $::branches_all $name] head sinks
+  if { [string match tile* $name] } {
+    set mean [expr { [arrival $head] + $::tile_insertion }]
+  } elseif { [string match sram* $name] } {
+    set mean [arrival $head]
+  } else {
+    set mean [mean_arrival $sinks]
+  }
+  return [expr { $mean + [dict get $::group_offsets $name] }]
+}
 proc group_means {} {
   set means [dict create]
-  dict for {name branch} $::branches_all {
-    lassign $branch head sinks
-    if { [string match tile* $name] } {
-      dict set means $name [expr { [arrival $head] + $::tile_insertion }]
-    } elseif { [string match sram* $name] } {
-      dict set means $name [arrival $head]
-    } else {
-      dict set means $name [mean_arrival $sinks]
-    }
+  foreach name [dict keys $::branches_all] {
+    dict set means $name [group_mean $name]
   }
   return $means
 }
@@ -563,7 +859,23 @@ proc report_groups { label } {
   utl::info FLW 934 [format "post-CTS: %s, group means %.1f to %.1f ps:%s" $label $earliest $latest $text]
   return $means
 }
+# The pin ahead of which a group's pads go: the region root's or feeder gate's input, or the
+# first buffer of a tile's or an SRAM's trunk
+proc pad_head { name } {
+  lassign [dict get $::branches_all $name] head
+  if { [string match tile* $name] || [string match sram* $name] } {
+    set first [[ord::get_db_block] findInst ${name}_trunk_0]
+    if { $first == "NULL" } {
+      set first [[ord::get_db_block] findInst ${name}_clk]
+    }
+    set head [$first findITerm A]
+  }
+  return $head
+}
 
+# The balance is timed without the OCV derates, since the tile's insertion delay and the
+# offsets are figures without them; read_sdc below sets them again for repair.
+unset_timing_derate
 set ::branches_all $branches
 foreach entry $tiles {
   lassign $entry lane pin
@@ -599,15 +911,7 @@ for { set round 0 } { $round < 8 } { incr round } {
   dict for {name mean} $means {
     set gap [expr { $target - $mean }]
     if { $gap > $pad_step / 2 } {
-      lassign [dict get $::branches_all $name] head
-      if { [string match tile* $name] || [string match sram* $name] } {
-        set first [$block findInst ${name}_trunk_0]
-        if { $first == "NULL" } {
-          set first [$block findInst ${name}_clk]
-        }
-        set head [$first findITerm A]
-      }
-      add_pads $name [list $head] [expr { max(1, int($gap / $pad_step)) }]
+      add_pads $name [list [pad_head $name]] [expr { max(1, int($gap / $pad_step)) }]
       incr changed
     } elseif { $gap < -$pad_step / 2 && [llength [dict get $::pads $name]] > 0 } {
       remove_pad $name
@@ -621,7 +925,158 @@ for { set round 0 } { $round < 8 } { incr round } {
   estimate_parasitics -placement
   report_groups "balance round $round"
 }
-set means [report_groups "balanced at $target ps"]
+set means [report_groups "balanced at [format %.1f $target] ps"]
+
+# FINE LANDING
+# A pad stage moves a group by about 24 ps, so the balance leaves each group up to half a step
+# from its aim. A faster size of a group's last pad moves it by less, and so does one more pad
+# of such a size, with the one before it resized as well. The shift of each size is measured on
+# one group and serves only to rank each group's choices: the three ranked nearest its aim are
+# each tried on the group and measured, and the group keeps the one measured nearest, only if
+# that is nearer than where it stands. After legalization every changed group is judged again,
+# and a change that no longer leaves its group nearer is undone.
+proc last_pad { name } {
+  return [[ord::get_db_block] findInst [lindex [dict get $::pads $name] end]]
+}
+proc set_master { inst master } {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+# Applies a choice to a group and returns what undoes it
+proc land { name choice } {
+  lassign $choice action sizes
+  switch $action {
+    resize {
+      set old [[[last_pad $name] getMaster] getName]
+      set_master [last_pad $name] [lindex $sizes 0]
+      return [list resize $old]
+    }
+    add {
+      add_pads $name [list [pad_head $name]] 1
+      set_master [last_pad $name] [lindex $sizes 0]
+      return [list add {}]
+    }
+    add_resize {
+      set old [[[last_pad $name] getMaster] getName]
+      set_master [last_pad $name] [lindex $sizes 1]
+      add_pads $name [list [pad_head $name]] 1
+      set_master [last_pad $name] [lindex $sizes 0]
+      return [list add_resize $old]
+    }
+  }
+}
+proc unland { name undo } {
+  lassign $undo action old
+  switch $action {
+    resize { set_master [last_pad $name] $old }
+    add { remove_pad $name }
+    add_resize {
+      remove_pad $name
+      set_master [last_pad $name] $old
+    }
+  }
+}
+set sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set probe ""
+dict for {name pads} $::pads {
+  if { $name ne "regs" && [llength $pads] > 0 } {
+    set probe $name
+    break
+  }
+}
+if { $probe ne "" } {
+  set base [group_mean $probe]
+  set shift [dict create]
+  foreach size $sizes {
+    set_master [last_pad $probe] $size
+    estimate_parasitics -placement
+    dict set shift $size [expr { [group_mean $probe] - $base }]
+  }
+  set_master [last_pad $probe] [$::pad_master getName]
+  estimate_parasitics -placement
+  utl::info FLW 1103 [format "post-CTS: resizing %s's last pad moves it by %s" $probe \
+    [join [lmap {size delta} $shift { format "%s %+.1f ps" $size $delta }] ", "]]
+  set landed [dict create]
+  foreach name [dict keys $::branches_all] {
+    set gap [expr { $target - [group_mean $name] }]
+    set has_pad [expr { [llength [dict get $::pads $name]] > 0 }]
+    # Each choice with the gap that the measured shifts leave
+    set ranked {}
+    dict for {size delta} $shift {
+      if { $has_pad } {
+        lappend ranked [list [expr { abs($gap - $delta) }] [list resize [list $size]]]
+      }
+      lappend ranked [list [expr { abs($gap - $pad_step - $delta) }] [list add [list $size]]]
+      if { $has_pad } {
+        dict for {other other_delta} $shift {
+          lappend ranked [list [expr { abs($gap - $pad_step - $delta - $other_delta) }] [list add_resize [list $size $other]]]
+        }
+      }
+    }
+    set best [list keep $gap {}]
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
+      lassign $entry predicted choice
+      if { $predicted >= abs($gap) } {
+        continue
+      }
+      set undo [land $name $choice]
+      estimate_parasitics -placement
+      set left [expr { $target - [group_mean $name] }]
+      unland $name $undo
+      if { abs($left) < abs([lindex $best 1]) - 0.2 } {
+        set best [list $choice $left]
+      }
+    }
+    estimate_parasitics -placement
+    if { [lindex $best 0] ne "keep" } {
+      dict set landed $name [list $gap [land $name [lindex $best 0]]]
+      estimate_parasitics -placement
+      utl::info FLW 1111 [format "post-CTS: %s from %+.1f to %+.1f ps of the aim by %s" $name [expr { -$gap }] \
+        [expr { -[lindex $best 1] }] [lindex $best 0]]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set undone 0
+  dict for {name entry} $landed {
+    lassign $entry gap undo
+    set left [expr { $target - [group_mean $name] }]
+    if { abs($left) >= abs($gap) } {
+      unland $name $undo
+      incr undone
+      utl::info FLW 1111 [format "post-CTS: %s lands %+.1f ps of the aim after legalization, %+.1f ps before its change: undone" \
+        $name [expr { -$left }] [expr { -$gap }]]
+    }
+  }
+  if { $undone > 0 } {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set means [report_groups "fine landing, [expr { [dict size $landed] - $undone }] groups changed"]
+}
+
+# PAD SITES
+# Every pad stage, trim pad and early-leaf pad must stand, after legalization, within 10 um of
+# where the stage placed it: on its leaf's driver, or beside the head of its group's branch. A pad
+# pushed farther, out of a macro's keep-out or off the core edge, would carry a wire that its
+# sizing did not see.
+set far_pads {}
+set farthest 0.0
+dict for {name site} $::placed_at {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" || ![regexp {_pad_\d+$|_trim$|_early$} $name] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr { (abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])) / double($dbu) }]
+  set farthest [expr { max($farthest, $distance) }]
+  if { $distance > 10.0 } {
+    lappend far_pads [format "%s %.1f um" $name $distance]
+  }
+}
+if { [llength $far_pads] > 0 } {
+  utl::error FLW 1122 "post-CTS: pads moved more than 10 um by legalization: [join $far_pads {, }]"
+}
+utl::info FLW 1112 [format "post-CTS: every pad within %.1f um of where it was placed" $farthest]
 
 # SUPPLY PINS
 # global_connect skips do-not-touch instances, so every cell is tied to VDD and VSS before the

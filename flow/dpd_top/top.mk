@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	NUM_CORES=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-setup top-eco-close top-eco-vt top-early top-image top-bumps top-tile-views
+.PHONY: top-synth top-floorplan top-place top-cts top-clock-inputs top-clock-inputs-selftest top-grt top-route top-final top-eco top-eco-setup top-eco-close top-eco-vt top-early top-image top-bumps top-tile-views
 
 # Each stage reruns when the content of its inputs, or the stage before it, has changed.
 TOP_COMMON = flow/dpd_top/config.mk flow/dpd_top/layer_rc.tcl constraints/dpd_top.sdc \
@@ -42,10 +42,31 @@ top-place: top-floorplan
 	  flow/dpd_top/supply_connect.tcl flow/common/place_report.tcl -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place
 
+# The clock tree stage balances on two measured inputs (doc/floorplan.rst, "Clock tree"): the
+# tile's register mean at the slow corner without derates on its own extraction, committed with
+# the midpoint of its slow view's clock tree paths that it was measured beside
+# (flow/dpd_top/clock_trial/run.sh tile-mean), and each clock group's routed arrival less its
+# placement estimate on an earlier run of the same tree (flow/dpd_top/clock_offsets.txt, written
+# by run.sh offsets). The stage checks both before it changes anything (clock_inputs.tcl).
+TOP_CLOCK_TILE_MEAN     ?= 270.1
+TOP_CLOCK_TILE_MIDPOINT ?= 269.7
+TOP_CLOCK_OFFSETS       ?= flow/dpd_top/clock_offsets.txt
+TOP_CLOCK_INPUTS = TOP_CLOCK_TILE_MEAN=$(TOP_CLOCK_TILE_MEAN) TOP_CLOCK_TILE_MIDPOINT=$(TOP_CLOCK_TILE_MIDPOINT) \
+	TOP_CLOCK_OFFSETS=$(TOP_CLOCK_OFFSETS)
+
 top-cts: top-place
 	@scripts/stage.sh $(TOP_WORK)/cts.done $(TOP_WORK)/place.done $(TOP_COMMON) flow/dpd_top/pre_cts.tcl \
-	  flow/dpd_top/post_cts.tcl flow/common/post_cts.tcl -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-cts
+	  flow/dpd_top/post_cts.tcl flow/dpd_top/clock_inputs.tcl flow/common/post_cts.tcl $(TOP_CLOCK_OFFSETS) \
+	  "=$(TOP_CLOCK_TILE_MEAN) $(TOP_CLOCK_TILE_MIDPOINT)" -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_CLOCK_INPUTS) do-cts
+
+# The stage's inputs as make arguments, for flow/dpd_top/clock_trial/run.sh cts
+top-clock-inputs:
+	@echo $(TOP_CLOCK_INPUTS)
+
+# The input checks, each seen to refuse a bad input
+top-clock-inputs-selftest:
+	tclsh flow/dpd_top/clock_inputs_selftest.tcl $(TOP_CLOCK_TILE_MEAN) $(TOP_CLOCK_TILE_MIDPOINT)
 
 # Detailed routing starts only from a global route without overflow.
 top-grt: top-cts

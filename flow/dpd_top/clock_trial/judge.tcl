@@ -169,13 +169,11 @@ puts [format "JUDGE spread over the top's registers and SRAM clock pins: %.1f ps
   [expr { $max - $min }] $min $max [expr { $p99 - $p1 }]]
 
 # Tiles
-set view [open $::env(TILE_VIEWS)/dpd_tile_slow.lib]
-set text [read $view]
-close $view
-if { ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_min]
-     || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_max] } {
-  utl::error FLW 963 "judge: the tile's slow view has no clock tree path"
+source flow/dpd_top/clock_inputs.tcl
+if { [catch { tile_view_paths $::env(TILE_VIEWS)/dpd_tile_slow.lib } paths] } {
+  utl::error FLW 963 "judge: $paths"
 }
+lassign $paths tile_min tile_max
 if { [info exists ::env(JUDGE_TILE_MEAN)] && $::env(JUDGE_TILE_MEAN) ne "" } {
   set insertion $::env(JUDGE_TILE_MEAN)
   set basis "the tile's register mean"
