@@ -8,15 +8,17 @@ other) and two active-low resets. It contains the eight ``dpd_tile`` macros and
 the eight ``fakeram_256x64`` record SRAMs, and the chip places it as one
 macro.
 
-The figures below come from run top 19 (final database ``9_eco_vt``, commit
-143d6b4) with the tile of run tile 7, unless its line names another source.
-Run top 19 is run top 17's routed top, from the clean ``make signoff`` at
-commit 8d58914, taken through the closing repair rounds and the
-threshold-voltage stage. Both levels give SIGNOFF PASS: the tile in run tile 7
-and the top in run top 19 (see the last section), and both pass
-``signoff run --release`` for release 1.0, commit df17bb4
-(``runs/release_1.rst``). The SRAM has a typical timing view only, and the figures that rest
-on it are marked as estimates.
+The figures below come from run top 26 (final database ``9_eco_vt``, built at
+commit 79c273d, whose design, constraint and flow files main holds) with the
+tile of run tile 11, unless its line names another source. Run top 26 was
+built from an empty build folder with the top's clock tree built to the clock
+specification in the floorplan notes, and taken through the repair rounds and
+the threshold-voltage stage. Both levels give SIGNOFF PASS: the tile in run
+tile 11 and the top in run top 26 (see the last section). Release 1.0, commit
+df17bb4, passes ``signoff run --release`` at both levels with the earlier
+clock tree (runs tile 7 and top 19, ``runs/release_1.rst``); this macro has
+not been run with ``--release``. The SRAM has a typical timing view only, and
+the figures that rest on it are marked as estimates.
 
 Hand-off views
 --------------
@@ -29,9 +31,9 @@ SDC file come from a separate OpenROAD session
 Liberty views (``flow/common/compare_views.tcl``) and writes a checksum file. A
 stage runs again when one of its inputs has changed or one of its files has
 gone. ``make views`` stops with a message while the top's final database
-``9_eco_vt`` is missing. Run top 19's views were written again at commit
-10d3ccb with their checksum files, and the GDS listed there is the
-``9_eco_vt.gds`` that sign-off read.
+``9_eco_vt`` is missing. Run top 26's views were written by the top lane of
+``make signoff`` with their checksum files, and the GDS listed there is the
+``9_eco_vt.gds`` that sign-off read (same SHA-256).
 The tile's views are needed only to time the block flat.
 
 .. list-table::
@@ -82,9 +84,10 @@ registers behind the root gates stay untimed.
 mode and corner and holds every endpoint's setup and hold slack within 0.5 ps
 of the top's last whole sign-off run. Both read the same netlist, parasitics
 and Liberty views, the tile's included, so only rounding separates them. On
-run top 13's views all six sessions matched within 0.01 ps, and on run top
-19's views all six matched sign-off's worst setup and hold to 0.1 ps
-(``runs/views_check.rst``).
+run top 13's views all six sessions matched within 0.01 ps, and on the views
+of runs top 19 and top 26 all six matched sign-off's worst setup and hold to
+0.1 ps (``runs/views_check.rst``; run top 26 in the top lane of
+``runs/signoff_tile11_top26.txt``).
 
 The record SRAM's Liberty file has a typical view only. It stands in all three
 corners with a derate of 10% each way (``constraints/dpd_top.sdc``). These
@@ -105,8 +108,8 @@ are M5 shapes and pins on the west and east edges are M4 shapes, each
 0.024 x 0.192 um at the die edge. Positions are pin centres in um from the
 die's south-west corner, along the edge, read from run top 13's LEF. The first
 and last pin of each row below, and ``core_clk``, ``mon_clk`` and ``scan_en``,
-stand at the same positions in run top 19's LEF, which has the same 2,784
-signal pins. The floorplan check of run top 19 found all of them on their
+stand at the same positions in run top 26's LEF, which has the same 2,784
+signal pins. The floorplan check of run top 26 found all of them on their
 sides and every bus in index order.
 
 .. list-table::
@@ -156,7 +159,7 @@ The DAC pins of lane N run west to east from bit 0 to bit 255, in lane order
 along the edge, and lanes 2p and 2p+1 stand above column p of the tile array.
 
 The block routes signals on M2 to M7. Sign-off's ``routing`` found no net above
-M7 (10,173 um of wire on M7 in run top 19, none on M8 or M9). Supply is a mesh on M8 and
+M7 (10,316 um of wire on M7 in run top 26, none on M8 or M9). Supply is a mesh on M8 and
 M9 over the whole die. Its M9 straps are the supply pins, 77 for ``VDD`` and 78
 for ``VSS`` in run top 13's LEF, 1.6 um wide at an 8 um pitch and running
 south to north over the full height. The LEF obstructs M1 to M9 over the
@@ -176,11 +179,11 @@ Neither is divided or generated inside.
 
 The insertion delay below is the midpoint of the early and late arrival at each
 register clock pin, as sign-off and ``scripts/flat_timing.sh`` count it, with
-5% OCV. All three columns are from ``scripts/flat_timing.sh`` on run top 19:
-SS and FF from its default sessions (``runs/top19_flat_timing.txt``), TT from
+5% OCV. All three columns are from ``scripts/flat_timing.sh`` on run top 26:
+SS and FF from its default sessions (``runs/top26_flat_timing.txt``), TT from
 its typical sessions (``FLAT_SESSIONS="func:typ shift:typ"``,
-``runs/top19_flat_timing_tt.txt``). Sign-off's ``clocks`` figures put the
-top's mean at 469.1 ps at SS, 351.5 ps at TT and 284.5 ps at FF in run top 19,
+``runs/top26_flat_timing_tt.txt``). Sign-off's ``clocks`` figures put the
+top's mean at 485.9 ps at SS, 363.9 ps at TT and 294.3 ps at FF in run top 26,
 and the script's means agree with them at all three corners.
 
 .. list-table::
@@ -193,26 +196,29 @@ and the script's means agree with them at all three corners.
      - FF (ps)
    * - top registers, ``core_clk``, min / mean / max
      - 3,612
-     - 423.3 / 469.1 / 521.4
-     - 324.3 / 351.5 / 399.0
-     - 263.2 / 284.5 / 329.5
+     - 471.7 / 485.9 / 514.3
+     - 344.3 / 363.9 / 395.0
+     - 270.2 / 294.3 / 326.3
    * - SRAM clock pins, min / mean / max (estimate)
      - 8
-     - 441.1 / 453.7 / 476.8
-     - 340.1 / 345.2 / 357.3
-     - 277.6 / 282.6 / 288.1
+     - 484.0 / 485.9 / 488.0
+     - 363.6 / 368.5 / 373.9
+     - 293.2 / 300.6 / 308.6
    * - tile registers, min / mean / max
      - 33,904
-     - 479.2 / 504.3 / 546.6
-     - 360.7 / 376.8 / 404.2
-     - 292.4 / 303.9 / 324.4
+     - 477.8 / 488.5 / 511.9
+     - 354.0 / 365.5 / 386.2
+     - 281.4 / 295.4 / 314.7
    * - top registers, ``mon_clk``, min / mean / max
      - 251
-     - 102.4 / 127.6 / 132.5
-     - 74.9 / 92.6 / 95.7
-     - 59.3 / 72.6 / 74.9
+     - 102.4 / 127.5 / 132.5
+     - 75.0 / 92.5 / 95.7
+     - 59.4 / 72.6 / 75.0
 
-The tiles' means at SS lie between 487.4 ps (tile 6) and 524.6 ps (tile 5).
+The tiles' means at SS lie between 485.9 ps (tile 6) and 489.9 ps (tile 3),
+0.0 to 4.0 ps after the top's register mean; at FF they lie 6.3 ps before to
+6.3 ps after it. With the earlier tree (run top 19) they lay 18.3 to 55.5 ps
+after the top's mean at SS.
 
 .. list-table::
    :header-rows: 1
@@ -227,52 +233,53 @@ The tiles' means at SS lie between 487.4 ps (tile 6) and 524.6 ps (tile 5).
      - 6
      - 7
    * - SS
-     - 489.0
-     - 507.7
-     - 504.9
-     - 507.4
-     - 509.6
-     - 524.6
-     - 487.4
-     - 504.1
+     - 488.7
+     - 489.7
+     - 487.8
+     - 489.9
+     - 489.1
+     - 489.2
+     - 485.9
+     - 487.8
    * - TT
-     - 369.2
-     - 378.3
-     - 379.4
-     - 374.9
-     - 382.9
-     - 386.7
-     - 367.8
-     - 375.1
+     - 368.8
+     - 365.6
+     - 367.4
+     - 362.8
+     - 368.1
+     - 361.2
+     - 366.6
+     - 363.9
    * - FF
-     - 301.1
-     - 304.3
-     - 307.8
-     - 299.0
-     - 310.3
-     - 307.7
-     - 299.9
-     - 301.4
+     - 300.6
+     - 294.6
+     - 298.7
+     - 290.1
+     - 298.9
+     - 288.0
+     - 298.8
+     - 293.1
 
 The Liberty views give the same trees as early minimum and late maximum
 (``min_clock_tree_path`` and ``max_clock_tree_path``), without derates, each
-counted to the registers inside the tiles too. In the views of run top 19,
-written at commit 10d3ccb, they are 399.6 and 542.3 ps for ``core_clk`` at SS,
-307.8 and 401.1 ps at TT, and 251.3 and 331.2 ps at FF (rise). The maximum at
-SS and TT is a tile's register tree, reached through its ``clk`` pin; the
-table above gives midpoints with OCV, so the two do not compare figure for
-figure. ``write_timing_model`` alone left the tiles' own tree out of the
+counted to the registers inside the tiles too. In the views of run top 26
+they are 446.6 and 515.3 ps for ``core_clk`` at SS, 327.8 and 395.9 ps at TT,
+and 258.3 and 327.2 ps at FF (rise); in run top 19's views, with the earlier
+tree, they were 399.6 and 542.3 ps at SS. Which sink gives the maximum was
+not read out for run top 26 (in run top 19 it was a tile's register tree).
+The table above gives midpoints with OCV, so the two do not compare figure
+for figure. ``write_timing_model`` alone left the tiles' own tree out of the
 maximum (252.5 ps at SS, below the minimum). ``make views`` now writes both
 arcs from ``report_clock_latency`` and checks that the maximum is not below the
 minimum (runs/views_tree_path.rst). Views written before 10d3ccb must not be
-used for these two arcs. For ``mon_clk`` they are 74.1 and 108.6 ps at SS,
-57.0 and 80.9 ps at TT and 47.4 and 65.3 ps at FF, read from the same view
+used for these two arcs. For ``mon_clk`` they are 74.0 and 108.6 ps at SS,
+57.1 and 81.0 ps at TT and 47.5 and 65.4 ps at FF, read from the same view
 files, since ``make views`` prints only ``core_clk``'s arcs.
 
 The port budgets count from the mean arrival of their clock at the top's
 registers. Sign-off's ``clocks`` check holds each register on a port path
 within 5% of the period of that mean. The windows and the largest distance
-from the mean in run top 19 are below.
+from the mean in run top 26 are below.
 
 .. list-table::
    :header-rows: 1
@@ -286,35 +293,33 @@ from the mean in run top 19 are below.
    * - ``core_clk``, func
      - 593
      - 44.4
-     - 37.8
-     - 33.6
-     - 32.1
+     - 20.4
+     - 20.5
+     - 28.7
    * - ``mon_clk``, func
      - 26
      - 200
-     - 4.3
-     - 3.2
-     - 2.8
+     - 4.2
+     - 3.1
+     - 2.6
    * - ``core_clk``, shift
      - 598
      - 500
-     - 37.8
-     - 34.9
-     - 34.8
+     - 20.4
+     - 20.5
+     - 28.7
    * - ``mon_clk``, shift
      - 28
      - 500
-     - 4.3
-     - 3.2
-     - 2.8
+     - 4.2
+     - 3.1
+     - 2.6
 
-No port register is outside its window. The farthest in func mode is
-``u_cfg_engine.fr_rsp_data[3]``, at 506.8 ps against the mean of 469.1 ps at
-SS, and the same register in shift mode at SS; at TT and FF in shift mode it
-is ``u_record.column_lms_apply[0]``. In run top 17 the func figures were 20.0,
-20.0 and 20.7 ps; after the closing rounds ``fr_rsp_data[3]`` arrives 19.7 ps
-later at SS (487.1 to 506.8 ps). Which of their edits moved it was not
-traced.
+No port register is outside its window. The farthest at SS is
+``u_cfg_engine.fr_rsp_data[3]``, at 506.3 ps against the mean of 485.9 ps, in
+both modes; at TT and FF it is ``u_record.dac_record_index[8]``, in both
+modes. With the earlier tree (run top 19) the func figures were 37.8, 33.6
+and 32.1 ps.
 
 Port budgets and constraints
 ----------------------------
@@ -378,14 +383,14 @@ the two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of
 reason in the SDC.
 
 The budgets hold only if the chip's registers on the far side of each port see
-their clock at the block's mean arrival (469.1 ps after the ``core_clk`` pin at
+their clock at the block's mean arrival (485.9 ps after the ``core_clk`` pin at
 SS). A chip that balances its tree to the pin instead should time the ports
 with the Liberty views, which count from the clock pin. Their arcs are below,
 each the first entry of its table (the sharpest transition or the lightest
 load), and the larger of its rise and fall entries; setup and hold are the
 worst over a group's ports. A negative setup time means that data may arrive
-after the clock edge at the pin. The table is from run top 19's views as
-written at commit 10d3ccb, read by ``flow/common/view_arcs.py``.
+after the clock edge at the pin. The table is from run top 26's views, read by
+``flow/common/view_arcs.py``.
 
 .. list-table::
    :header-rows: 1
@@ -395,45 +400,46 @@ written at commit 10d3ccb, read by ``flow/common/view_arcs.py``.
      - TT (ps)
      - FF (ps)
    * - ``fr_`` inputs, setup, worst
-     - -258.4
-     - -208.7
-     - -176.3
+     - -270.5
+     - -218.0
+     - -184.2
    * - ``fr_`` inputs, hold, worst
-     - 377.4
-     - 279.5
-     - 224.5
+     - 392.1
+     - 291.8
+     - 234.6
    * - ``fr_rsp_*``, ``fr_ready``, clock to output
-     - 607.1 to 614.2
-     - 453.3 to 458.9
-     - 361.5 to 371.7
+     - 584.7 to 634.8
+     - 436.4 to 468.9
+     - 351.7 to 373.4
    * - ``dac*``, clock to output
-     - 591.9 to 888.5
-     - 442.4 to 678.9
-     - 357.7 to 557.1
+     - 590.4 to 856.8
+     - 440.4 to 660.5
+     - 354.9 to 546.7
    * - ``obs_*``, setup, worst
-     - 7.2
-     - 0.6
-     - -1.5
+     - 7.5
+     - 0.7
+     - -2.2
    * - ``obs_*``, hold, worst
-     - 72.4
+     - 72.5
      - 51.4
      - 42.4
 
-Lanes 1, 3 and 5 have the longest clock to output (up to 870.9, 876.3 and
-888.5 ps at SS, against at most 795.2 ps for the other lanes). Run top 13's
-views had the same pattern, up to 902.0 ps, where those lanes' nets crossed
-the upper tile; run top 19's routes were not read for it.
+The lanes of the lower tile row have the longest clock to output: up to
+856.8, 846.1, 842.2 and 787.4 ps at SS for lanes 1, 3, 5 and 7, against at
+most 690.9 ps for lanes 0, 2, 4 and 6 (read from run top 26's slow view).
+Run top 13's views had the same pattern, up to 902.0 ps, where those lanes'
+nets crossed the upper tile; run top 26's routes were not read for it.
 
 The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input, clocks
 included, and 3 fF on each output, as the specification's limits give. A
 weaker driver or a larger load must be timed again with the Liberty views. The
-input pin capacitance in run top 19's ``dpd_top_typ.lib`` (``flow/common/view_arcs.py``)
-is 2.6 fF on ``core_clk``, 6.2 fF on ``mon_clk``, 0.7 to 1.7 fF on the
-``fr_`` inputs, 1.2 to 10.2 fF on the ``obs_`` inputs, 2.9 fF on ``rst_n``,
+input pin capacitance in run top 26's ``dpd_top_typ.lib`` (``flow/common/view_arcs.py``)
+is 2.6 fF on ``core_clk``, 6.2 fF on ``mon_clk``, 0.7 to 1.8 fF on the
+``fr_`` inputs, 1.2 to 10.2 fF on the ``obs_`` inputs, 3.1 fF on ``rst_n``,
 1.0 fF on ``mon_rst_n``, 3.7 fF on ``scan_en`` and 1.7 to 23.1 fF on
 ``scan_in``.
 
-Sign-off of run top 19 met setup and hold in both modes at all three corners.
+Sign-off of run top 26 met setup and hold in both modes at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -443,29 +449,29 @@ Sign-off of run top 19 met setup and hold in both modes at all three corners.
      - TT
      - FF
    * - setup, func
-     - +45.1
-     - +195.7
-     - +269.3
+     - +47.8
+     - +201.1
+     - +267.2
    * - hold, func
+     - +8.1
      - +10.1
-     - +9.6
-     - +5.5
+     - +3.4
    * - output setup, func
-     - +54.1
-     - +146.1
-     - +196.7
+     - +89.6
+     - +164.2
+     - +206.4
    * - output hold, func
-     - +96.0
-     - +74.9
-     - +62.9
+     - +82.3
+     - +58.7
+     - +45.0
    * - setup, shift
-     - +463.7
-     - +564.1
-     - +612.6
+     - +472.9
+     - +573.0
+     - +620.7
    * - hold, shift
+     - +8.1
      - +10.1
-     - +9.6
-     - +5.5
+     - +3.4
 
 Resets
 ------
@@ -542,9 +548,8 @@ Scan
 The block has 52 mux-D scan chains of SDFH flops, stitched by location after
 global placement. Each chain holds one clock domain and needs no lockup
 latch. The 30 synchronizer flops of the top are left out. The chain
-lengths are from the stitch reports of run tile 7 and run top 17, whose
-chains run top 19 keeps, and ``scripts/scan_shift.sh`` found the same lengths
-in both final netlists.
+lengths are from the stitch reports of runs tile 11 and top 26, and
+``scripts/scan_shift.sh`` found the same lengths in both final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -570,21 +575,21 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. The clock gates
 take ``scan_en`` as their test enable, and all scan flops are clocked in shift.
 A full load takes 1,199 shift cycles (12.0 us). SDFH has an inverted output,
 and a chain of odd length returns its input inverted.
-``scripts/scan_shift.sh top`` shifted all 52 chains of run top 19's netlist in
-Icarus for 1,359 cycles and passed (1,976 s). The tile's six chains of run
-tile 7 shifted and passed. The script drives both clocks from
-one 100 MHz clock and holds both resets high. The phase between the two
+``scripts/scan_shift.sh top`` shifted all 52 chains of run top 26's netlist in
+Icarus for 1,359 cycles and passed (2,301 s for the step, beside the top's
+sign-off). The tile's six chains of run tile 11 shifted and passed. The
+script drives both clocks from one 100 MHz clock and holds both resets high. The phase between the two
 clocks in shift is free, because no chain mixes them.
 
 ``scan_en`` is held at 0 in func mode and at 1 in shift mode, and its net is
 timed in neither. No capture mode is defined. Its delay below is from flat
-sessions on run top 19 with tile 7 (``FLAT_SCAN_EN_DELAY=1`` of
+sessions on run top 26 with tile 11 (``FLAT_SCAN_EN_DELAY=1`` of
 ``flow/common/flat_timing.tcl``, one session a corner in func mode with the
-constant on ``scan_en`` lifted, ``runs/top19_scan_en_delay.txt``). Each figure
+constant on ``scan_en`` lifted, ``runs/top26_scan_en_delay.txt``). Each figure
 is the late arrival at the SE pin less the late arrival at the input pin on the
 port's net (``input739/A``), behind the SDC's input delay and its ``BUFx2``
-driver; the wire from the port to that pin is left out. Run top 13's figures
-were 4,846.4, 3,314.4 and 2,479.9 ps at SS for the three rows.
+driver; the wire from the port to that pin is left out. Run top 19's figures
+were 4,945.0, 3,473.7 and 2,530.9 ps at SS for the three rows.
 
 .. list-table::
    :header-rows: 1
@@ -594,27 +599,27 @@ were 4,846.4, 3,314.4 and 2,479.9 ps at SS for the three rows.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - SE pin of the top's flops (``u_record.sram_write_data[23]``)
+   * - SE pin of the top's flops (``u_record.sram_write_data[35]``)
      - 3,833
-     - 4,945.0
-     - 3,735.4
-     - 3,144.5
+     - 4,936.1
+     - 3,721.7
+     - 3,129.0
    * - SE pin inside a tile (tile 0, the farthest at each corner)
      - 33,904
-     - 3,473.7
-     - 2,705.8
-     - 2,307.0
+     - 3,433.8
+     - 2,655.4
+     - 2,256.2
    * - test enable of a root clock gate (tile 0's)
      - 9
-     - 2,530.9
-     - 1,871.3
-     - 1,552.7
+     - 2,512.4
+     - 1,849.2
+     - 1,530.3
 
 The flow leaves the paths from ``scan_en`` false, since both sign-off modes
 hold it constant, and in run top 13 the net to the farthest pin was 45 buffers
-in series across the top (not counted again in run top 19). A change at
-``scan_en`` therefore reaches the farthest SE pin 4.95 ns later at SS, and the chip must make it at least that
-long, plus the flop's setup time, ahead of the next clock edge that depends
+in series across the top (not counted again in runs top 19 and top 26). A
+change at ``scan_en`` therefore reaches the farthest SE pin 4.94 ns later at
+SS, and the chip must make it at least that long, plus the flop's setup time, ahead of the next clock edge that depends
 on it. At the 10 ns shift period one cycle is enough. Within one 888.8 ps
 functional cycle it cannot switch, and a launch from the last shift edge at
 speed is not possible with this net.
@@ -623,8 +628,8 @@ Power and supply
 ----------------
 
 The block has a single supply, and ``VDD`` and ``VSS`` carry the same current.
-The figures below are from ``scripts/idle_power.sh`` on run top 19 with tile
-7. It takes the final netlists of both levels with their SPEF files and the
+The figures below are from ``scripts/idle_power.sh`` on run top 26 with tile
+11. It takes the final netlists of both levels with their SPEF files and the
 activity of the ``workload`` run on those netlists, at TT (0.70 V). Full load
 is the window from 1,421 to 3,197 ns of that run and muted the window from
 3,339 to 4,671 ns.
@@ -640,12 +645,12 @@ is the window from 1,421 to 3,197 ns of that run and muted the window from
      - 0.7
    * - top's logic
      - 22.5
-     - 6.4
+     - 6.3
    * - top's clock tree
      - 6.8
-     - 5.1
+     - 5.2
    * - standard cells
-     - 275.3
+     - 275.4
      - 12.2
    * - eight SRAMs (estimate)
      - 25.4
@@ -657,7 +662,7 @@ is the window from 1,421 to 3,197 ns of that run and muted the window from
      - 430 mA
      - 54 mA
 
-Muted standard-cell power is 4.43% of full load, against the specification's
+Muted standard-cell power is 4.44% of full load, against the specification's
 15%.
 
 The project's power figures count different windows and parts, and
@@ -673,27 +678,27 @@ others. The table above uses the full-load and muted windows of
      - source
    * - 7.05 mW for each tile
      - one tile alone, average over the tile's ``workload`` run, TT
-     - ``signoff`` ``power``, run tile 7
-   * - 314.8 mW for the block
+     - ``signoff`` ``power``, runs tile 7 and tile 11
+   * - 314.9 mW for the block
      - average over the whole ``workload`` run (19,092 ns) at TT. The top's
-       standard cells take 15.6 mW and the macros 299.2 mW. Each tile counts
+       standard cells take 15.7 mW and the macros 299.2 mW. Each tile counts
        with 31.23 mW, the full load of the busiest tile, which leaves 49.4 mW
        for the SRAMs, from their Liberty view and the limits' 3 mW.
-     - ``signoff`` ``power``, run top 19
+     - ``signoff`` ``power``, run top 26
    * - 14 mW for each tile
      - the plan's estimate for the power map of the grid, which the tile's
        record says the top's IR analysis still used
      - ``runs/tile_signoff_1.rst``
-   * - 56.0 mW for the block (57.1 mW in run top 13)
+   * - 56.1 mW for the block (56.0 mW in run top 17, 57.1 mW in run top 13)
      - the flow's static IR analysis at SS (0.63 V) on ``6_final``, before the
        ECO, with the tool's default activity. The tiles count zero in it,
        because their Liberty views hold no power tables.
-     - ``6_report.log`` of run top 17, whose ``6_final`` run top 19 continues
+     - ``6_report.log`` of run top 26
    * - 30.7 mW for each tile
      - the mean of the eight tiles in the full-load window above
-     - ``scripts/idle_power.sh``, run top 19 with tile 7
+     - ``scripts/idle_power.sh``, run top 26 with tile 11
 
-We found no report of run top 13 that gives 14 mW for each tile.
+No report of run top 13 that was searched gives 14 mW for each tile.
 
 Reconciled power breakdown
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -722,8 +727,8 @@ feeds every M9 strap of its rail under its pad at four points 4 um apart,
 which gives 648 source points on ``VDD`` and 600 on ``VSS``.
 ``flow/dpd_top/bump_sources.py`` computes the map from ``DIE_AREA`` and
 ``CORE_AREA`` in ``flow/dpd_top/config.mk`` and writes it as ``sources`` in the
-``[power]`` table of ``signoff/dpd_top.toml`` (``make top-bumps``). We ran it on
-a copy of that file, and the map came out the same as the committed one. A
+``[power]`` table of ``signoff/dpd_top.toml`` (``make top-bumps``). Run on a
+copy of that file, it gave the same map as the committed one. A
 chip with another bump map must analyse the drop again.
 
 The 3% static drop on each rail is shared out as 0.5% for the tile and 2.5%
@@ -741,12 +746,12 @@ for the top, since their drops add.
      - 0.5%
      - 0.083% (0.58 mV)
      - 0.082% (0.57 mV)
-     - ``signoff`` ``ir``, run tile 7
+     - ``signoff`` ``ir``, runs tile 7 and tile 11
    * - ``dpd_top`` (estimate)
      - 2.5%
      - 1.859% (13.0 mV, in tile 2)
      - 1.914% (13.4 mV, in tile 4)
-     - ``signoff`` ``ir``, run top 19, each tile at 31.23 mW
+     - ``signoff`` ``ir``, run top 26, each tile at 31.23 mW
    * - both
      - 3%
      - 1.94%
@@ -755,72 +760,66 @@ for the top, since their drops add.
 
 Sign-off's drop is static, with ideal supplies at the source points, and its
 percentages are of 0.70 V. The flow's analysis of ``6_final`` at SS, in
-``6_report.log`` of run top 17 (the routed top that run top 19 continues),
-gave a worst drop of 11.9 mV on ``VDD`` and 13.3 mV on ``VSS``, 1.89% and
-2.11% of that corner's 0.63 V, with the tiles at zero power as noted above
-(run top 13: 1.90% and 1.73%). Dynamic drop was not analysed.
+``6_report.log`` of run top 26, gave a worst drop of 11.8 mV on ``VDD`` and
+13.3 mV on ``VSS``, 1.88% and 2.11% of that corner's 0.63 V, with the tiles
+at zero power as noted above (run top 17: 1.89% and 2.11%; run top 13: 1.90%
+and 1.73%). Dynamic drop was not analysed.
 
 Open rows and what was not checked
 ----------------------------------
 
-``signoff/pending`` is empty. The top's whole sign-off run on run top 19
-(``signoff run signoff/dpd_top.toml -j 5 --record`` at commit 143d6b4) gave
-SIGNOFF PASS with 29 checks passed. The two rows that run top 17 left open
-are closed there:
+``signoff/pending`` is empty. The top's whole sign-off run on run top 26
+(``signoff run signoff/dpd_top.toml -j 5 --record``, in the top lane of
+``make signoff`` at commit 79c273d) gave SIGNOFF PASS with 29 checks passed,
+``lock`` compared:
 
-* ``electrical``: run top 17 had 33 pins over the library's 320 ps slew at SS,
-  up to 370.5 ps. In run top 19 no pin is over at any corner or mode, and the
-  worst is 300.0 ps at SS. The closing rounds gave small drivers a larger
-  size on the extracted wires and put repeaters on the long DAC nets, and the
-  threshold-voltage stage put one BUFx2 in SLVT.
-* ``clocks``: run top 17 had 25 clock pins over 60 ps at TT, up to
-  186.2 ps. In run top 19 the worst is 47.7 ps, after the closing rounds
-  split seven leaves whose driver stood far from its sinks.
+* ``electrical``: no pin over the library's 320 ps slew at any corner or
+  mode; the worst is 302.3 ps at SS. The closing rounds gave small drivers a
+  larger size on the extracted wires and put repeaters on long nets, and the
+  threshold-voltage stage swapped the drivers of three nets over 305 ps to
+  SLVT.
+* ``clocks``: the worst clock pin slew is 49.6 ps at TT (60 ps allowed), after
+  the closing rounds split six leaves at the ends of the spread, and port
+  registers lie within 20.4 ps of the mean at SS and 28.7 ps at FF (44.4 ps
+  allowed).
 
-``scripts/flat_timing.sh`` passes on run top 19, with setup +3.7 ps at SS and
-hold +3.0 ps at FF. At TT, which the script runs only when asked, run top 19
-gives setup +155.4 ps and hold +6.7 ps in both modes, with no failing endpoint
-(``runs/top19_flat_timing_tt.txt``); run top 13 had failed hold there (-4.3 ps
-on 14 endpoints inside tile 2).
+``scripts/flat_timing.sh`` passes on run top 26, with setup +9.4 ps at SS and
+hold +3.0 ps at FF, and every boundary path within the tile's port budgets.
+At TT, which the script runs only when asked, run top 26 gives setup
++160.3 ps in func mode and +573.0 ps in shift mode, and hold +6.7 ps in both,
+with no failing endpoint (``runs/top26_flat_timing_tt.txt``); run top 13 had
+failed hold there (-4.3 ps on 14 endpoints inside tile 2).
 
 These were not checked, or were checked only in part:
 
-* The figures of these notes come from run top 19, which took run top 17's
-  routed top through the closing rounds and the threshold-voltage stage.
-  The clean ``make signoff`` at commit 3a7faff, with those stages in it,
-  ran to its end in two parts on one machine and build folder, the second
-  going on from the first's last finished stage by content stamps
-  (``runs/full_run_5.txt``, ``runs/full_run_6.txt``; runs tile 10 and top
-  23). It gave SIGNOFF PASS at both levels and passed every check of the
-  project. The figures that sign-off recorded for both levels equal those of
-  runs tile 7 and top 19, the flat timing output equals run top 19's line
-  for line, and its idle power, IR drop, clock pin slew, port register skew,
-  worst slew and Vt mix equal run top 19's. The other figures of these notes
-  were not compared one by one.
-  Run top 23's databases were not compared with run top 19's, which this
-  machine did not hold.
+* The figures of these notes come from run top 26, built from an empty build
+  folder with the flow that main holds, in its own clone at commit 79c273d;
+  its tile, run tile 11, was built at c27f5cd and its lane of ``make
+  signoff`` run at e049966 with the same commands, beside the top's flow
+  (``runs/signoff_tile11_top26.txt``). @MERGE_RUN@
 * The clock tree's own aims in the floorplan notes (about 50 ps of spread over
   the top's registers and SRAM clock pins at SS, every tile's register mean
-  within 15 ps of the top's) are not met by this macro's tree: 98.1 ps, and
-  tile means 18.3 to 55.5 ps after the top's. No sign-off check holds them.
-  A clock tree stage that balances on routed figures and pads early leaves
-  (run top 25, ``runs/top_clock_tree.rst``) gives 51.1 ps and tile means
-  within 5.0 ps on its own routed extraction, but has not been signed off,
-  so this macro does not carry it.
+  within 15 ps of the top's) are met by this macro's tree on its routed
+  ``6_final`` without derates: 47.6 ps, and tile means within 2.7 ps of the
+  top's (``runs/top_clock_tree.rst``). No sign-off check holds these aims,
+  and they were not judged again after the repair rounds without derates; the
+  flat timing above, with derates, gives 42.7 ps over all ``core_clk``
+  registers at SS and tile means 0.0 to 4.0 ps after the top's.
+* Release 1.0 (df17bb4) carries the earlier clock tree. This macro has not
+  been run with ``signoff run --release``.
 * The SRAM has no layout. DRC and LVS take it as its LEF pins, and its timing
   and power rest on a typical view.
 * ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias to the cells'
   pins and extracted no device, and it traced the tiles to their pins only.
 * The DRC deck ran on 404 of the top's 2,016 windows and 36 of the tile's 121.
-  Markers in rules that stock blocks also break (250,781 at the top in run
-  top 19) are not
-  judged. The kit has no antenna rules.
+  Markers in rules that stock blocks also break (250,070 at the top in run
+  top 26) are not judged. The kit has no antenna rules.
 * Equivalence was proved with ``scan_en`` at 0 only, and the ``scan_out``
   ports were not compared. The crossing check did not search shift mode.
 * ``scan_en`` is timed in no mode. Its delay above was measured for these
   notes and is not a check.
 * Power comes from simulation without cell delays, so glitch power is left
-  out. In the idle power run of run top 19, 3,918 of 912,333 leaf cells have a
+  out. In the idle power run of run top 26, 3,918 of 912,403 leaf cells have a
   driver without parasitics. The script lists them as 3,758 dummy clock loads
   (3,448 in the tiles, 310 at the top) and 160 outputs that nothing reads.
 * Only static IR drop was analysed, with ideal supplies at the bumps.

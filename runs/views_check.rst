@@ -1,9 +1,9 @@
 Hand-off views of the top against sign-off
 ==========================================
 
-We timed the views of run top 13 (written by ``make views`` from the top's
-``9_eco_vt`` and the tile's ``7_eco`` of run tile 5) in a fresh OpenROAD
-session and compared them with the whole sign-off run of run top 13 (commit
+The views of run top 13 (written by ``make views`` from the top's
+``9_eco_vt`` and the tile's ``7_eco`` of run tile 5) were timed in a fresh
+OpenROAD session and compared with the whole sign-off run of run top 13 (commit
 ced04d9, ``build/signoff/dpd_top``). Each session loads the platform's tech
 and LVT and SLVT cell LEF, the SRAM LEF, the tile's LEF view, the LVT and
 SLVT Liberty of one corner with the tile's Liberty view of that corner and
@@ -247,4 +247,28 @@ self-test failed on its broken inputs, as it must::
     shift  TT    hold          9.6        9.6        0.0
     shift  FF    setup       612.6      612.6        0.0
     shift  FF    hold          5.5        5.5        0.0
+    VIEWS CHECK PASS: func:slow func:typ func:fast shift:slow shift:typ shift:fast within 0.5 ps of sign-off
+
+Run top 26
+----------
+
+``make views-check`` in ``scripts/full_run.sh --top`` at commit 79c273d
+(runs/signoff_tile11_top26.txt) compared the views of run top 26, the top
+with its clock tree built to the clock specification, with its whole sign-off
+run (SIGNOFF PASS). All twelve figures matched to 0.1 ps, and the self-test
+failed on its broken inputs, as it must::
+
+    mode   corner check       views   sign-off difference
+    func   SS    setup        47.8       47.8        0.0
+    func   SS    hold          8.1        8.1        0.0
+    func   TT    setup       164.2      164.2        0.0
+    func   TT    hold         10.1       10.1        0.0
+    func   FF    setup       206.4      206.4        0.0
+    func   FF    hold          3.4        3.4        0.0
+    shift  SS    setup       472.9      472.9        0.0
+    shift  SS    hold          8.1        8.1        0.0
+    shift  TT    setup       573.0      573.0        0.0
+    shift  TT    hold         10.1       10.1        0.0
+    shift  FF    setup       620.7      620.7        0.0
+    shift  FF    hold          3.4        3.4        0.0
     VIEWS CHECK PASS: func:slow func:typ func:fast shift:slow shift:typ shift:fast within 0.5 ps of sign-off

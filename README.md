@@ -101,7 +101,7 @@ the top are closed by the ECO on the routed database.
 - `doc/spec.rst`: the specification of the tile's function and clock gating
 - `doc/interface.rst`: ports, registers, packets, resets and what happens when requests meet
 - `doc/floorplan.rst`: sizes, pins, grid, port budgets and the clock tree specification of both levels
-- `doc/integration.rst`: what chip integration needs to place, power, clock, time and test the block (figures of run top 19, some older ones marked)
+- `doc/integration.rst`: what chip integration needs to place, power, clock, time and test the block (figures of run top 26, some older ones marked)
 - `doc/verification.rst`: the testbench runs, what each covers, and the mutants
 - `doc/design_review.rst`: the findings of the plan reviews and what covers each
 
