@@ -796,7 +796,7 @@ These were not checked, or were checked only in part:
   folder with the flow that main holds, in its own clone at commit 79c273d;
   its tile, run tile 11, was built at c27f5cd and its lane of ``make
   signoff`` run at e049966 with the same commands, beside the top's flow
-  (``runs/signoff_tile11_top26.txt``). @MERGE_RUN@
+  (``runs/signoff_tile11_top26.txt``).
 * The clock tree's own aims in the floorplan notes (about 50 ps of spread over
   the top's registers and SRAM clock pins at SS, every tile's register mean
   within 15 ps of the top's) are met by this macro's tree on its routed
