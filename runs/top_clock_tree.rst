@@ -884,6 +884,16 @@ the content stamps:
 3. ``git apply`` of the patch on main, with the figures of that run in the
    README's target table and runs/signoff.csv.
 
+The clock specification asks that hold repair then fit the stock buffer
+allowance. It does not in the clock tree stage: run top 26's stage inserted
+4,102 hold buffers for 1,475 endpoints before routing (run top 14's tree:
+4,005), with the 40% allowance that the stage has carried since run top 14.
+The count barely moved with the balanced tree. Most of these endpoints are
+scan inputs on shift paths from flop to flop between regions, whose clock
+paths part below the region roots (see run top 14 above); they were not
+counted again for run top 26. The stage was not run with the stock 20%. The first repair round on the routed top, which
+runs with the tool's own allowance, inserted 986 (run top 23: 1,088).
+
 On a new machine ``make signoff`` rebuilds both levels with this flow. On
 this machine that takes about 7.5 hours: the tile 55 minutes; the top
 through its second repair round about 2 h 45 min; the closing rounds and the

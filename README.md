@@ -57,7 +57,13 @@ flow built before (runs tile 10 and top 23, the clean `make signoff` at
 to +53.7 ps; no sign-off check holds these aims. Against run top 23, the new
 tree needs 986 instead of 1,088 hold buffers in the first repair round, its
 closing rounds take 75 instead of 111 minutes, and flat setup slack at SS is
-+9.4 instead of +3.7 ps. `signoff/pending` is empty.
++9.4 instead of +3.7 ps. Hold repair before routing, in the clock tree
+stage, did not shrink with the new tree: 4,102 buffers for 1,475 endpoints,
+against 4,005 in run top 14's tree; in run top 14 most of them were on scan
+shift paths from flop to flop across the region trees. The stage keeps its allowance of 40% of the
+instances; whether the stock 20% would serve was not tried. The repair rounds
+on the routed top run with the tool's own allowance. `signoff/pending` is
+empty.
 
 ## Targets and results
 
