@@ -44,7 +44,7 @@ tile 11 and top 26 and gave, in the two lanes of `make signoff`
 
 The top was built and its lane run at commit 79c273d of the branch that
 carried the new stage; main has held that commit's design, constraint, flow
-and sign-off files since it took the stage in. The tile was built at c27f5cd
+and sign-off files since commit 3069168, which took the stage in. The tile was built at c27f5cd
 and its lane run at e049966 with `scripts/full_run.sh`'s tile commands, beside
 the top's flow; the clock tree stage changes no input of the tile.
 
@@ -52,9 +52,10 @@ Judged on its own routed extraction at SS without derates, run top 26's tree
 meets both aims of the clock specification: 47.6 ps of spread over the top's
 registers and SRAM clock pins (aim about 50 ps), and tile register means
 within 2.7 ps of the top's register mean (aim 15 ps). The tree that main's
-flow built before (runs tile 10 and top 23, the clean `make signoff` at
-3a7faff, which also gave SIGNOFF PASS at both levels) gave 81.5 ps and +15.8
-to +53.7 ps; no sign-off check holds these aims. Against run top 23, the new
+flow built before gave 81.5 ps and +15.8 to +53.7 ps (run top 21; run top 23
+of the clean `make signoff` at 3a7faff, which also gave SIGNOFF PASS at both
+levels, has the same routed clock figures); no sign-off check holds these
+aims. Against run top 23, the new
 tree needs 986 instead of 1,088 hold buffers in the first repair round, its
 closing rounds take 75 instead of 111 minutes, and flat setup slack at SS is
 +9.4 instead of +3.7 ps. Hold repair before routing, in the clock tree
