@@ -394,6 +394,9 @@ Timing is repaired only after the SDC has been read again with the tree built.
 Scan shift paths run from flop to flop across the region trees, and about
 1,500 endpoints start below the 10 ps hold margin, so hold repair before
 routing is allowed 40% of the instances as buffers instead of the stock 20%.
+With the balanced tree that is headroom only: on run top 26's placement the
+stock 20% gave the same 4,102 hold buffers and the same result (run top 26b
+in the clock tree record).
 The HB delay cells stay barred.
 
 Repair on the routed top

@@ -885,13 +885,17 @@ the content stamps:
    README's target table and runs/signoff.csv.
 
 The clock specification asks that hold repair then fit the stock buffer
-allowance. It does not in the clock tree stage: run top 26's stage inserted
-4,102 hold buffers for 1,475 endpoints before routing (run top 14's tree:
-4,005), with the 40% allowance that the stage has carried since run top 14.
-The count barely moved with the balanced tree. Most of these endpoints are
-scan inputs on shift paths from flop to flop between regions, whose clock
-paths part below the region roots (see run top 14 above); they were not
-counted again for run top 26. The stage was not run with the stock 20%. The first repair round on the routed top, which
+allowance. Run top 26's stage inserted 4,102 hold buffers for 1,475
+endpoints before routing (run top 14's tree: 4,005), with the 40% allowance
+that the stage has carried since run top 14. Run top 26b is the same stage
+on run top 26's placement with the tool's stock 20% instead, in a clone of
+31554bd with that one line changed, on 4 threads
+(``runs/clock_trial/top26_hold20.txt``). It inserted the same 4,102 buffers,
+ended at the same worst hold slack (+10.0 ps against the 10 ps margin), and
+its placer reported the same displacement and wire length, with no warning
+of a buffer limit. So hold repair with the balanced tree fits the stock
+allowance. The stage keeps its 40% for now, because any change to the file
+restarts the top from its clock tree; run top 26b was not routed. The first repair round on the routed top, which
 runs with the tool's own allowance, inserted 986 (run top 23: 1,088).
 
 On a new machine ``make signoff`` rebuilds both levels with this flow. On

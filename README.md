@@ -59,11 +59,13 @@ aims. Against run top 23, the new
 tree needs 986 instead of 1,088 hold buffers in the first repair round, its
 closing rounds take 75 instead of 111 minutes, and flat setup slack at SS is
 +9.4 instead of +3.7 ps. Hold repair before routing, in the clock tree
-stage, did not shrink with the new tree: 4,102 buffers for 1,475 endpoints,
-against 4,005 in run top 14's tree; in run top 14 most of them were on scan
-shift paths from flop to flop across the region trees. The stage keeps its allowance of 40% of the
-instances; whether the stock 20% would serve was not tried. The repair rounds
-on the routed top run with the tool's own allowance. `signoff/pending` is
+stage, inserts 4,102 buffers for 1,475 endpoints (run top 14's tree: 4,005),
+and it fits the tool's stock allowance: run again with the stock 20% instead
+of the stage's 40% (run top 26b, runs/clock_trial/top26_hold20.txt), the
+stage inserted the same 4,102 buffers, reached the same +10.0 ps hold margin
+and logged the same placement figures. The stage still carries 40%, since
+any change to it restarts the top from its clock tree; the repair rounds on
+the routed top run with the tool's own allowance. `signoff/pending` is
 empty.
 
 ## Targets and results
