@@ -42,7 +42,7 @@ top-place: top-floorplan
 	  flow/dpd_top/supply_connect.tcl flow/common/place_report.tcl -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place
 
-# The clock tree stage balances on two measured inputs (doc/floorplan.rst, "Clock tree"): the
+# The clock tree stage balances on two measured inputs (the floorplan notes, "Clock tree"): the
 # tile's register mean at the slow corner without derates on its own extraction, committed with
 # the midpoint of its slow view's clock tree paths that it was measured beside
 # (flow/dpd_top/clock_trial/run.sh tile-mean), and each clock group's routed arrival less its
