@@ -439,7 +439,7 @@ f93bcf1; runs after it change only the flow and the ECO.
      - not recorded
      - top_clock_tree.rst
    * - top 26 (clock tree attempt 5)
-     - 79c273d (branch; main holds its flow files since the stage was taken in)
+     - 79c273d (branch; main holds its flow files since 3069168)
      - dpd_top
      - the patched flow from synthesis on run tile 11's views: the stage with the review's findings fixed and offsets from run top 25; routed, 0 violations; judged on 6_final with its SPEF, 47.6 ps over the top's registers and SRAM clock pins (31.8 ps 1st to 99th percentile), tile means -2.7 to +0.9 ps; first repair round 986 hold buffers (run top 23: 1,088); closing rounds (75 min) and Vt stage finished with no pin over the slew limit by their counts; the top lane of ``make signoff``: SIGNOFF PASS (29 passed, ``lock`` compared; port registers within 20.4 ps of the mean at SS), flat timing, idle power and the views passed with their self-tests
      - +61.3 (6_final), +66.7 (7_eco), +65.1 (8_eco_setup), +47.85 (9_eco_vt, sign-off), flat +9.4
@@ -449,3 +449,14 @@ f93bcf1; runs after it change only the flow and the ECO.
      - 0 (router); signoff's drc, lvs and routing pass
      - 3,403.5 (sign-off record)
      - top_clock_tree.rst, signoff_tile11_top26.txt
+   * - top 26b (hold allowance trial)
+     - 31554bd, with the stage's hold allowance set to 20% in the trial's clone only
+     - dpd_top
+     - clock tree stage only, on run top 26's placement, 4 threads: the same 4,102 hold buffers for 1,475 endpoints as run top 26's 40%, the same worst hold slack (+10.0 ps) and the same placement figures; not routed
+     - +20.3 (estimate)
+     - not recorded
+     - +9.55 (estimate)
+     - not routed
+     - not routed
+     - not recorded
+     - top_clock_tree.rst, clock_trial/top26_hold20.txt
