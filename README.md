@@ -62,8 +62,9 @@ closing rounds take 75 instead of 111 minutes, and flat setup slack at SS is
 stage, inserts 4,102 buffers for 1,475 endpoints (run top 14's tree: 4,005),
 and it fits the tool's stock allowance: run again with the stock 20% instead
 of the stage's 40% (run top 26b, runs/clock_trial/top26_hold20.txt), the
-stage inserted the same 4,102 buffers, reached the same +10.0 ps hold margin
-and logged the same placement figures. The stage still carries 40%, since
+stage inserted the same 4,102 buffers, ended at the same worst hold slack
+on the estimate (+9.55 ps after legalization) and logged the same placement
+figures. The stage still carries 40%, since
 any change to it restarts the top from its clock tree; the repair rounds on
 the routed top run with the tool's own allowance. `signoff/pending` is
 empty.
