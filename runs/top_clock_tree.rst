@@ -891,7 +891,8 @@ that the stage has carried since run top 14. Run top 26b is the same stage
 on run top 26's placement with the tool's stock 20% instead, in a clone of
 31554bd with that one line changed, on 4 threads
 (``runs/clock_trial/top26_hold20.txt``). It inserted the same 4,102 buffers,
-ended at the same worst hold slack (+10.0 ps against the 10 ps margin), and
+ended at the same worst hold slack on the estimate (+10.0 ps at the end of
+the repair against its 10 ps margin, +9.55 ps after legalization), and
 its placer reported the same displacement and wire length, with no warning
 of a buffer limit. So hold repair with the balanced tree fits the stock
 allowance. The stage keeps its 40% for now, because any change to the file
