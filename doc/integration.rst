@@ -796,7 +796,13 @@ These were not checked, or were checked only in part:
   folder with the flow that main holds, in its own clone at commit 79c273d;
   its tile, run tile 11, was built at c27f5cd and its lane of ``make
   signoff`` run at e049966 with the same commands, beside the top's flow
-  (``runs/signoff_tile11_top26.txt``).
+  (``runs/signoff_tile11_top26.txt``). ``make signoff`` at commit 3069168,
+  which took the stage into main, ran on a copy of that build folder, kept
+  every build stage by its content stamp, and gave SIGNOFF PASS at both
+  levels and 24 passed, 0 failed, with the same figures
+  (``runs/full_run_7.txt``). The figures of these notes that come from other
+  scripts (views, Liberty arcs, the typical flat sessions, the ``scan_en``
+  sessions) were read on run top 26's own databases and views.
 * The clock tree's own aims in the floorplan notes (about 50 ps of spread over
   the top's registers and SRAM clock pins at SS, every tile's register mean
   within 15 ps of the top's) are met by this macro's tree on its routed

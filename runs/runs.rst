@@ -448,7 +448,7 @@ f93bcf1; runs after it change only the flow and the ECO.
      - 0
      - 0 (router); signoff's drc, lvs and routing pass
      - 3,403.5 (sign-off record)
-     - top_clock_tree.rst, signoff_tile11_top26.txt
+     - top_clock_tree.rst, signoff_tile11_top26.txt, full_run_7.txt (``make signoff`` at 3069168 on its databases: 24 passed)
    * - top 26b (hold allowance trial)
      - 31554bd, with the stage's hold allowance set to 20% in the trial's clone only
      - dpd_top

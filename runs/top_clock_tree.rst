@@ -881,8 +881,13 @@ the content stamps:
      so did the self-tests, each of which must fail on a broken input.
      Scan shift at the top and the views check passed as well. The two
      lanes gave 11 and 15 passed, 0 failed.
-3. ``git apply`` of the patch on main, with the figures of that run in the
-   README's target table and runs/signoff.csv.
+3. ``git apply`` of the patch on main (commit 3069168), with the figures of
+   that run in the README's target table and runs/signoff.csv;
+4. ``make signoff`` at 3069168 in a clone with a copy of run top 26's build
+   folder: every build stage kept by its content stamp, the sign-off at both
+   levels and every check run again, SIGNOFF PASS for ``dpd_tile`` (27
+   passed) and ``dpd_top`` (29 passed), 24 passed, 0 failed, with the same
+   figures and runs/signoff.csv unchanged (``runs/full_run_7.txt``).
 
 The clock specification asks that hold repair then fit the stock buffer
 allowance. Run top 26's stage inserted 4,102 hold buffers for 1,475

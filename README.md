@@ -44,9 +44,15 @@ tile 11 and top 26 and gave, in the two lanes of `make signoff`
 
 The top was built and its lane run at commit 79c273d of the branch that
 carried the new stage; main has held that commit's design, constraint, flow
-and sign-off files since commit 3069168, which took the stage in. The tile was built at c27f5cd
-and its lane run at e049966 with `scripts/full_run.sh`'s tile commands, beside
-the top's flow; the clock tree stage changes no input of the tile.
+and sign-off files since commit 3069168, which took the stage in. The tile was
+built at c27f5cd and its lane run at e049966 with `scripts/full_run.sh`'s
+tile commands, beside the top's flow; the clock tree stage changes no input
+of the tile. `make signoff` at commit 3069168 itself, in a clone with a copy
+of that build folder, kept every build stage by its content stamp and ran
+the sign-off at both levels and every check again: SIGNOFF PASS for
+`dpd_tile` (27 passed) and `dpd_top` (29 passed), 24 passed, 0 failed, with
+the same figures, runs/signoff.csv unchanged by `--record`
+(runs/full_run_7.txt).
 
 Judged on its own routed extraction at SS without derates, run top 26's tree
 meets both aims of the clock specification: 47.6 ps of spread over the top's
@@ -89,6 +95,9 @@ empty.
 | routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs`, `parasitics` and `drc` pass at both | tile 7 (8d58914) and tile 11 (c27f5cd); top 26 (79c273d) |
 | cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps), 55,152 placed; top 13,336 after synthesis (the eight tiles and SRAMs among them), 25,187 placed | tile 7 (8d58914) and tile 11 (c27f5cd); top 26 (79c273d) |
 
+The sign-off figures of runs tile 11 and top 26 in the table, and those of
+flat timing, idle power, scan shift and Vt mix, came out the same from `make
+signoff` at commit 3069168 on those runs' databases (runs/full_run_7.txt).
 The tile is twice the planned size. Four taps, the smallest count that the
 specification accepts, came nearest to it (run tile 1 has the five-tap figure).
 The flat timing across both levels (`scripts/flat_timing.sh`) passes on run
