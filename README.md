@@ -170,7 +170,9 @@ top's layout checks. From an empty build folder on 15 cores it took 1,718 s
 the tile beside it, and 1,688 s at commit 473ddb8 (18 passed, 0 failed)
 beside the top's detailed route on 12 threads. CI's own run on a clean
 checkout of commit 0688a1f took 1,190 s, just under the 20-minute aim; its
-load at that time is not known.
+load at that time is not known. `.ci/run` on a clean clone of commit 3069168
+with an empty HOME took about 741 s (19 passed, 0 failed), beside two flat
+timing sessions of the top.
 
 ## Tools
 
