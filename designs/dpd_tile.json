@@ -39,7 +39,9 @@
       "+test=reset_core",
       "+test=reset_mon",
       "+test=reset_both",
-      "+test=window_edge"
+      "+test=window_edge",
+      "+test=mute_feeder",
+      "+test=apply_gap"
     ]
   },
   "spec": "doc/spec.rst",

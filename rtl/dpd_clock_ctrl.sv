@@ -81,6 +81,10 @@ module dpd_clock_ctrl (
   // A tile gate closes only after MUTE has been set for five edges, so the
   // tile sees its own mute and stops its datapath first. It opens on the
   // first edge after MUTE is cleared and for every tile access.
+  // The feeder gate closes only after every lane has been muted for two edges
+  // in a row (MUTE and its tile_mute copy), since a lane muted for one edge
+  // still has a datapath edge that takes C1. A lane whose MUTE bit is cleared
+  // at edge t opens it at edge t+2.
   (* keep *)
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -88,7 +92,7 @@ module dpd_clock_ctrl (
       feeder_enable <= 1'b1;
     end else begin
       root_enable <= ~(mute & tile_mute & mute_pipe2 & mute_pipe3 & mute_pipe4) | access_window;
-      feeder_enable <= !(&mute);
+      feeder_enable <= !(&(mute & tile_mute));
     end
   end
 

@@ -108,13 +108,16 @@ module dpd_tile_regs #(
     endcase
   end
 
-  // A register write wins over an apply at the same edge.
+  // A register write wins over an apply at the same edge. The apply request
+  // comes from a datapath register, which holds its value while the datapath
+  // gate is closed, so the gain takes it only at an edge that the gate lets
+  // through to the datapath: once, where the datapath clears the accumulator.
   always_ff @(posedge clk) begin
     if (!rst_n)
       gain <= '0;
     else if (write && cfg_addr == ADDR_GAIN)
       gain <= cfg_wdata;
-    else if (apply_request && lms_enable)
+    else if (apply_request && lms_enable && gate_enable)
       gain <= gain_applied;
   end
 

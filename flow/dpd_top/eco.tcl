@@ -4,8 +4,8 @@
 #
 # The flow's own repair steps apply the platform's dont-use list themselves, and a script run
 # on its own must do so too. Run top 12's first round did not, and its repair_design drew HB1
-# delay cells as drivers of long wires. Slew and setup are repaired with the delay cells
-# barred, and hold after them with the delay cells freed.
+# delay cells as drivers of long wires. Slew, setup and hold are all repaired with the list
+# applied, so the delay cells stay barred and hold is repaired with buffers.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route.tcl]
 load_design 6_final.odb 6_final.sdc

@@ -48,7 +48,8 @@ proc slack_ps { min_max } {
   return [expr { [sta::worst_slack_cmd $min_max] * 1e12 }]
 }
 
-# The margins cover the difference between the flow's extraction and sign-off's.
+# The margins cover the difference between the flow's extraction and sign-off's. They are in
+# the library's time unit, ps, as find_timing_paths takes them.
 set setup_margin 5.0
 set hold_margin 5.0
 set swapped 0
@@ -57,7 +58,7 @@ utl::info FLW 970 [format "ECO VT: before, setup %.2f ps, hold %.2f ps" [slack_p
 
 for { set round 0 } { $round < 4 } { incr round } {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max [expr { $setup_margin * 1e-12 }]]
+    -slack_max $setup_margin]
   if { [llength $paths] == 0 } {
     break
   }
