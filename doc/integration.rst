@@ -174,8 +174,9 @@ Clocks
 ``core_clk`` enters at the middle of the south edge and feeds nine root clock
 gates (one for each tile and one for the feeder registers), the top's
 register tree and the SRAM clock pins. ``mon_clk`` enters on the west edge and
-clocks only the write side of the observation FIFO and its input registers.
-Neither is divided or generated inside.
+clocks only the write side of the observation FIFO and its input registers. It
+must run without stopping, at 250 MHz or faster, and slower than ``core_clk``.
+Neither clock is divided or generated inside.
 
 The insertion delay below is the midpoint of the early and late arrival at each
 register clock pin, as sign-off and ``scripts/flat_timing.sh`` count it, with
@@ -482,7 +483,8 @@ domain, and the functional flops have a synchronous reset, because the ASAP7
 scan flops have none. Both clocks must therefore run through each reset.
 
 * ``rst_n`` must stay low for at least 48 ``core_clk`` cycles.
-* ``mon_rst_n`` must stay low for at least 12 ``mon_clk`` cycles (48 ns).
+* ``mon_rst_n`` must stay low for at least 12 ``mon_clk`` cycles and at least
+  48 ns.
 
 These lengths cover the synchronizers, the tile reset pipeline, the flush of
 the FIFO's read side and the request and acknowledge between the two domains.
@@ -533,8 +535,12 @@ edge t-1. Everything sampled earlier is ignored and gets no response.
      - no change. ``fr_ready`` follows ``rst_n`` only, and traffic goes on.
      - only writes are blocked. A sample at ``mon_clk`` edge v is ignored if
        and only if edge v-2 sampled ``mon_rst_n`` low. No pointer moves.
-       ``STATUS`` bit 0 is 1 only while both sides are out of reset.
-   * - both
+       ``STATUS`` bit 0 follows the bounds in the Zorilla-DPD interface (Top
+       registers).
+   * - both, when the two overlap (the core reset counting from edge a to
+       edge r+1, the monitor reset while ``mon_clk`` edges sample
+       ``mon_rst_n`` low; either handling where the overlap is shorter than
+       two ``mon_clk`` cycles)
      - as for ``rst_n``
      - the two sides agree by a request and an acknowledge that both are
        held, and only then set both pointers to zero. Writes resume once both

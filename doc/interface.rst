@@ -74,7 +74,7 @@ Top ports
      -
    * - ``obs_valid``, ``obs_lane``, ``obs_index``, ``obs_sample``
      - in
-     - 1, 3, 12, 10
+     - 1, 3, 12, 10 signed
      - mon_clk
      - west
      - 2.0 ns in
@@ -137,7 +137,7 @@ Tile ports
      - the record, registered at the edge that samples ``rec_take``
    * - ``lms_valid``, ``lms_epoch``, ``lms_target``, ``lms_state``, ``lms_sample``
      - in
-     - 1, 3, 16, 24, 10
+     - 1, 3, 16, 24, 10 signed
      - an accepted observation with its record
    * - ``lms_apply``, ``lms_apply_epoch``
      - in
@@ -206,8 +206,10 @@ Top registers (unit 8)
 ----------------------
 
 A top register access sampled at edge t acts at edge t+1, and a read returns
-the value from before that edge. Counters saturate at 16,383; a write of any
-value clears one. A write to ``STATUS`` is an unknown address.
+the value from before that edge. Every top register resets to 0. Bits of the
+data field above a register's width are ignored, and the response still
+echoes the packet's data. Counters saturate at 16,383; a write of any value
+clears one. A write to ``STATUS`` is an unknown address.
 
 .. list-table::
    :header-rows: 1
@@ -221,12 +223,12 @@ value clears one. A write to ``STATUS`` is an unknown address.
      - ``MUTE``
      - 8
      - read, write
-     - one bit per lane, reset 0
+     - one bit per lane
    * - 0x01
      - ``STATUS``
      - 1
      - read only
-     - bit 0: the monitor path is out of reset on both sides
+     - bit 0: the monitor path is out of reset on both sides (see below)
    * - 0x02
      - ``DROP_FULL``
      - 14
@@ -247,6 +249,12 @@ value clears one. A write to ``STATUS`` is an unknown address.
      - 14
      - read, clear
      - observations accepted by the lookup
+
+``STATUS`` bit 0 reads 0 from 8 ``core_clk`` cycles after the third ``mon_clk``
+edge that samples ``mon_rst_n`` low until ``mon_rst_n`` is sampled high again. It
+reads 1 from 64 ``core_clk`` cycles after the later of the rise of ``fr_ready``
+and the third ``mon_clk`` edge that samples ``mon_rst_n`` high again. It is free
+in between.
 
 Tile registers
 --------------
@@ -337,7 +345,7 @@ A symbol block or a packet sampled at edge t is taken only if ``fr_ready`` was
 1 after edge t-1. Anything sampled earlier is ignored and gets no response.
 
 ``rst_n`` must stay low for at least 48 ``core_clk`` cycles and ``mon_rst_n``
-for at least 12 ``mon_clk`` cycles (48 ns). These lengths cover the
+for at least 12 ``mon_clk`` cycles and at least 48 ns. These lengths cover the
 synchronizers, the tile reset pipeline, the read side's flush of at most eight
 entries and the request and acknowledge between the domains, which takes at
 most three cycles of each clock each way.
@@ -358,11 +366,14 @@ A write to ``MUTE`` sampled at edge t sets the register at edge t+1. The tile's
 ``mute`` input follows at edge t+2, so the tile samples it at edge t+3. For a
 lane that becomes muted, the DAC word and ``dac_valid`` are zero after edge t+3,
 the datapath's clock stops after edge t+4, and the top stops the tile's clock at
-its root no earlier than after edge t+6. For a lane that becomes unmuted, the top
-opens the root gate so that the tile receives edge t+3 and every later edge, and
-the datapath resumes at edge t+5 from its cleared state. The feeder registers
-have their own gate, which is closed only while all eight lanes are muted, and
-which is open at edge t+3 after any lane's unmute at edge t+1.
+its root no earlier than after edge t+6. For a lane that becomes unmuted after
+a mute of two cycles or more, the top opens the root gate so that the tile
+receives edge t+3 and every later edge, and the datapath resumes at edge t+5
+from its cleared state. After a one-cycle mute the datapath's edges follow the
+mute rule under Tile function in the Zorilla-DPD specification. The feeder
+registers have their own gate, which is closed only after all eight lanes have
+been muted for two cycles in a row, and which is open at edge t+3 after any
+lane's unmute at edge t+1.
 
 Every LMS sum not applied when a mute begins is lost, and the gain keeps its
 value. A tile register access to a muted lane clocks only the register domain.
@@ -380,10 +391,12 @@ The top writes record i of lane L, when the tile returned ``rec_valid``, into
 that lane's SRAM at address i[7:0], with i[11:8] as a tag, at an edge w_i no
 later than u_i + 4. A lane's record i is held from w_i until w_{i+256}, provided
 it was written after the later of the last core reset and the lane's last
-unmute.
+unmute. The unmute is the edge that clears the lane's ``MUTE`` bit, and a record
+with u_i in the four cycles before that edge may be held or not.
 
-``obs_*`` samples are taken at rising edges of ``mon_clk`` and cross into
-``core_clk`` through an 8-entry FIFO with Gray pointers. A sample that is taken
+``mon_clk`` runs without stopping, at 250 MHz or faster, and slower than
+``core_clk``. ``obs_*`` samples are taken at rising edges of ``mon_clk`` and
+cross into ``core_clk`` through an 8-entry FIFO with Gray pointers. A sample that is taken
 (not ignored) and finds the FIFO full is refused. It is never looked up, and
 ``DROP_FULL`` counts it once, within the 48 ``core_clk`` cycles in which its
 lookup would have come. ``DROP_FULL`` saturates at 16,383 like every counter and
@@ -401,21 +414,26 @@ reset:
   entries one Gray step per cycle until its pointer equals the synchronized
   write pointer. The write side blocks writes while it sees the core reset
   through its synchronizer.
-* With both resets active, the two sides agree by a request and an acknowledge
-  that both are held, and only then set both pointers to zero. Writes resume
+* Both resets are active when they overlap, the core reset counting from edge
+  a to edge r+1 and the monitor reset while ``mon_clk`` edges sample
+  ``mon_rst_n`` low. Where the overlap is shorter than two ``mon_clk``
+  cycles, either handling may occur. The two sides agree by a request and an
+  acknowledge that both are held, and only then set both pointers to zero. Writes resume
   once both sides are out of reset and the acknowledge has been withdrawn.
 
 The outcome of a sample is free (ignored, or looked up) from 48 cycles before
 the edge that samples ``rst_n`` low until 64 cycles after ``fr_ready`` rises,
 because the read side's flush discards what is still in the FIFO, and from the
 edge that samples ``mon_rst_n`` low until 64 ``core_clk`` cycles after it is
-sampled high again when ``rst_n`` is low during that time. After a core reset
+sampled high again when both resets are active. After a core reset
 the record index starts again at 0, so the monitor takes its indices from
 ``dac_record_index`` again. Each sample is looked up in its lane's SRAM on a cycle
 with no record write. The lookup accepts an observation (lane L, index i,
 sample v) if and only if record i of lane L is held at the lookup and the lane
 is not muted. Every other observation is dropped and counted in
-``DROP_LOOKUP``. An accepted observation goes to the tile as ``lms_valid`` with
+``DROP_LOOKUP``. ``ACCEPTED`` or ``DROP_LOOKUP`` counts a sample within 48
+``core_clk`` cycles of its port edge. An accepted observation goes to the tile
+as ``lms_valid`` with
 ``lms_epoch`` = i[8:6], the held target and state, and ``lms_sample`` = v,
 within 12 cycles of the lookup.
 
@@ -427,9 +445,9 @@ those windows it is exactly as stated above.
 Epoch apply
 -----------
 
-An epoch is 64 records (index bits [11:6]). At edge u_i + 16 for every i that is
-a multiple of 64, the top sends ``lms_apply`` with ``lms_apply_epoch`` =
-((i / 64) - 5)[2:0] to every tile. By then every record of that epoch has been
+An epoch is 64 records (index bits [11:6]). For every i that is a multiple of
+64, every tile samples ``lms_apply`` with ``lms_apply_epoch`` =
+((i / 64) - 5)[2:0] at edge u_i + 16. By then every record of that epoch has been
 overwritten and every lookup accepted for it has reached the tile. The gain
 therefore depends only on the observations' values and indices, and not on the
 crossing's phase.

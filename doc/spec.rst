@@ -44,14 +44,20 @@ says otherwise.
 Pipeline
 ~~~~~~~~
 
+The datapath uses every register's value from before the edge, so a register
+write sampled at edge u is used from the next edge on. This holds for
+``DROOP_SHIFT`` in the state, ``LMS_MU`` in an observation and ``LMS_ENABLE`` in
+an apply as for the coefficients and the gain.
+
 At every datapath edge u with M(u) = 0:
 
 * **C2, selects.** Each rail of each symbol is decoded into a one-hot select of
   the four levels. When ``sym_valid`` is 0 all selects are zero, which gives a
-  zero product. The history register takes the selects of symbols 28 to 31 that
-  the C2 register held before the edge. ``v2`` <= ``sym_valid``.
+  zero product. The history register takes the selects of the last TAPS - 1
+  symbols (29 to 31 for four taps) that the C2 register held before the edge.
+  ``v2`` <= ``sym_valid``.
 * **C3, partial sums.** For sample i, with x[j] the symbol at stream position j
-  (positions -1 to -4 come from the history), P_I[i] = sum over k of
+  (positions -1 to -(TAPS - 1) come from the history), P_I[i] = sum over k of
   a_k times I(x[i-k]) and P_Q[i] = sum over k of b_k times Q(x[i-k]), each a
   signed 16-bit value. The products use the coefficient multiples register
   (-3c, -c, +c, +3c of the active coefficients, loaded at every datapath edge),
@@ -69,7 +75,8 @@ Droop inverse
 
 * **Block sum.** Two adder stages after C4: at edge u the first stage registers
   four sums of eight targets from the C4 register, and at edge u+1 the block sum
-  B (signed 21 bits, at most 491,520 in size) is registered. B therefore belongs
+  B (signed 21 bits, at most 32 x TAPS x 2 x 3 x 512 in size, which is 393,216
+  for four taps and 589,824 for six) is registered. B therefore belongs
   to the block that was in C4 two edges before.
 * **State.** At every datapath edge, s <= sat_24(s - (s >>> k) + B), where s is
   the signed 24-bit state, k the ``DROOP_SHIFT`` register (0 to 15) and B the
@@ -101,7 +108,8 @@ LMS
 The tile registers ``lms_valid``, ``lms_epoch``, ``lms_target``,
 ``lms_state``, ``lms_sample``, ``lms_apply`` and ``lms_apply_epoch`` at every
 datapath edge (zero at a muted edge), so an observation or an apply sampled at
-datapath edge u acts at the next datapath edge, u+1, as follows. At that edge,
+datapath edge u acts once, at the next datapath edge (u+1 while the lane
+runs), as follows. At that edge,
 with M = 0 and the registered ``lms_valid`` at 1:
 
 * e = ``lms_sample`` - (``lms_target`` >>> 2), in 15 bits

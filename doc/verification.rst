@@ -246,10 +246,6 @@ Where the specification leaves room, the model takes the reading below.
 
    * - question
      - reading in the model
-   * - Edge of ``lms_apply``
-     - The tile samples it at u_i + 16, as it samples ``rec_take`` at u_i.
-   * - ``obs_sample``
-     - Signed 10-bit, as all arithmetic is two's complement.
    * - ``DROP_FULL``
      - Stays 0 at the specified ``mon_clk``, since one sample per cycle of
        it never fills the FIFO. Under the faster clock of ``fifo_full``, as
@@ -259,13 +255,8 @@ Where the specification leaves room, the model takes the reading below.
        edge are avoided.
    * - Packets near a core reset
      - Responses due after edge a+1 are lost, and no effect survives.
-   * - ``STATUS``
-     - 0 from 8 cycles after the monitor synchronizer holds its reset until
-       release. Open from the monitor reset until 64 cycles after release.
    * - Write to ``STATUS``
      - No outcome is stated, so the model refuses it.
-   * - ``LMS_ENABLE`` or ``DROOP_SHIFT`` written at an apply or state edge
-     - The value from before the edge is used.
 
 Self-test
 ---------
