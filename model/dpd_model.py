@@ -312,13 +312,14 @@ class Tiles:
 
         # LMS INPUT REGISTER
         # The tile registers its LMS inputs, so an observation or an apply
-        # sampled at one datapath edge acts at the next.
+        # sampled at one datapath edge acts at the next. The register is in the
+        # datapath domain and holds its value through edges that the gate stops.
         for lane, *_ in lms:
             if not running[lane]:
                 raise AssertionError("observation delivered to a stopped tile")
         held_lms = [item for item in self.lms_held if running[item[0]]]
         held_apply = np.where(running, self.apply_held, -1)
-        self.lms_held = [item for item in lms if running[item[0]]]
+        self.lms_held = [item for item in self.lms_held if not datapath[item[0]]] + list(lms)
         self.apply_held = np.where(running & (apply_epoch is not None),
                                    -1 if apply_epoch is None else apply_epoch,
                                    np.where(datapath, -1, self.apply_held))
@@ -467,6 +468,7 @@ class Observation:
         self.first = core_edge_after(self.time)
         self.last = self.first + LOOKUP_BOUND
         self.due = self.last + LOOKUP_MARGIN + 1
+        self.delivered = None           # edge at which the top delivers it, where a case sets it
         self.refusable = False          # may find the crossing FIFO full
         self.outcomes = None
         self.record = None
@@ -665,11 +667,45 @@ class Top:
             observation.sample = clamp(target >> 2, 10)
         return observation.sample - (target >> 2)
 
+    def _deliver_late(self, observation):
+        """A sample whose delivery edge the case gives. Some lookup that the interface allows
+        for it, within the delivery bound before that edge, must accept it."""
+        lane = observation.lane
+        delivered = observation.delivered
+        lookups = range(max(observation.first, delivered - DELIVERY_BOUND),
+                        min(observation.last, delivered - 1) + 1)
+        records = set()
+        for lookup in lookups:
+            for delay in RECORD_WRITE_DELAYS:
+                outcome, record = self.status(lane, observation.index, lookup, delay, observation.time)
+                if outcome == ACCEPT:
+                    records.add(record)
+        if len(records) != 1:
+            raise StimulusError(f"sample at mon edge {observation.mon_edge}: no lookup within the stated "
+                                f"bounds accepts one record for delivery at edge {delivered}")
+        record = records.pop()
+        observation.outcomes = {ACCEPT}
+        observation.record = record
+        self.count_events.append(CountEvent(observation.first, delivered + COUNT_LAG, [{ACCEPTED: 1}]))
+        self.accepted_windows.append((lane, observation.first, delivered))
+        self._sample_for(observation, record)
+        era, number = record
+        log = self.logs[era]
+        return (lane, epoch_of_index(number % INDEX_MODULO), int(log.target[number][lane]),
+                int(log.state[number][lane]), observation.sample)
+
     def _resolve(self, edge):
         deliveries = []
         increments = []
         waiting = []
         for observation in self.pending:
+            if observation.delivered is not None:
+                if edge < observation.delivered:
+                    waiting.append(observation)
+                else:
+                    deliveries.append(self._deliver_late(observation))
+                    increments.append(ACCEPTED)
+                continue
             if edge < observation.due:
                 waiting.append(observation)
                 continue
@@ -780,7 +816,7 @@ class Top:
 
     # MONITOR PORT
 
-    def observe(self, mon_edge, mon_rst_n, valid, lane=0, index=0, sample=0, free=False):
+    def observe(self, mon_edge, mon_rst_n, valid, lane=0, index=0, sample=0, free=False, delivered=None):
         if mon_edge != len(self.mon_rst_history):
             raise AssertionError("monitor edges out of order")
         if core_edge_after(mon_time(mon_edge)) <= self.edge:
@@ -797,6 +833,7 @@ class Top:
         if not self.mon_rst_history[mon_edge - 2]:
             return IGNORED
         observation = Observation(mon_edge, lane, index, sample, free)
+        observation.delivered = delivered
         observation.refusable = self.crowded(mon_edge)
         self.pending.append(observation)
         self.taken.append(observation)

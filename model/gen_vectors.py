@@ -66,6 +66,7 @@ class Run:
         self.latency_probe = None
         self.gain_change = None
         self.expected_samples = {}
+        self.late_samples = {}
 
     # RESETS
 
@@ -205,6 +206,13 @@ class Run:
         """Noise-free samples of records drawn from (first, last), the (lane, range) turns in order."""
         self.traffic.append(Traffic("numbered", start, end, [lane for lane, _ in turns], turns=list(turns),
                                     plant_gain=plant_gain, noise=0))
+
+    def late_sample(self, mon_edge, lane, number, offset, delivered):
+        """A noise-free sample of record `number` at this monitor edge, `offset` above the
+        record's target over four, which the top delivers to the tile at core edge
+        `delivered`. The interface leaves that edge free within its bounds, so the case takes
+        it from the RTL's lookup pipeline and the model checks it against the bounds."""
+        self.late_samples[mon_edge] = (lane, number, offset, delivered)
 
     def pause(self, start, end):
         self.pauses.append((start, end))
@@ -407,6 +415,9 @@ class MonitorSource:
     def line(self, mon_edge):
         run = self.run
         mon_rst_n = bool(run.mon_rst_n[mon_edge])
+        if mon_edge in run.late_samples:
+            self._late(mon_edge, mon_rst_n)
+            return
         choice = None
         traffic = self._active(core_edge_after(mon_time(mon_edge)))
         if traffic is not None:
@@ -419,6 +430,16 @@ class MonitorSource:
         result = self.top.observe(mon_edge, mon_rst_n, True, lane, index, sample, free)
         self.samples[mon_edge] = result
         self.lines[mon_edge] = (mon_rst_n, 1, lane, index, 0 if sample is None else sample)
+
+    def _late(self, mon_edge, mon_rst_n):
+        lane, number, offset, delivered = self.run.late_samples[mon_edge]
+        era = self.schedule.era_at(core_edge_after(mon_time(mon_edge)))
+        target = int(self.top.logs[era].target[number][lane])
+        sample = clamp((target >> 2) + offset, 10)
+        index = number % INDEX_MODULO
+        result = self.top.observe(mon_edge, mon_rst_n, True, lane, index, sample, delivered=delivered)
+        self.samples[mon_edge] = result
+        self.lines[mon_edge] = (mon_rst_n, 1, lane, index, sample)
 
     def finish(self):
         summary = {ACCEPT: 0, DROP: 0, IGNORED: 0, REFUSED: 0, "open": 0, "late": 0}

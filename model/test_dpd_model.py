@@ -7,8 +7,8 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from dpd_model import (  # noqa: E402
     ACCEPT, COEF_A, COEF_B, COMMIT, COUNTER_MAX, DROOP_SHIFT, DROP, DROP_FULL, GAIN, GRAY_LEVEL, HISTORY,
-    LANES, MON_HALF_PS, POLARIZATIONS, SAMPLES, TAPS, Observation, StimulusError, Tiles, Top, core_edge_after,
-    core_time, crc8, make_word, mon_edge_before, set_monitor_clock,
+    LANES, LMS_ENABLE, MON_HALF_PS, POLARIZATIONS, SAMPLES, TAPS, Observation, StimulusError, Tiles, Top,
+    core_edge_after, core_time, crc8, make_word, mon_edge_before, mon_time, set_monitor_clock,
 )
 
 NO_LANES = np.zeros(LANES, bool)
@@ -198,6 +198,54 @@ def test_apply_epoch():
             applies[edge + 1] = top.apply_epoch
     # records 0 and 64 are taken at edges 56 and 312
     assert applies == {72: 3, 328: 4}
+
+
+def test_apply_once_across_stopped_edge():
+    # Lane 0 samples mute 1 at edges u-3 and u-1 only, so u-1 and u+1 are not datapath edges.
+    # The observation sampled at u-2 waits through u-1 and acts at u, and the apply sampled at
+    # u waits through u+1 and acts once, at u+2.
+    tiles = tiles_with((0,) * TAPS, gain=1000)
+    tile_edge(tiles, access={0: (1, LMS_ENABLE, 1)})
+    levels = np.zeros((LANES, 2, SAMPLES), np.int64)
+    gains = {}
+    for offset in range(-4, 4):
+        mute = NO_LANES.copy()
+        mute[0] = offset in (-3, -1)
+        lms = [(0, 2, 0, 1 << 22, 5)] if offset == -2 else []
+        tiles.edge(NO_LANES, mute, False, levels, {}, False, lms, 2 if offset == 0 else None)
+        gains[offset] = int(tiles.gain[0])
+    # acc[2] = -(2^22 >>> 8) = -16384, which moves the gain by -64
+    assert [gains[offset] for offset in range(-4, 4)] == [1000] * 6 + [936, 936]
+    assert tiles.acc[0, 2] == 0
+
+
+def late_sample(mon_edge, index, delivered, edges=1120):
+    top = Top()
+    codes = np.zeros((POLARIZATIONS, SAMPLES), np.uint8)
+    observation = None
+    next_mon = 0
+    for edge in range(edges):
+        while mon_time(next_mon) < core_time(edge):
+            if next_mon == mon_edge:
+                observation = top.observe(next_mon, True, True, 0, index, 0, delivered=delivered)
+            else:
+                top.observe(next_mon, True, False)
+            next_mon += 1
+        top.step(edge, edge >= 48, True, False, 0, codes)
+    return observation
+
+
+def test_late_sample_bounds():
+    # Record 0 is taken at edge 56 and overwritten by record 256 at 1081 to 1084. The samples
+    # at monitor edges 221 and 238 have their first core edges at 998 and 1074.
+    assert late_sample(221, 0, 1018).outcomes == {ACCEPT}
+    assert late_sample(238, 0, 1090).record == (48, 0)
+    for mon_edge, delivered in ((221, 1070), (238, 1100)):
+        try:
+            late_sample(mon_edge, 0, delivered)
+        except StimulusError:
+            continue
+        raise AssertionError(f"delivery at {delivered} taken")
 
 
 def samples_on_every_edge(top, edges):
