@@ -35,6 +35,14 @@ and the generator refuses the run, when the stimulus would make a compared
 value depend on a choice that the specification leaves open. A case can mark
 samples as open on purpose, as ``window_edge`` and the reset runs do.
 
+A case can also give the edge at which the top delivers one sample to its tile,
+which ``apply_gap`` needs. The interface leaves that edge free, so the case
+takes it from the RTL's lookup pipeline. The model takes the sample only if a
+lookup within the stated bounds (48 cycles after the port edge, 12 cycles before
+the delivery) accepts it, and delivers it at the given edge. Such a run holds the
+RTL's own lookup timing as well as the specification, and has to be moved with
+that timing.
+
 Vectors
 -------
 
@@ -46,8 +54,8 @@ Names of runs may follow to build only those. The generator is deterministic
 (seeds come from the run names) and writes ``core_in.hex``, ``mon_in.hex``,
 ``core_exp.hex`` and ``meta.hex`` for each run. Fields are packed from bit 0
 and the spare top bits of each line are zero. Word 7 of ``meta.hex`` is the half
-period of ``mon_clk`` in ps, which the bench applies. All twelve runs take about
-40 s, of which ``fifo_full`` takes 19 s and ``reset_both`` 13 s.
+period of ``mon_clk`` in ps, which the bench applies. All fourteen runs take
+about 40 s, of which ``fifo_full`` takes 19 s and ``reset_both`` 13 s.
 
 .. list-table::
    :header-rows: 1
@@ -146,14 +154,37 @@ period of ``mon_clk`` in ps, which the bench applies. All twelve runs take about
        ``DROP_FULL`` must read 16,383. A clear of the three sample counters,
        one more burst and a sum read follow.
      - R4
+   * - ``mute_feeder``
+     - 1,500
+     - Three times a packet mutes every lane and the next packet unmutes one
+       of them (lanes 5, 0 and 6), so ``MUTE`` is 0xFF after a single edge.
+       That lane's datapath takes C1 two edges after it clears, and its DAC
+       words must show the block sampled two edges after the first packet,
+       which differs from the one before it. Then every lane is muted for
+       200 cycles and lane 3 is unmuted alone. Its first block must be the
+       one sampled three edges after the packet, as the interface states
+       under Symbol path and Mute.
+     -
+   * - ``apply_gap``
+     - 1,900
+     - Lane 2 runs with k = 15 on constant symbols, so its recorded state
+       is saturated, and it gets a single monitor sample, for the last
+       record of epoch 1. The top delivers it at edge 1590, after ``MUTE``
+       has started to toggle on every cycle. The tile then samples mute 1 on
+       alternate edges up to the apply at edge 1608, so the sample and the
+       apply each wait through a stopped edge. The ``GAIN`` read after the
+       apply must show a single step of -128, because an apply acts once, at
+       the next datapath edge (LMS in the specification). The delivery edge
+       comes from the RTL.
+     -
 
 The generator checks its own meta words: the full-load window has a valid DAC
 word on every lane and cycle, the muted window has none, the latency probe
 follows an idle gap, and the gain moves by an LMS step inside checked cycles
 of ``workload``, ``reset_both``, ``reset_start``, ``fifo_full``,
-``mute_access`` and ``dc_saturation``. It also checks that every sample that a
-case names exists and has exactly the stated outcome (the first samples after a
-monitor reset in ``reset_mon`` and ``reset_start``).
+``mute_access``, ``dc_saturation`` and ``apply_gap``. It also checks that
+every sample that a case names exists and has exactly the stated outcome (the
+first samples after a monitor reset in ``reset_mon`` and ``reset_start``).
 
 What is compared
 ----------------
@@ -282,7 +313,11 @@ monitor clock: no sample is ever refused at 250 MHz, and at 1.11 GHz the ninth
 sample in a row may be refused while a sample after 56 quiet cycles may not.
 The saturation floor is checked at its edge: 76,384 samples of one lane in
 80,000 cycles give 16,383 refusals, and one sample fewer is refused as a
-stimulus. The last run gave 14 passed, 0 failed.
+stimulus. A tile that samples mute 1 at edges u-3 and u-1 only must take an
+observation sampled at u-2 through the stopped edge u-1, and must apply the
+epoch sampled at u once, at u+2. A late sample is delivered at an edge that a
+lookup within the bounds allows, and refused at an edge past the delivery bound
+or after its record's overwrite. The last run gave 16 passed, 0 failed.
 
 Resets
 ------
