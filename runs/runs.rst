@@ -3,8 +3,9 @@ Runs
 
 One line for each run that decided something. Timing is at SS with 5% OCV;
 before the clock tree it uses ideal clocks and the flow's parasitic estimate.
-Areas are standard-cell areas from the flow's reports. The RTL is frozen at
-f93bcf1; runs after it change only the flow and the ECO.
+Areas are standard-cell areas from the flow's reports. The RTL was frozen at
+f93bcf1; runs after it change only the flow and the ECO, up to runs tile 12 and
+top 27, which carry the RTL change of 7ab4c7f.
 
 .. list-table::
    :header-rows: 1

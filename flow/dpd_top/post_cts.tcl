@@ -1104,9 +1104,10 @@ global_connect
 detailed_placement
 
 # TIMING REPAIR
-# Scan shift paths run from flop to flop, and about 4,400 endpoints, most of them scan inputs,
-# start below the hold margin with OCV on the clock paths below the region roots. The stock
-# buffer allowance of 20% of the instances does not cover them, so hold repair gets 40%.
+# Scan shift paths run from flop to flop, and about 1,500 endpoints, most of them scan inputs,
+# start below the hold margin with OCV on the clock paths below the region roots. Hold repair
+# may use 40% of the instances as buffers, twice the stock allowance, although run top 26b
+# inserted the same 4,102 buffers with the stock 20%.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement

@@ -110,10 +110,19 @@ holds the figures of the recorded runs.
 
 ## RTL freeze
 
-The RTL is frozen at commit f93bcf1, whose last change gave the root clock
+The RTL was frozen at commit f93bcf1, whose last change gave the root clock
 gates their own enable registers. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, and the remaining misses of
 the top are closed by the ECO on the routed database.
+
+One change has come in since, at commit 7ab4c7f, for two failing bench
+cases, and both levels were laid out again from that RTL as runs tile 12 and
+top 27.
+
+| case | fault | change |
+|---|---|---|
+| `mute_feeder` | after a one-cycle mute of every lane, a lane unmuted by the next packet took a stale block, because the feeder gate closed on the first cycle in which `MUTE` read all ones | the feeder gate closes only after every lane has been muted for two cycles (`rtl/dpd_clock_ctrl.sv`) |
+| `apply_gap` | an apply acted on the gain twice when the tile's next edge was not a datapath edge, because the register domain read the held apply request at every edge | the gain takes an apply only at an edge that the datapath gate lets through (`rtl/dpd_tile_regs.sv`) |
 
 ## Documents
 
