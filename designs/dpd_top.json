@@ -42,8 +42,6 @@
       "+test=reset_both",
       "+test=reset_start +verilator+rand+reset+2 +verilator+seed+5",
       "+test=window_edge",
-      "+test=mute_feeder",
-      "+test=apply_gap",
       "+test=fifo_full"
     ]
   },

@@ -41,7 +41,10 @@ takes it from the RTL's lookup pipeline. The model takes the sample only if a
 lookup within the stated bounds (48 cycles after the port edge, 12 cycles before
 the delivery) accepts it, and delivers it at the given edge. Such a run holds the
 RTL's own lookup timing as well as the specification, and has to be moved with
-that timing.
+that timing. The edge stays valid after a reset of both that starts where the
+two clocks are in their power-up phase again, which is every 500 core cycles
+(111 ``mon_clk`` cycles), so ``gaps`` can repeat the whole of ``apply_gap``
+after such a reset.
 
 Vectors
 -------
@@ -56,6 +59,42 @@ Names of runs may follow to build only those. The generator is deterministic
 and the spare top bits of each line are zero. Word 7 of ``meta.hex`` is the half
 period of ``mon_clk`` in ps, which the bench applies. All fourteen runs take
 about 40 s, of which ``fifo_full`` takes 19 s and ``reset_both`` 13 s.
+
+The command allows a bench twelve runs, so each level runs twelve of the
+fourteen:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - level
+     - runs
+   * - tile
+     - ``workload``, ``gaps``, ``config``, ``dc_saturation``,
+       ``mute_access``, ``mute_phase``, ``reset_core``, ``reset_mon``,
+       ``reset_both``, ``window_edge``, ``mute_feeder``, ``apply_gap``
+   * - top
+     - ``workload``, ``gaps``, ``config``, ``dc_saturation``,
+       ``mute_access``, ``mute_phase``, ``reset_core``, ``reset_mon``,
+       ``reset_both``, ``reset_start``, ``window_edge``, ``fifo_full``
+
+The top drops ``mute_feeder`` and ``apply_gap`` as runs of their own, but not
+their scenarios. Each case file keeps its scenario in a function
+(``mute_all_lanes`` and ``late_apply``), and ``gaps`` calls both after its
+own 900 cycles. The top's bench on RTL and its gate-level runs therefore still
+cover both faults that these cases were written for. This matters most for the
+feeder gate, which is part of the top's RTL, so only the top's own gate-level
+runs simulate its netlist. With the RTL of either fault restored on its own
+(the feeder gate in ``dpd_clock_ctrl.sv``, the apply in ``dpd_tile_regs.sv``),
+the top's ``gaps`` fails, from edge 1008 and from edge 3617 respectively, and
+its other eleven runs pass.
+
+We chose ``gaps`` as the host because it has no random register traffic. A
+longer run then leaves the vectors of its first 900 cycles exactly as they
+were, and the vectors of every other run are unchanged. ``apply_gap`` after the
+reset at edge 2000 matches the standalone run in every DAC word of lane 2 that
+both compare, and in every response except the gains of the other lanes.
+Merging two of the older runs would have changed their stimulus.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +115,10 @@ about 40 s, of which ``fifo_full`` takes 19 s and ``reset_both`` 13 s.
        the apply at edge 2120.
      - R2, S3, S4
    * - ``gaps``
-     - 900
+     - 3,900
      - Gaps of 1 to 8 cycles and of 20 cycles, with random data on the
-       idle cycles.
+       idle cycles. Then the mutes of ``mute_feeder`` from edge 1000, and
+       the whole of ``apply_gap`` after a reset of both at edge 2000.
      - R1
    * - ``window_edge``
      - 2,600
@@ -182,9 +222,9 @@ The generator checks its own meta words: the full-load window has a valid DAC
 word on every lane and cycle, the muted window has none, the latency probe
 follows an idle gap, and the gain moves by an LMS step inside checked cycles
 of ``workload``, ``reset_both``, ``reset_start``, ``fifo_full``,
-``mute_access``, ``dc_saturation`` and ``apply_gap``. It also checks that
-every sample that a case names exists and has exactly the stated outcome (the
-first samples after a monitor reset in ``reset_mon`` and ``reset_start``).
+``mute_access``, ``dc_saturation``, ``apply_gap`` and ``gaps``. It also checks
+that every sample that a case names exists and has exactly the stated outcome
+(the first samples after a monitor reset in ``reset_mon`` and ``reset_start``).
 
 What is compared
 ----------------
@@ -405,8 +445,10 @@ run that fails with it, or stays with the reason that no run can show it.
 With the runs above the tile catches 30 of 30 and 20 of 20. The top catches 27
 of 30 and 19 of 20 (``--only mutants`` on f28c3f1 with ``fifo_full`` and the
 reset runs added), and its survivors are mutants 8, 13 and 27 of the first
-draw and 105 of the second. Each targeted change was also applied by hand to a
-copy of the RTL, and the run named below failed with it.
+draw and 105 of the second. The counts and survivors stayed the same when
+``gaps`` took over the scenarios of ``mute_feeder`` and ``apply_gap`` at the
+top. Each targeted change was also applied by hand to a copy of the RTL, and the
+run named below failed with it.
 
 .. list-table::
    :header-rows: 1

@@ -14,12 +14,13 @@ from dpd_model import (  # noqa: E402
     DROP, DROP_FULL, DROP_LOOKUP, FREE_AFTER_READY, GAIN, IGNORED, INDEX_MODULO, LANES, LMS_ENABLE,
     LMS_MU, LOOKUP_BOUND, MON_HALF_PS, MUTE, POLARIZATIONS, READY_DELAY, RECORD_DEPTH, RECORD_SPACING,
     RECORD_START, REFUSED, SAMPLES, STATE, TAPS, TILE_ACCESS_DELAY, UNIT_ALL, UNIT_TOP, StimulusError,
-    Top, clamp, core_edge_after, core_time, decode_word, make_word, mon_period, mon_time,
-    set_monitor_clock,
+    Top, clamp, core_edge_after, core_time, decode_word, make_word, mon_edge_before, mon_period,
+    mon_time, set_monitor_clock,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+sys.path.append(str(CASES))          # a case may call the scenario of another
 NONE = 0xFFFFFFFF
 RSP_MODES = {"none": 0, "exact": 1, "saturated": 1, "sum": 2, "sum_end": 3}
 CODE_PLUS3 = 0b1010             # I and Q rails both at +3
@@ -82,9 +83,11 @@ class Run:
         self.mon_rst_n[mon_edge:mon_edge + length] = False
         return mon_edge + length
 
-    def power_up(self):
-        release = self.core_reset(0)
-        self.mon_reset(0)
+    def power_up(self, edge=0):
+        """Both resets, the monitor reset from the first monitor edge after the core reset's
+        first edge. Returns the ready cycle."""
+        release = self.core_reset(edge)
+        self.mon_reset(mon_edge_before(core_time(edge)) + 1)
         return release + READY_DELAY + 1
 
     def opening(self, cycles, monitor_end=None, **config):

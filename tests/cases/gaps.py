@@ -1,10 +1,17 @@
+import apply_gap
 from dpd_model import GAIN, STATE, UNIT_ALL
+from mute_feeder import mute_all_lanes
 
-CYCLES = 900
+# This run also carries the scenarios of mute_feeder and apply_gap after its own 900 cycles,
+# because the top's bench has room for twelve runs. It has no random register traffic, so its
+# own cycles keep their vectors.
+FEEDER = 1000
+RESTART = 2000
+CYCLES = RESTART + apply_gap.CYCLES
 
 
 def build(run):
-    run.opening(CYCLES, gain=3000, droop_shift=6)
+    run.opening(RESTART, gain=3000, droop_shift=6)
 
     # Gaps of one to eight cycles, then a gap long enough to empty the pipeline and the block sum.
     edge = 300
@@ -16,7 +23,11 @@ def build(run):
     run.gap(454, 2)
     run.gap(500, 20)
     run.gap(530, 1)
-    run.gap(CYCLES - 150, 150)
+    run.gap(750, 150)
 
     run.sequence(600, [("r", lane, STATE) for lane in range(8)])
     run.sequence(700, [("w", UNIT_ALL, GAIN, -2500)] + [("r", lane, GAIN) for lane in range(8)])
+
+    # SCENARIOS OF OTHER RUNS
+    mute_all_lanes(run, FEEDER)
+    apply_gap.late_apply(run, RESTART)
