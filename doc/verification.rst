@@ -259,6 +259,13 @@ over that whole range. In practice this excludes samples taken within about
 change of the lane's ``MUTE`` bit. With a 256-record depth of 909 ns, a
 latency of up to about 860 ns is exact.
 
+One looseness is known. A change of the lane's ``MUTE`` bit 4 to 14 cycles
+after a sample's last lookup edge is treated as exact, although after a short
+mute the interface would leave that sample's outcome open. In ``workload``,
+``mute_phase``, ``mute_access``, ``mute_feeder``, ``apply_gap`` and ``config``,
+which were checked for it, only long mutes fall in that range, where both
+outcomes are the same. The other runs were not checked.
+
 A sample taken from the edge that samples ``rst_n`` low until 68 cycles after
 release is open in any case (ignored, dropped or accepted). The reset runs send
 samples there whose index lies 2048 records ahead, so they can only be ignored
