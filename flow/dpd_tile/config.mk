@@ -49,6 +49,12 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_report.tcl
 export SCAN_CHAINS = clk 0 6
 
+# REPAIR
+# Buffering before routing aims 20% below the slew limit. Without a margin, run tile 12 left
+# 25 SE pins of one 77-load scan-enable net at up to 352 ps on the routed extraction, against
+# the library's 320 ps, which the Vt swap after routing cannot reach.
+export SLEW_MARGIN = 20
+
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
