@@ -461,3 +461,25 @@ top 27, which carry the RTL change of 7ab4c7f.
      - not routed
      - not recorded
      - top_clock_tree.rst, clock_trial/top26_hold20.txt
+   * - tile 12
+     - 0315159 (RTL of 7ab4c7f)
+     - dpd_tile
+     - the tile from synthesis with the gain's apply gated to datapath edges, flow of run tile 11: routed, 0 violations; Vt swap 35 cells (-9.03 to +8.56 ps); tile lane of ``make signoff``: SIGNOFF FAIL on ``electrical`` alone, 25 SE pins of one 77-load scan-enable net at up to 352.2 ps at SS against 320 ps; four-state, random start and floorplan checks passed
+     - -9.0 (6_final), +8.6 (7_eco, sign-off)
+     - not recorded
+     - +1.0 (sign-off)
+     - 0
+     - 0 (router); signoff's drc and routing pass
+     - 6,630.9 (sign-off)
+     - tile_signoff_3.rst
+   * - top 27
+     - 0315159
+     - dpd_top
+     - the top from synthesis on run tile 12's views, with the clock tree inputs measured on run tile 12 (269.1 and 266.1 ps), which the stage accepted; stopped in its clock tree stage when run tile 12 failed sign-off
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+     - tile_signoff_3.rst
