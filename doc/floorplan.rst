@@ -307,10 +307,10 @@ by each group's measured routing offset and again on the routed extraction:
      - the mean of their region's registers
    * - Each tile's ``clk`` pin
      - the top's register mean less the tile's register mean at the slow
-       corner without derates on the tile's own extraction (269.1 ps for run tile 12,
+       corner without derates on the tile's own extraction (269.4 ps for run tile 13,
        ``TOP_CLOCK_TILE_MEAN``), which is committed with the midpoint of the
        minimum and maximum clock tree paths of the tile's slow view that it
-       was measured beside (266.1 ps, ``TOP_CLOCK_TILE_MIDPOINT``)
+       was measured beside (265.8 ps, ``TOP_CLOCK_TILE_MIDPOINT``)
    * - Skew over the top's registers and SRAM clock pins
      - about 50 ps
    * - Each tile's register mean

@@ -48,8 +48,8 @@ top-place: top-floorplan
 # (flow/dpd_top/clock_trial/run.sh tile-mean), and each clock group's routed arrival less its
 # placement estimate on an earlier run of the same tree (flow/dpd_top/clock_offsets.txt, written
 # by run.sh offsets). The stage checks both before it changes anything (clock_inputs.tcl).
-TOP_CLOCK_TILE_MEAN     ?= 269.1
-TOP_CLOCK_TILE_MIDPOINT ?= 266.1
+TOP_CLOCK_TILE_MEAN     ?= 269.4
+TOP_CLOCK_TILE_MIDPOINT ?= 265.8
 TOP_CLOCK_OFFSETS       ?= flow/dpd_top/clock_offsets.txt
 TOP_CLOCK_INPUTS = TOP_CLOCK_TILE_MEAN=$(TOP_CLOCK_TILE_MEAN) TOP_CLOCK_TILE_MIDPOINT=$(TOP_CLOCK_TILE_MIDPOINT) \
 	TOP_CLOCK_OFFSETS=$(TOP_CLOCK_OFFSETS)
