@@ -483,3 +483,14 @@ top 27, which carry the RTL change of 7ab4c7f.
      - not reached
      - not recorded
      - tile_signoff_3.rst
+   * - tile 13
+     - e0650a8 (lane run at 19941ec)
+     - dpd_tile
+     - as tile 12 with repair before routing 20% below the slew limit: routed, 0 violations; worst SE pin 243.9 ps at SS on the flow's extraction (run tile 12: 352.2 ps); Vt swap 41 cells (-2.58 to +7.20 ps); tile lane of ``make signoff``: SIGNOFF PASS (27 passed, ``lock`` compared; worst slew 259.7 ps at SS); four-state, random start, floorplan checks, scan shift and Vt mix (0.62% SLVT) passed with their self-tests
+     - -2.6 (6_final), +7.2 (7_eco), +10.5 (sign-off)
+     - not recorded
+     - +2.1 (sign-off)
+     - 0
+     - 0 (router); signoff's drc, lvs and routing pass
+     - 6,632.1 (sign-off)
+     - tile_signoff_3.rst, signoff_tile13.txt

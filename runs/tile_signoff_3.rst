@@ -26,6 +26,41 @@ tile with it. Run top 27, which had started on run tile 12's views, was
 stopped in its clock tree stage, since the tile's views change with the
 rebuild.
 
+Run tile 13's repair at placement found nothing to do even with the margin,
+and the repair after global route buffered three nets. On the flow's own
+extraction the worst SE pin then had 243.9 ps at SS. The tile lane of ``make
+signoff`` gave (runs/signoff_tile13.txt)::
+
+    PASS  electrical   13 of 13 items passed
+    SIGNOFF PASS dpd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with the worst slew at SS 259.7 ps, on a pin outside the scan-enable tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run tile 12
+     - run tile 13
+   * - setup slack before the Vt swap and at sign-off
+     - -9.0 and +8.6 ps
+     - -2.6 and +10.5 ps
+   * - hold slack at sign-off
+     - +1.0 ps
+     - +2.1 ps
+   * - cells swapped to SLVT by the ECO
+     - 35
+     - 41
+   * - cell area
+     - 6,630.9 um2
+     - 6,632.1 um2
+   * - power at TT
+     - 6.95 mW
+     - 6.95 mW
+   * - register mean and slow view midpoint
+     - 269.1 and 266.1 ps
+     - 269.4 and 265.8 ps
+
 .. list-table::
    :header-rows: 1
 

@@ -23,8 +23,20 @@ below its minimum at SS and TT, because `write_timing_model` left the tiles'
 own trees out; views written at 10d3ccb or later count them (542.3 ps at SS,
 runs/views_tree_path.rst).
 
-**Both levels give SIGNOFF PASS with the top's clock tree built to its
-specification.** The top's clock tree stage builds one balanced tree over the
+**Main's RTL changed at commit 7ab4c7f, and its top is not signed off yet.**
+Two faults found after the RTL freeze were mended there (see RTL freeze). The
+tile was laid out again from the new RTL as run tile 13 and gives SIGNOFF
+PASS (27 passed, `lock` compared), with four-state, random start, the
+floorplan checks, scan shift and Vt mix passing (runs/signoff_tile13.txt,
+runs/tile_signoff_3.rst). Its first layout, run tile 12, failed sign-off on
+the slew of one scan-enable net, and the tile's flow now buffers before
+routing with a 20% slew margin. The top is being laid out again on run tile
+13's views as run top 28 (TOP_STATUS). Until run top 28 has its verdict, the
+top's figures below are those of run top 26, built on the RTL before the
+change (d9d3d68), and describe that design rather than main's.
+
+**On the RTL before 7ab4c7f, both levels gave SIGNOFF PASS with the top's
+clock tree built to its specification.** The top's clock tree stage builds one balanced tree over the
 top's registers, the SRAM clock pins and the eight tile trunks, to the clock
 specification in the floorplan notes (runs/top_clock_tree.rst, attempt 5).
 The flow that main holds was rebuilt from an empty build folder as runs
@@ -79,21 +91,21 @@ empty.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +7.2 ps; top: +47.8 ps, met at every corner and mode; flat across both levels: +9.4 ps at SS | tile 7 (8d58914) and tile 11 (c27f5cd); top 26 (79c273d), flat from top 26 |
-| hold | 8 ps uncertainty, SS and FF | tile: +0.4 ps; top: +3.4 ps, met at every corner and mode; flat: +3.0 ps at FF | tile 7 (8d58914) and tile 11 (c27f5cd); top 26 (79c273d) |
-| slew, capacitance | the library's limits (320 ps) at every corner and mode | no pin over at either level; top's worst 302.3 ps at SS | tile 7 (8d58914) and tile 11 (c27f5cd); top 26 (79c273d) |
+| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +10.5 ps; top: +47.8 ps, met at every corner and mode; flat across both levels: +9.4 ps at SS | tile 13 (e0650a8); top 26 (79c273d, earlier RTL), flat from top 26 with tile 11 |
+| hold | 8 ps uncertainty, SS and FF | tile: +2.1 ps; top: +3.4 ps, met at every corner and mode; flat: +3.0 ps at FF | tile 13 (e0650a8); top 26 (79c273d, earlier RTL) |
+| slew, capacitance | the library's limits (320 ps) at every corner and mode | no pin over at either level; tile's worst 259.7 ps, top's worst 302.3 ps at SS | tile 13 (e0650a8); top 26 (79c273d, earlier RTL) |
 | clocks | clock pin slew at most 60 ps at TT; port registers within 5% of the period of the mean arrival | top: worst clock pin 49.6 ps at TT; port registers within 20.4 ps of the mean at SS and 28.7 ps at FF (44.4 ps allowed) | top 26 (79c273d) |
 | throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL, f93bcf1; sign-off bench of top 26 |
 | symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL, f93bcf1; sign-off bench of top 26 |
 | idle power | at most 15% of full load, standard cells | 4.44% (12.240 mW muted over 275.362 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`) | top 26 with tile 11 (79c273d) |
-| SLVT share | at most 32% of cells | tile 0.69% (378 of 55,152), top 0.51% (127 of 25,027), `scripts/vt_mix.tcl` on the final databases | tile 11 (e049966); top 26 (79c273d) |
-| tile outline | square, 58% starting utilization | 105.57 x 105.30 um core, 58.2% | tile 2 |
+| SLVT share | at most 32% of cells | tile 0.62% (335 of 53,900), top 0.51% (127 of 25,027), `scripts/vt_mix.tcl` on the final databases | tile 13 (e0650a8); top 26 (79c273d, earlier RTL) |
+| tile outline | square, 58% starting utilization | 105.08 x 105.03 um core, 58.1% | tile 13 (e0650a8) |
 | top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 52.1% | top 10 |
 | channels between tiles | at most 12 um | 11.59 um between columns, 11.96 um between rows | top 10 |
-| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 7 (8d58914) and tile 11 (c27f5cd); top 26 (79c273d) |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.083% VDD, 0.082% VSS at its own power; top: 1.86% VDD, 1.91% VSS with every tile at 31.23 mW, the full load of the busiest tile (signoff's `ir`) | tile 7 (8d58914) and tile 11 (c27f5cd); top 26 (79c273d) |
-| routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs`, `parasitics` and `drc` pass at both | tile 7 (8d58914) and tile 11 (c27f5cd); top 26 (79c273d) |
-| cells | about 25,000 per tile, 12,000 of the top's own | tile 53,154 after synthesis (four taps), 55,152 placed; top 13,336 after synthesis (the eight tiles and SRAMs among them), 25,187 placed | tile 7 (8d58914) and tile 11 (c27f5cd); top 26 (79c273d) |
+| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 13 (e0650a8); top 26 (79c273d, earlier RTL) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.083% VDD, 0.082% VSS at its own power; top: 1.86% VDD, 1.91% VSS with every tile at 31.23 mW, the full load of the busiest tile (signoff's `ir`) | tile 13 (e0650a8); top 26 (79c273d, earlier RTL) |
+| routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs`, `parasitics` and `drc` pass at both | tile 13 (e0650a8); top 26 (79c273d, earlier RTL) |
+| cells | about 25,000 per tile, 12,000 of the top's own | tile 52,347 after synthesis (four taps), 53,900 placed; top 13,336 after synthesis (the eight tiles and SRAMs among them), 25,187 placed | tile 13 (e0650a8); top 26 (79c273d, earlier RTL) |
 
 The sign-off figures of runs tile 11 and top 26 in the table, and those of
 flat timing, idle power, scan shift and Vt mix, came out the same from `make
