@@ -128,8 +128,8 @@ reason from a report, a review or a failing test, and the remaining misses of
 the top are closed by the ECO on the routed database.
 
 One change has come in since, at commit 7ab4c7f, for two failing bench
-cases, and both levels were laid out again from that RTL as runs tile 12 and
-top 27.
+cases, and both levels are laid out again from that RTL (runs tile 13 and
+top 28).
 
 | case | fault | change |
 |---|---|---|
