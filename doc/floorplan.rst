@@ -15,7 +15,7 @@ Size
 The synthesis of the full tile with four taps, before scan, gave these
 figures. The scan swap then replaces every flop with an SDFH flop of the
 same drive before the floorplan is sized, so the 58% of the specification
-counts the scan flops.
+counts the scan flops. The figures are those of run tile 13.
 
 .. list-table::
    :header-rows: 1
@@ -23,17 +23,17 @@ counts the scan flops.
    * - item
      - value
    * - cells after synthesis
-     - 53,154
+     - 52,347
    * - flops
      - 4,238 (20% of the cell area)
    * - cell area after synthesis
-     - 6,164 um2
+     - 6,104 um2
    * - cell area with SDFH flops
-     - 6,473 um2
+     - 6,414 um2
    * - core at 58%
-     - 11,117 um2, 105.57 x 105.30 um
-   * - die (1 um margin)
-     - 107.65 x 107.65 um
+     - 11,037 um2, 105.08 x 105.03 um
+   * - die (about 1 um margin)
+     - 107.15 x 107.15 um
 
 The plan's estimate was 25,000 cells and about 85 um a side. The FIR's
 selection of coefficient multiples for 32 samples and two rails is most of the
@@ -43,7 +43,7 @@ grows with the tile.
 
 The core is square and is set by ``CORE_UTILIZATION`` 58 and
 ``CORE_ASPECT_RATIO`` 1. The core edge snaps to whole sites (0.054 um) and
-rows (0.27 um), which leaves the two sides 0.27 um apart.
+rows (0.27 um), which leaves the two sides up to one row apart.
 
 Pins
 ~~~~
