@@ -9,8 +9,11 @@ the eight ``fakeram_256x64`` record SRAMs, and the chip places it as one
 macro.
 
 The figures below come from run top 26 (final database ``9_eco_vt``, built at
-commit 79c273d, whose design, constraint and flow files main holds) with the
-tile of run tile 11, unless its line names another source. Run top 26 was
+commit 79c273d) with the tile of run tile 11, unless its line names another
+source. They describe the design before the RTL change of commit 7ab4c7f,
+which mends the feeder gate and the tile's gain apply. Main's tile has been
+laid out again from it (run tile 13, SIGNOFF PASS), but main's top has no
+sign-off yet, so these figures stand until it has. Run top 26 was
 built from an empty build folder with the top's clock tree built to the clock
 specification in the floorplan notes, and taken through the repair rounds and
 the threshold-voltage stage. Both levels give SIGNOFF PASS: the tile in run
