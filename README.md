@@ -193,7 +193,9 @@ beside the top's detailed route on 12 threads. CI's own run on a clean
 checkout of commit 0688a1f took 1,190 s, just under the 20-minute aim; its
 load at that time is not known. `.ci/run` on a clean clone of commit 3069168
 with an empty HOME took about 741 s (19 passed, 0 failed), beside two flat
-timing sessions of the top.
+timing sessions of the top, and on commit 9727957 it took 1,256 s (19 passed,
+0 failed) at the lowest CPU priority beside the top's detailed route on 12
+threads.
 
 ## Tools
 
