@@ -107,9 +107,10 @@ empty.
 | routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs`, `parasitics` and `drc` pass at both | tile 13 (e0650a8); top 26 (79c273d, earlier RTL) |
 | cells | about 25,000 per tile, 12,000 of the top's own | tile 52,347 after synthesis (four taps), 53,900 placed; top 13,336 after synthesis (the eight tiles and SRAMs among them), 25,187 placed | tile 13 (e0650a8); top 26 (79c273d, earlier RTL) |
 
-The sign-off figures of runs tile 11 and top 26 in the table, and those of
-flat timing, idle power, scan shift and Vt mix, came out the same from `make
-signoff` at commit 3069168 on those runs' databases (runs/full_run_7.txt).
+The top's sign-off figures of run top 26 in the table, and those of flat
+timing, idle power, scan shift and Vt mix, came out the same from `make
+signoff` at commit 3069168 on the databases of runs tile 11 and top 26
+(runs/full_run_7.txt).
 The tile is twice the planned size. Four taps, the smallest count that the
 specification accepts, came nearest to it (run tile 1 has the five-tap figure).
 The flat timing across both levels (`scripts/flat_timing.sh`) passes on run
@@ -118,7 +119,7 @@ against 485.9 ps at the top's registers, with 42.7 ps of skew over all
 `core_clk` registers (runs/top26_flat_timing.txt). In the earlier flow's run
 top 19 the tile means lay 18.3 to 55.5 ps after the top's. The
 run table and the record of each run are in `runs/`, and `runs/signoff.csv`
-holds the figures of the recorded runs.
+holds the recorded figures of runs tile 13 and top 26.
 
 ## RTL freeze
 
