@@ -494,3 +494,14 @@ top 27, which carry the RTL change of 7ab4c7f.
      - 0 (router); signoff's drc, lvs and routing pass
      - 6,632.1 (sign-off)
      - tile_signoff_3.rst, signoff_tile13.txt
+   * - top 28
+     - 19941ec
+     - dpd_top
+     - the top from synthesis on run tile 13's views: clock tree stage balanced at 525.9 to 531.9 ps (run top 26: 495.8 to 501.1 ps), 4,436 hold buffers for 1,440 endpoints; global route without overflow; detailed route stuck at 94 to 120 violations from iteration 4 on, 110 of 113 of them M5 strap ends against the upper tiles' south-edge pins; stopped in iteration 23
+     - +5.1 (estimate after the clock tree)
+     - not recorded
+     - +8.6 (estimate after the clock tree)
+     - 0
+     - 113 (router, iteration 20)
+     - not recorded
+     - top28_route.rst, clock_trial/top28_cts.txt

@@ -1,0 +1,53 @@
+Top 28: detailed route stuck at the upper tiles' south edge
+==========================================================
+
+Run top 28 laid out the top from commit 19941ec on the views of run tile 13,
+the tile from the RTL change of 7ab4c7f. Synthesis, floorplan, placement, the
+clock tree stage and global route went through. Global route left no
+overflow. The clock tree stage accepted the new tile inputs (269.4 ps mean
+beside a 265.8 ps view midpoint) and balanced the groups at 525.9 to
+531.9 ps (runs/clock_trial/top28_cts.txt).
+
+Detailed route did not converge. The tool's own lines::
+
+    [INFO DRT-0199]   Number of violations = 5335.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 256.     (iteration 2)
+    [INFO DRT-0199]   Number of violations = 94.      (iterations 4 to 16)
+    [INFO DRT-0199]   Number of violations = 113.     (iterations 19 to 22)
+
+The run was stopped in iteration 23. Of the 113 markers of iteration 20, 110
+are on M5 and involve ``VSS`` or ``VDD``, and every one lies between y =
+197.17 and 197.30 um, just below the south edge of the upper tiles (lanes 0,
+2, 4 and 6 at y = 197.37 um)::
+
+    violation type: Metal Spacing
+        srcs: net:rec_state\[71\] net:VSS
+        bbox = (231.4560, 197.2170) - (231.4800, 197.2690) on Layer M5
+
+By type they are 43 metal spacing, 29 end-of-line spacing, 29 end-of-line
+keep-out and 12 shorts.
+
+Cause
+-----
+
+The top's M5 straps (pitch 5.4 um) run through the channel between the tile
+rows and stop at the tiles' edges, because the tile's macro grid has no halo
+(``flow/dpd_top/pdn.tcl``). The upper tiles' signal pins stand on their south
+edge on the M5 track grid. Where a strap end meets a pin's access, the router
+has no room to reach the pin. Run tile 13 is smaller than run tile 11
+(107.154 um against 107.65 um a side), so the tile pitch and the tile's pin
+positions moved against the fixed strap pitch. In run top 26 no pin happened
+to meet a strap end. The layout therefore rests on where the pins fall
+against the straps, and a tile of another size can break it.
+
+Next step, not yet run
+----------------------
+
+Keep the core grid's straps back from the tiles' south and north edges, for
+example with a halo of about 1 um on those two edges of the tile's macro grid,
+so that no strap ends at a tile pin. The channel's rows keep their rails and
+the rest of their straps. The change restarts the top from its floorplan.
+
+The clock tree also came out about 29 ps later than in run top 26: the latest
+trunk, tile 0's, reached 527.7 ps against 499.0 ps, and the balance follows
+the latest group. We have not looked at why.
