@@ -30,10 +30,15 @@ PASS (27 passed, `lock` compared), with four-state, random start, the
 floorplan checks, scan shift and Vt mix passing (runs/signoff_tile13.txt,
 runs/tile_signoff_3.rst). Its first layout, run tile 12, failed sign-off on
 the slew of one scan-enable net, and the tile's flow now buffers before
-routing with a 20% slew margin. The top is being laid out again on run tile
-13's views as run top 28 (TOP_STATUS). Until run top 28 has its verdict, the
-top's figures below are those of run top 26, built on the RTL before the
-change (d9d3d68), and describe that design rather than main's.
+routing with a 20% slew margin. The top was laid out again on run tile
+13's views as run top 28, which went through its clock tree and a global
+route without overflow, but whose detailed route stopped at 94 to 120
+violations. Nearly all of them are ends of the top's M5 straps against the
+upper tiles' south-edge pins, which moved with the smaller tile
+(runs/top28_route.rst). The fix, keeping the straps back from the tiles'
+edges, has not been run. Main's top therefore has no routed database and no
+sign-off. The top's figures below are those of run top 26, built on the RTL
+before the change (d9d3d68), and describe that design rather than main's.
 
 **On the RTL before 7ab4c7f, both levels gave SIGNOFF PASS with the top's
 clock tree built to its specification.** The top's clock tree stage builds one balanced tree over the
