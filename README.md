@@ -134,8 +134,8 @@ reason from a report, a review or a failing test, and the remaining misses of
 the top are closed by the ECO on the routed database.
 
 One change has come in since, at commit 7ab4c7f, for two failing bench
-cases, and both levels are laid out again from that RTL (runs tile 13 and
-top 28).
+cases. The tile was laid out again from that RTL and is signed off (run tile
+13). The top's layout from it (run top 28) stopped in detailed route.
 
 | case | fault | change |
 |---|---|---|
