@@ -43,10 +43,12 @@ against the straps, and a tile of another size can break it.
 Next step, not yet run
 ----------------------
 
-Keep the core grid's straps back from the tiles' south and north edges, for
-example with a halo of about 1 um on those two edges of the tile's macro grid,
-so that no strap ends at a tile pin. The channel's rows keep their rails and
-the rest of their straps. The change restarts the top from its floorplan.
+Keep the core grid's M5 straps back from the tiles' south and north edges,
+so that no strap ends at a tile pin. A halo on those two edges of the tile's
+macro grid would do it for the straps, but it may also cut the M1 and M2
+rails of the channel rows next to the tiles, which must then stay free of
+cells or be powered another way. This has to be checked on the floorplan
+before the top runs again. The change restarts the top from its floorplan.
 
 The clock tree also came out about 29 ps later than in run top 26: the latest
 trunk, tile 0's, reached 527.7 ps against 499.0 ps, and the balance follows
