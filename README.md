@@ -201,7 +201,8 @@ load at that time is not known. `.ci/run` on a clean clone of commit 3069168
 with an empty HOME took about 741 s (19 passed, 0 failed), beside two flat
 timing sessions of the top, and on commit 9727957 it took 1,256 s (19 passed,
 0 failed) at the lowest CPU priority beside the top's detailed route on 12
-threads.
+threads. On commit 4e847eb, on an otherwise idle machine, it took 958 s (19
+passed, 0 failed).
 
 ## Tools
 
