@@ -40,15 +40,40 @@ positions moved against the fixed strap pitch. In run top 26 no pin happened
 to meet a strap end. The layout therefore rests on where the pins fall
 against the straps, and a tile of another size can break it.
 
-Next step, not yet run
-----------------------
+Next step, not yet routed
+-------------------------
 
-Keep the core grid's M5 straps back from the tiles' south and north edges,
-so that no strap ends at a tile pin. A halo on those two edges of the tile's
-macro grid would do it for the straps, but it may also cut the M1 and M2
-rails of the channel rows next to the tiles, which must then stay free of
-cells or be powered another way. This has to be checked on the floorplan
-before the top runs again. The change restarts the top from its floorplan.
+Main's ``flow/dpd_top/pdn.tcl`` now gives the tile's macro grid a halo of
+1 um on its south and north edges. Only its floorplan has been run, in a
+trial build folder. Under tile 2, the highest strap ends moved back from the
+south edge (197.37 um) as follows, and the M2 rails of the rows below the
+edge are the same in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - highest VDD strap end
+     - highest VSS strap end
+     - M2 rails in the 15 um below the edge
+   * - run top 28, no halo
+     - 196.31 um
+     - 197.22 um
+     - 19 VDD, 18 VSS, the highest at 196.28 um
+   * - 1 um halo
+     - 195.77 um
+     - 196.04 um
+     - the same
+
+The VDD rail at 196.28 um now has no via to the straps beneath the tile, and
+is fed from the straps in the channels between the columns. Whether detailed
+route then converges, and what the grid and IR checks give, is not known
+until the top runs again from its floorplan.
+
+
+The aim is to keep the core grid's M5 straps back from the tiles' south and
+north edges, so that no strap ends at a tile pin. The change restarts the top
+from its floorplan.
 
 The clock tree also came out about 29 ps later than in run top 26: the latest
 trunk, tile 0's, reached 527.7 ps against 499.0 ps, and the balance follows
