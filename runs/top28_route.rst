@@ -43,7 +43,8 @@ against the straps, and a tile of another size can break it.
 Next step, not yet routed
 -------------------------
 
-Main's ``flow/dpd_top/pdn.tcl`` now gives the tile's macro grid a halo of
+The aim is to keep the core grid's M5 straps back from the tiles' south and
+north edges, so that no strap ends at a tile pin. Main's ``flow/dpd_top/pdn.tcl`` now gives the tile's macro grid a halo of
 1 um on its south and north edges. Only its floorplan has been run, in a
 trial build folder. Under tile 2, the highest strap ends moved back from the
 south edge (197.37 um) as follows, and the M2 rails of the rows below the
@@ -65,15 +66,11 @@ edge are the same in both:
      - 196.04 um
      - the same
 
-The VDD rail at 196.28 um now has no via to the straps beneath the tile, and
-is fed from the straps in the channels between the columns. Whether detailed
-route then converges, and what the grid and IR checks give, is not known
-until the top runs again from its floorplan.
-
-
-The aim is to keep the core grid's M5 straps back from the tiles' south and
-north edges, so that no strap ends at a tile pin. The change restarts the top
-from its floorplan.
+The VDD rail at 196.28 um now lies above the strap ends within the tile's x
+range, so it gets no via there. It still crosses the straps in the channels
+between the columns, which we have not checked. Whether detailed route
+converges, and what the grid and IR checks give, is not known until the top
+runs again from its floorplan, which the change restarts.
 
 The clock tree also came out about 29 ps later than in run top 26: the latest
 trunk, tile 0's, reached 527.7 ps against 499.0 ps, and the balance follows
