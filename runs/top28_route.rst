@@ -44,11 +44,17 @@ Next step, not yet routed
 -------------------------
 
 The aim is to keep the core grid's M5 straps back from the tiles' south and
-north edges, so that no strap ends at a tile pin. Main's ``flow/dpd_top/pdn.tcl`` now gives the tile's macro grid a halo of
-1 um on its south and north edges. Only its floorplan has been run, in a
-trial build folder. Under tile 2, the highest strap ends moved back from the
-south edge (197.37 um) as follows, and the M2 rails of the rows below the
-edge are the same in both:
+north edges, so that no strap ends at a tile pin. All 110 supply markers
+involve ``VSS``: its straps ran on to 197.22 um, past the last ``VSS`` rail
+of the channel at 196.01 um, while the ``VDD`` straps stopped at their last
+rail. The rows stop 1.08 um short of every macro, so a halo of less than that
+on the tile's macro grid can cut the straps back without taking any rail off
+them.
+
+Main's ``flow/dpd_top/pdn.tcl`` now gives the tile's macro grid a halo of
+0.5 um on its south and north edges. Only the floorplan has been run with it,
+in a trial build folder, together with a 1 um halo for comparison. Under tile
+2, whose south edge is at 197.37 um:
 
 .. list-table::
    :header-rows: 1
@@ -61,16 +67,19 @@ edge are the same in both:
      - 196.31 um
      - 197.22 um
      - 19 VDD, 18 VSS, the highest at 196.28 um
+   * - 0.5 um halo (main)
+     - 196.31 um
+     - 196.04 um
+     - the same
    * - 1 um halo
      - 195.77 um
      - 196.04 um
      - the same
 
-The VDD rail at 196.28 um now lies above the strap ends within the tile's x
-range, so it gets no via there. It still crosses the straps in the channels
-between the columns, which we have not checked. Whether detailed route
-converges, and what the grid and IR checks give, is not known until the top
-runs again from its floorplan, which the change restarts.
+With 0.5 um every rail below the edge still meets its straps, while the
+1 um halo left the ``VDD`` rail at 196.28 um above the strap ends. Whether
+detailed route converges, and what the grid and IR checks give, is not known
+until the top runs again from its floorplan, which the change restarts.
 
 The clock tree also came out about 29 ps later than in run top 26: the latest
 trunk, tile 0's, reached 527.7 ps against 499.0 ps, and the balance follows

@@ -27,11 +27,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILE GRID
 # Coarse M7 straps join the mesh to each tile's M6 supply pins and leave most M7 tracks
-# over the tile to the top's signal routes. The core grid's M5 straps stop 1 um short of the
+# over the tile to the top's signal routes. The core grid's M5 straps stay 0.5 um clear of the
 # tiles' south and north edges, where the tiles' signal pins stand on the M5 tracks: run top 28
-# ended a VSS strap 0.15 um from the upper tiles' south edge and could not route the pins
-# beside it.
-define_pdn_grid -macro -name tile -cells dpd_tile -voltage_domains CORE -halo {0 1 0 1}
+# ended VSS straps 0.15 um from the upper tiles' south edge and could not route the pins
+# beside them. The rows stop 1.08 um from the tiles, so every rail keeps its straps.
+define_pdn_grid -macro -name tile -cells dpd_tile -voltage_domains CORE -halo {0 0.5 0 0.5}
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid tile -layers {M7 M8} -cut_pitch 0.08

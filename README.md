@@ -35,7 +35,7 @@ routing with a 20% slew margin. The top was laid out again on run tile
 route without overflow, but whose detailed route stopped at 94 to 120
 violations. Nearly all of them are ends of the top's M5 straps against the
 upper tiles' south-edge pins, which moved with the smaller tile
-(runs/top28_route.rst). Main's flow now keeps those straps 1 um back from
+(runs/top28_route.rst). Main's flow now keeps those straps 0.5 um clear of
 the tiles' south and north edges, which has been run through the floorplan
 only. Main's top therefore has no routed database and no sign-off. The top's figures below are those of run top 26, built on the RTL
 before the change (d9d3d68), and describe that design rather than main's.
