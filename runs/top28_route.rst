@@ -76,7 +76,7 @@ in a trial build folder, together with a 1 um halo for comparison. Under tile
      - 196.04 um
      - the same
 
-With 0.5 um every rail below the edge still meets its straps, while the
+With 0.5 um every rail below tile 2's edge still reaches its straps, while the
 1 um halo left the ``VDD`` rail at 196.28 um above the strap ends. Whether
 detailed route converges, and what the grid and IR checks give, is not known
 until the top runs again from its floorplan, which the change restarts.
