@@ -202,7 +202,8 @@ with an empty HOME took about 741 s (19 passed, 0 failed), beside two flat
 timing sessions of the top, and on commit 9727957 it took 1,256 s (19 passed,
 0 failed) at the lowest CPU priority beside the top's detailed route on 12
 threads. On commit 4e847eb, on an otherwise idle machine, it took 958 s (19
-passed, 0 failed).
+passed, 0 failed), and on commit 4288f65, which carries the top's PDN halo,
+1,063 s (19 passed, 0 failed).
 
 ## Tools
 
