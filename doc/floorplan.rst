@@ -200,20 +200,20 @@ lane from the last number in each instance name.
   the least common multiple of the site (0.054 um) and the M5 pitch (0.048 um),
   so its pins fall on the top's tracks, and its y stands on a row boundary.
 * The tile pitch is the largest that these grids allow under the tile plus
-  12 um, which leaves channels of 11.59 um between columns and 11.97 um between
-  rows. The array, 465.34 x 227.26 um, is centred across the core and ends
-  8.2 um below the core's north edge, which leaves the strip for the DAC port
-  buffers.
-* Below the array there is a 75.1 um band for the link receiver, the feeders,
-  the configuration engine and the clock gates. The side strips are 77.8 um
-  (west) and 77.9 um (east) wide.
+  12 um, which leaves channels of 11.646 um between columns and 11.916 um
+  between rows with run tile 13's outline. The array, 463.55 x 226.22 um, is
+  centred across the core and ends 8.1 um below the core's north edge, which
+  leaves the strip for the DAC port buffers.
+* Below the array there is a 76.1 um band for the link receiver, the feeders,
+  the configuration engine and the clock gates. The side strips are 78.6 um
+  (west) and 78.8 um (east) wide.
 * The SRAMs stand flush with the core's west and east edges, lanes 0 to 3 on
   the west in MY and lanes 4 to 7 on the east in R0, so every SRAM's pin edge
   faces the array. Each column is spread over the core height with one SRAM
   in each quarter, in lane order from the north. Their y is on a 2.16 um grid,
   which is both a row boundary and an M4 track for their pins.
 * Rows are cut with a halo of half the tile channel plus one site
-  (5.85 um) across and 1.08 um above and below every macro. The vertical
+  (5.88 um) across and 1.08 um above and below every macro. The vertical
   channels therefore keep no rows, and any other row shorter than 14 um is cut,
   because ASAP7 places no tap in such a row.
 * Soft blockages cover the channel between the tile rows, 10 um into each side
@@ -397,6 +397,7 @@ routing is allowed 40% of the instances as buffers instead of the stock 20%.
 With the balanced tree that is headroom only: on run top 26's placement the
 stock 20% gave the same 4,102 hold buffers and the same result (run top 26b
 in the clock tree record).
+Run top 29's stage inserted 4,436 hold buffers.
 The HB delay cells stay barred.
 
 Repair on the routed top
@@ -492,6 +493,11 @@ Power grid
      - mesh over the whole die, spaced as M8, and the supply pins
      - 1.6 um
      - 8.0 um
+
+The M5 straps of the logic areas stop 0.5 um short of each tile's
+south and north edges (a halo on the tile's macro grid), so that no strap
+ends beside a tile's edge pins. Rows already stop 1.08 um short of every
+macro, so every M2 rail in the channels still reaches its straps.
 
 Via arrays between M6 and M7 and between M7 and M8 use a cut pitch of 0.08 um,
 and those between M8 and M9 a cut pitch of 0.114 um. pdngen's default arrays

@@ -83,4 +83,25 @@ until the top runs again from its floorplan, which the change restarts.
 
 The clock tree also came out about 29 ps later than in run top 26: the latest
 trunk, tile 0's, reached 527.7 ps against 499.0 ps, and the balance follows
-the latest group. We have not looked at why.
+the latest group. The trunks differed before any balance step (FLW-0934
+"trunks built" in runs/clock_trial/top28_cts.txt against top26_cts.txt): the
+tile trunks came 21.9 to 28.7 ps later, the channel and feeder trunks 45.1
+and 45.5 ps, the SRAM trunks 7.7 to 16.2 ps, and the south, west and east
+region trunks 16.9, 13.3 and 28.6 ps, while the north trunk came 38.4 ps
+earlier. Which part of the trunks grew was not examined.
+
+Outcome
+-------
+
+Run top 29 (commit 37f21ce) ran the top again from its floorplan with the
+0.5 um halo. Placement and the clock tree stage gave the same figures as run
+top 28 (4,436 hold buffers, +5.10 ps setup and +8.58 ps hold on the estimate),
+global route ended without overflow, and detailed route converged::
+
+    [INFO DRT-0199]   Number of violations = 5293.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 460.     (iteration 1)
+    [INFO DRT-0199]   Number of violations = 168.     (iteration 2)
+    [INFO DRT-0199]   Number of violations = 0.       (iteration 3)
+
+in 42.9 min on 12 threads (peak 21.2 GB). The sign-off of run top 29 is in
+runs/top_signoff_6.rst.

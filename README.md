@@ -36,9 +36,11 @@ route without overflow, but whose detailed route stopped at 94 to 120
 violations. Nearly all of them are ends of the top's M5 straps against the
 upper tiles' south-edge pins, which moved with the smaller tile
 (runs/top28_route.rst). Main's flow now keeps those straps 0.5 um clear of
-the tiles' south and north edges, which has been run through the floorplan
-only. Main's top therefore has no routed database and no sign-off. The top's figures below are those of run top 26, built on the RTL
-before the change (d9d3d68), and describe that design rather than main's.
+the tiles' south and north edges. With it, run top 29 (commit 37f21ce)
+routed with no violation and went through the repair rounds
+(runs/top_signoff_6.rst); its sign-off is not recorded here yet. The top's
+figures below are those of run top 26, built on the RTL before the change
+(d9d3d68), and describe that design rather than main's.
 
 **On the RTL before 7ab4c7f, both levels gave SIGNOFF PASS with the top's
 clock tree built to its specification.** The top's clock tree stage builds one balanced tree over the
