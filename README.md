@@ -37,7 +37,7 @@ violations. Nearly all of them are ends of the top's M5 straps against the
 upper tiles' south-edge pins, which moved with the smaller tile
 (runs/top28_route.rst). Main's flow now keeps those straps 0.5 um clear of
 the tiles' south and north edges. With it, run top 29 (commit 37f21ce)
-routed with no violation and went through the repair rounds
+routed with no violation and reached its closing repair rounds
 (runs/top_signoff_6.rst); its sign-off is not recorded here yet. The top's
 figures below are those of run top 26, built on the RTL before the change
 (d9d3d68), and describe that design rather than main's.
