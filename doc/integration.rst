@@ -8,20 +8,14 @@ other) and two active-low resets. It contains the eight ``dpd_tile`` macros and
 the eight ``fakeram_256x64`` record SRAMs, and the chip places it as one
 macro.
 
-The figures below come from run top 26 (final database ``9_eco_vt``, built at
-commit 79c273d) with the tile of run tile 11, unless its line names another
-source. They describe the design before the RTL change of commit 7ab4c7f,
-which mends the feeder gate and the tile's gain apply. Main's tile has been
-laid out again from it (run tile 13, SIGNOFF PASS), but main's top has no
-sign-off yet, so these figures stand until it has. Run top 26 was
-built from an empty build folder with the top's clock tree built to the clock
-specification in the floorplan notes, and taken through the repair rounds and
-the threshold-voltage stage. Both levels give SIGNOFF PASS: the tile in run
-tile 11 and the top in run top 26 (see the last section). Release 1.0, commit
-df17bb4, passes ``signoff run --release`` at both levels with the earlier
-clock tree (runs tile 7 and top 19, ``runs/release_1.rst``); this macro has
-not been run with ``--release``. The SRAM has a typical timing view only, and
-the figures that rest on it are marked as estimates.
+The figures below come from run top 29 (final database ``9_eco_vt``, built at
+commit 37f21ce) with the tile of run tile 13 (built at commit e0650a8),
+unless a line names another source. Both levels give SIGNOFF PASS on them
+(see the last section). Release 1.0, commit df17bb4, is the design before the
+RTL change of commit 7ab4c7f and passes ``signoff run --release`` at both
+levels (``runs/release_1.rst``); this macro has not been run with
+``--release``. The SRAM has a typical timing view only, and the figures that
+rest on it are marked as estimates.
 
 Hand-off views
 --------------
@@ -34,7 +28,7 @@ SDC file come from a separate OpenROAD session
 Liberty views (``flow/common/compare_views.tcl``) and writes a checksum file. A
 stage runs again when one of its inputs has changed or one of its files has
 gone. ``make views`` stops with a message while the top's final database
-``9_eco_vt`` is missing. Run top 26's views were written by the top lane of
+``9_eco_vt`` is missing. Run top 29's views were written by the top lane of
 ``make signoff`` with their checksum files, and the GDS listed there is the
 ``9_eco_vt.gds`` that sign-off read (same SHA-256).
 The tile's views are needed only to time the block flat.
@@ -87,10 +81,9 @@ registers behind the root gates stay untimed.
 mode and corner and holds every endpoint's setup and hold slack within 0.5 ps
 of the top's last whole sign-off run. Both read the same netlist, parasitics
 and Liberty views, the tile's included, so only rounding separates them. On
-run top 13's views all six sessions matched within 0.01 ps, and on the views
-of runs top 19 and top 26 all six matched sign-off's worst setup and hold to
-0.1 ps (``runs/views_check.rst``; run top 26 in the top lane of
-``runs/signoff_tile11_top26.txt``).
+run top 29's views all six sessions matched sign-off's worst setup and hold
+to 0.1 ps (the top lane in ``runs/full_run_8.txt``; earlier runs in
+``runs/views_check.rst``).
 
 The record SRAM's Liberty file has a typical view only. It stands in all three
 corners with a derate of 10% each way (``constraints/dpd_top.sdc``). These
@@ -109,11 +102,11 @@ Pins and layers
 The LEF is the reference for pin positions. Pins on the north and south edges
 are M5 shapes and pins on the west and east edges are M4 shapes, each
 0.024 x 0.192 um at the die edge. Positions are pin centres in um from the
-die's south-west corner, along the edge, read from run top 13's LEF. The first
-and last pin of each row below, and ``core_clk``, ``mon_clk`` and ``scan_en``,
-stand at the same positions in run top 26's LEF, which has the same 2,784
-signal pins. The floorplan check of run top 26 found all of them on their
-sides and every bus in index order.
+die's south-west corner, along the edge, read from run top 29's LEF, which
+has 2,784 signal pins. The DAC and ``fr_data`` pins stand over the tile
+columns, so they move with the tile's outline: against run top 26's LEF
+(run tile 11's outline) they moved by up to 0.67 um. The floorplan check of
+run top 29 found every pin on its side and every bus in index order.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +119,7 @@ sides and every bus in index order.
      - ``dac0_valid``, ``dac0_data[0]`` to ``[255]``, then ``dac1`` to
        ``dac3`` alike, one pin every 0.192 um
      - 4 x 257
-     - 86.652 to 304.380
+     - 87.276 to 304.572
    * - north, M5
      - ``dac_record_valid``, ``dac_record_index[0]`` to ``[11]``
      - 13
@@ -134,13 +127,13 @@ sides and every bus in index order.
    * - north, M5
      - ``dac4`` to ``dac7``, as ``dac0``
      - 4 x 257
-     - 325.116 to 542.844
+     - 324.876 to 542.172
    * - south, M5
      - ``fr_data[128p]`` to ``[128p+127]`` under column p, one pin every
        0.48 um
      - 512
-     - 105.420 to 166.380 (p = 0), 224.652 to 285.612, 343.884 to 404.844,
-       463.116 to 524.076 (p = 3)
+     - 106.044 to 167.004 (p = 0), 224.844 to 285.804, 343.644 to 404.604,
+       462.444 to 523.404 (p = 3)
    * - south, M5
      - ``fr_cfg_valid``, ``fr_cfg_data[0]`` to ``[31]``, ``fr_valid``,
        ``rst_n``, ``core_clk``, ``fr_ready``, ``fr_rsp_valid``,
@@ -162,9 +155,9 @@ The DAC pins of lane N run west to east from bit 0 to bit 255, in lane order
 along the edge, and lanes 2p and 2p+1 stand above column p of the tile array.
 
 The block routes signals on M2 to M7. Sign-off's ``routing`` found no net above
-M7 (10,316 um of wire on M7 in run top 26, none on M8 or M9). Supply is a mesh on M8 and
+M7 (7,476 um of wire on M7 in run top 29, none on M8 or M9). Supply is a mesh on M8 and
 M9 over the whole die. Its M9 straps are the supply pins, 77 for ``VDD`` and 78
-for ``VSS`` in run top 13's LEF, 1.6 um wide at an 8 um pitch and running
+for ``VSS`` in run top 29's LEF, 1.6 um wide at an 8 um pitch and running
 south to north over the full height. The LEF obstructs M1 to M9 over the
 whole outline, and the chip routes nothing across the block. It reaches the
 signals at the edge pins and the supply through the bumps on the M9 straps.
@@ -183,11 +176,11 @@ Neither clock is divided or generated inside.
 
 The insertion delay below is the midpoint of the early and late arrival at each
 register clock pin, as sign-off and ``scripts/flat_timing.sh`` count it, with
-5% OCV. All three columns are from ``scripts/flat_timing.sh`` on run top 26:
-SS and FF from its default sessions (``runs/top26_flat_timing.txt``), TT from
+5% OCV. All three columns are from ``scripts/flat_timing.sh`` on run top 29:
+SS and FF from its default sessions (``runs/top29_flat_timing.txt``), TT from
 its typical sessions (``FLAT_SESSIONS="func:typ shift:typ"``,
-``runs/top26_flat_timing_tt.txt``). Sign-off's ``clocks`` figures put the
-top's mean at 485.9 ps at SS, 363.9 ps at TT and 294.3 ps at FF in run top 26,
+``runs/top29_flat_timing_tt.txt``). Sign-off's ``clocks`` figures put the
+top's mean at 500.7 ps at SS, 372.4 ps at TT and 299.8 ps at FF in run top 29,
 and the script's means agree with them at all three corners.
 
 .. list-table::
@@ -200,29 +193,31 @@ and the script's means agree with them at all three corners.
      - FF (ps)
    * - top registers, ``core_clk``, min / mean / max
      - 3,612
-     - 471.7 / 485.9 / 514.3
-     - 344.3 / 363.9 / 395.0
-     - 270.2 / 294.3 / 326.3
+     - 164.9 / 500.7 / 530.6
+     - 141.7 / 372.4 / 401.5
+     - 128.4 / 299.8 / 328.9
    * - SRAM clock pins, min / mean / max (estimate)
      - 8
-     - 484.0 / 485.9 / 488.0
-     - 363.6 / 368.5 / 373.9
-     - 293.2 / 300.6 / 308.6
+     - 501.4 / 506.3 / 508.4
+     - 377.5 / 381.2 / 386.1
+     - 302.9 / 309.7 / 316.4
    * - tile registers, min / mean / max
      - 33,904
-     - 477.8 / 488.5 / 511.9
-     - 354.0 / 365.5 / 386.2
-     - 281.4 / 295.4 / 314.7
+     - 491.2 / 507.4 / 525.9
+     - 366.8 / 379.8 / 400.5
+     - 292.1 / 307.3 / 330.3
    * - top registers, ``mon_clk``, min / mean / max
      - 251
-     - 102.4 / 127.5 / 132.5
-     - 75.0 / 92.5 / 95.7
-     - 59.4 / 72.6 / 75.0
+     - 123.1 / 125.3 / 132.1
+     - 89.0 / 90.8 / 95.3
+     - 69.4 / 71.0 / 74.3
 
-The tiles' means at SS lie between 485.9 ps (tile 6) and 489.9 ps (tile 3),
-0.0 to 4.0 ps after the top's register mean; at FF they lie 6.3 ps before to
-6.3 ps after it. With the earlier tree (run top 19) they lay 18.3 to 55.5 ps
-after the top's mean at SS.
+The minimum of the top's ``core_clk`` registers is that of two registers on a
+copy of the channel root, ``u_clock_ctrl.tile_rst_n[2]`` and
+``u_record.rec_take[2]``; the next earliest is at 448.0 ps at SS (see the
+last section). The tiles' means at SS lie between 497.8 ps (tile 4) and
+512.7 ps (tile 1), 2.9 ps before to 12.0 ps after the top's register mean;
+at FF they lie 2.4 ps before to 17.8 ps after it.
 
 .. list-table::
    :header-rows: 1
@@ -237,53 +232,55 @@ after the top's mean at SS.
      - 6
      - 7
    * - SS
-     - 488.7
-     - 489.7
-     - 487.8
-     - 489.9
-     - 489.1
-     - 489.2
-     - 485.9
-     - 487.8
+     - 511.4
+     - 512.7
+     - 507.7
+     - 512.5
+     - 497.8
+     - 504.4
+     - 508.2
+     - 504.7
    * - TT
-     - 368.8
-     - 365.6
-     - 367.4
-     - 362.8
-     - 368.1
-     - 361.2
-     - 366.6
-     - 363.9
+     - 387.7
+     - 384.1
+     - 382.1
+     - 379.9
+     - 373.5
+     - 372.5
+     - 382.8
+     - 375.9
    * - FF
-     - 300.6
-     - 294.6
-     - 298.7
-     - 290.1
-     - 298.9
-     - 288.0
-     - 298.8
-     - 293.1
+     - 317.6
+     - 310.9
+     - 310.8
+     - 304.3
+     - 302.9
+     - 297.4
+     - 311.8
+     - 302.6
 
 The Liberty views give the same trees as early minimum and late maximum
 (``min_clock_tree_path`` and ``max_clock_tree_path``), without derates, each
-counted to the registers inside the tiles too. In the views of run top 26
-they are 446.6 and 515.3 ps for ``core_clk`` at SS, 327.8 and 395.9 ps at TT,
-and 258.3 and 327.2 ps at FF (rise); in run top 19's views, with the earlier
-tree, they were 399.6 and 542.3 ps at SS. Which sink gives the maximum was
-not read out for run top 26 (in run top 19 it was a tile's register tree).
-The table above gives midpoints with OCV, so the two do not compare figure
-for figure. ``write_timing_model`` alone left the tiles' own tree out of the
+counted to the registers inside the tiles too. In the views of run top 29
+they are 150.0 and 534.4 ps for ``core_clk`` at SS, 131.0 and 403.0 ps at TT,
+and 120.3 and 330.2 ps at FF (rise). The minimum is set by the two registers
+that hang on a copy of the channel root (``u_clock_ctrl.tile_rst_n[2]`` and
+``u_record.rec_take[2]``, 164.9 ps at SS in the flat sessions, see the last
+section); without them the earliest register is at 448.0 ps at SS in the
+flat sessions. Which sink gives the maximum was not read out. The table
+above gives midpoints with OCV, so the two do not compare figure for
+figure. ``write_timing_model`` alone left the tiles' own tree out of the
 maximum (252.5 ps at SS, below the minimum). ``make views`` now writes both
 arcs from ``report_clock_latency`` and checks that the maximum is not below the
 minimum (runs/views_tree_path.rst). Views written before 10d3ccb must not be
-used for these two arcs. For ``mon_clk`` they are 74.0 and 108.6 ps at SS,
-57.1 and 81.0 ps at TT and 47.5 and 65.4 ps at FF, read from the same view
-files, since ``make views`` prints only ``core_clk``'s arcs.
+used for these two arcs. For ``mon_clk`` they are 93.6 and 108.1 ps at SS,
+70.5 and 80.5 ps at TT and 57.1 and 64.7 ps at FF (rise), read from the same
+view files, since ``make views`` prints only ``core_clk``'s arcs.
 
 The port budgets count from the mean arrival of their clock at the top's
 registers. Sign-off's ``clocks`` check holds each register on a port path
 within 5% of the period of that mean. The windows and the largest distance
-from the mean in run top 26 are below.
+from the mean in run top 29 are below.
 
 .. list-table::
    :header-rows: 1
@@ -297,33 +294,31 @@ from the mean in run top 26 are below.
    * - ``core_clk``, func
      - 593
      - 44.4
-     - 20.4
-     - 20.5
-     - 28.7
+     - 15.5
+     - 19.2
+     - 21.8
    * - ``mon_clk``, func
      - 26
      - 200
-     - 4.2
-     - 3.1
-     - 2.6
+     - 6.8
+     - 4.5
+     - 3.3
    * - ``core_clk``, shift
-     - 598
+     - 599
      - 500
-     - 20.4
-     - 20.5
-     - 28.7
+     - 15.5
+     - 19.2
+     - 21.8
    * - ``mon_clk``, shift
      - 28
      - 500
-     - 4.2
-     - 3.1
-     - 2.6
+     - 6.8
+     - 4.5
+     - 3.3
 
-No port register is outside its window. The farthest at SS is
-``u_cfg_engine.fr_rsp_data[3]``, at 506.3 ps against the mean of 485.9 ps, in
-both modes; at TT and FF it is ``u_record.dac_record_index[8]``, in both
-modes. With the earlier tree (run top 19) the func figures were 37.8, 33.6
-and 32.1 ps.
+No port register is outside its window. The farthest at all three corners
+and in both modes is ``u_link_rx.cfg_data[18]``, at 516.2 ps against the
+mean of 500.7 ps at SS, and ``u_obs_fifo.in_entry[19]`` for ``mon_clk``.
 
 Port budgets and constraints
 ----------------------------
@@ -387,13 +382,13 @@ the two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of
 reason in the SDC.
 
 The budgets hold only if the chip's registers on the far side of each port see
-their clock at the block's mean arrival (485.9 ps after the ``core_clk`` pin at
+their clock at the block's mean arrival (500.7 ps after the ``core_clk`` pin at
 SS). A chip that balances its tree to the pin instead should time the ports
 with the Liberty views, which count from the clock pin. Their arcs are below,
 each the first entry of its table (the sharpest transition or the lightest
 load), and the larger of its rise and fall entries; setup and hold are the
 worst over a group's ports. A negative setup time means that data may arrive
-after the clock edge at the pin. The table is from run top 26's views, read by
+after the clock edge at the pin. The table is from run top 29's views, read by
 ``flow/common/view_arcs.py``.
 
 .. list-table::
@@ -404,46 +399,46 @@ after the clock edge at the pin. The table is from run top 26's views, read by
      - TT (ps)
      - FF (ps)
    * - ``fr_`` inputs, setup, worst
-     - -270.5
-     - -218.0
-     - -184.2
+     - -265.1
+     - -214.1
+     - -176.9
    * - ``fr_`` inputs, hold, worst
-     - 392.1
-     - 291.8
-     - 234.6
+     - 410.7
+     - 305.6
+     - 246.1
    * - ``fr_rsp_*``, ``fr_ready``, clock to output
-     - 584.7 to 634.8
-     - 436.4 to 468.9
-     - 351.7 to 373.4
+     - 593.0 to 661.9
+     - 437.4 to 481.3
+     - 349.7 to 380.9
    * - ``dac*``, clock to output
-     - 590.4 to 856.8
-     - 440.4 to 660.5
-     - 354.9 to 546.7
+     - 604.7 to 876.8
+     - 449.7 to 676.0
+     - 360.4 to 570.7
    * - ``obs_*``, setup, worst
-     - 7.5
-     - 0.7
+     - 9.8
+     - 0.8
      - -2.2
    * - ``obs_*``, hold, worst
-     - 72.5
-     - 51.4
-     - 42.4
+     - 38.6
+     - 33.3
+     - 31.1
 
 The lanes of the lower tile row have the longest clock to output: up to
-856.8, 846.1, 842.2 and 787.4 ps at SS for lanes 1, 3, 5 and 7, against at
-most 690.9 ps for lanes 0, 2, 4 and 6 (read from run top 26's slow view).
-Run top 13's views had the same pattern, up to 902.0 ps, where those lanes'
-nets crossed the upper tile; run top 26's routes were not read for it.
+876.8, 873.2, 839.4 and 825.7 ps at SS for lanes 1, 3, 5 and 7, against at
+most 700.6 ps for lanes 0, 2, 4 and 6 (read from run top 29's slow view).
+The lower row lies farther from the north edge; run top 29's routes were
+not read for the cause.
 
 The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input, clocks
 included, and 3 fF on each output, as the specification's limits give. A
 weaker driver or a larger load must be timed again with the Liberty views. The
-input pin capacitance in run top 26's ``dpd_top_typ.lib`` (``flow/common/view_arcs.py``)
-is 2.6 fF on ``core_clk``, 6.2 fF on ``mon_clk``, 0.7 to 1.8 fF on the
-``fr_`` inputs, 1.2 to 10.2 fF on the ``obs_`` inputs, 3.1 fF on ``rst_n``,
-1.0 fF on ``mon_rst_n``, 3.7 fF on ``scan_en`` and 1.7 to 23.1 fF on
+input pin capacitance in run top 29's ``dpd_top_typ.lib`` (``flow/common/view_arcs.py``)
+is 2.6 fF on ``core_clk``, 6.3 fF on ``mon_clk``, 0.7 to 3.8 fF on the
+``fr_`` inputs, 0.9 to 2.4 fF on the ``obs_`` inputs, 2.0 fF on ``rst_n``,
+1.0 fF on ``mon_rst_n``, 12.1 fF on ``scan_en`` and 1.7 to 16.4 fF on
 ``scan_in``.
 
-Sign-off of run top 26 met setup and hold in both modes at all three corners.
+Sign-off of run top 29 met setup and hold in both modes at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -453,29 +448,34 @@ Sign-off of run top 26 met setup and hold in both modes at all three corners.
      - TT
      - FF
    * - setup, func
-     - +47.8
-     - +201.1
-     - +267.2
+     - +29.3
+     - +205.0
+     - +279.2
    * - hold, func
-     - +8.1
-     - +10.1
-     - +3.4
+     - +3.3
+     - +3.1
+     - +2.3
    * - output setup, func
-     - +89.6
-     - +164.2
-     - +206.4
+     - +38.3
+     - +115.8
+     - +160.7
    * - output hold, func
-     - +82.3
-     - +58.7
-     - +45.0
+     - +78.5
+     - +53.3
+     - +38.8
    * - setup, shift
-     - +472.9
-     - +573.0
-     - +620.7
+     - +524.1
+     - +623.8
+     - +675.5
    * - hold, shift
-     - +8.1
-     - +10.1
-     - +3.4
+     - +3.3
+     - +3.1
+     - +2.3
+
+The worst setup path at SS ends at ``u_record.rec_take[2]``, one of the two
+registers on the copy of the channel root (see the last section). These
+figures time the tiles by their Liberty views; the flat timing in the last
+section times both levels as one design and fails at SS.
 
 Resets
 ------
@@ -557,7 +557,7 @@ Scan
 The block has 52 mux-D scan chains of SDFH flops, stitched by location after
 global placement. Each chain holds one clock domain and needs no lockup
 latch. The 30 synchronizer flops of the top are left out. The chain
-lengths are from the stitch reports of runs tile 11 and top 26, and
+lengths are from the stitch reports of runs tile 13 and top 29, and
 ``scripts/scan_shift.sh`` found the same lengths in both final netlists.
 
 .. list-table::
@@ -584,21 +584,20 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. The clock gates
 take ``scan_en`` as their test enable, and all scan flops are clocked in shift.
 A full load takes 1,199 shift cycles (12.0 us). SDFH has an inverted output,
 and a chain of odd length returns its input inverted.
-``scripts/scan_shift.sh top`` shifted all 52 chains of run top 26's netlist in
-Icarus for 1,359 cycles and passed (2,301 s for the step, beside the top's
-sign-off). The tile's six chains of run tile 11 shifted and passed. The
+``scripts/scan_shift.sh top`` shifted all 52 chains of run top 29's netlist in
+Icarus for 1,359 cycles and passed (2,726 s for the step, beside the top's
+sign-off). The tile's six chains of run tile 13 shifted and passed. The
 script drives both clocks from one 100 MHz clock and holds both resets high. The phase between the two
 clocks in shift is free, because no chain mixes them.
 
 ``scan_en`` is held at 0 in func mode and at 1 in shift mode, and its net is
 timed in neither. No capture mode is defined. Its delay below is from flat
-sessions on run top 26 with tile 11 (``FLAT_SCAN_EN_DELAY=1`` of
+sessions on run top 29 with tile 13 (``FLAT_SCAN_EN_DELAY=1`` of
 ``flow/common/flat_timing.tcl``, one session a corner in func mode with the
-constant on ``scan_en`` lifted, ``runs/top26_scan_en_delay.txt``). Each figure
+constant on ``scan_en`` lifted, ``runs/top29_scan_en_delay.txt``). Each figure
 is the late arrival at the SE pin less the late arrival at the input pin on the
-port's net (``input739/A``), behind the SDC's input delay and its ``BUFx2``
-driver; the wire from the port to that pin is left out. Run top 19's figures
-were 4,945.0, 3,473.7 and 2,530.9 ps at SS for the three rows.
+port's net, behind the SDC's input delay and its ``BUFx2`` driver; the wire
+from the port to that pin is left out.
 
 .. list-table::
    :header-rows: 1
@@ -608,26 +607,26 @@ were 4,945.0, 3,473.7 and 2,530.9 ps at SS for the three rows.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - SE pin of the top's flops (``u_record.sram_write_data[35]``)
+   * - SE pin of the top's flops (``u_record.sram_write_data[23]``)
      - 3,833
-     - 4,936.1
-     - 3,721.7
-     - 3,129.0
+     - 5,025.0
+     - 3,761.0
+     - 3,189.2
    * - SE pin inside a tile (tile 0, the farthest at each corner)
      - 33,904
-     - 3,433.8
-     - 2,655.4
-     - 2,256.2
-   * - test enable of a root clock gate (tile 0's)
+     - 3,423.4
+     - 2,656.0
+     - 2,285.7
+   * - test enable of a root clock gate (tile 7's)
      - 9
-     - 2,512.4
-     - 1,849.2
-     - 1,530.3
+     - 2,251.4
+     - 1,654.8
+     - 1,394.0
 
 The flow leaves the paths from ``scan_en`` false, since both sign-off modes
 hold it constant, and in run top 13 the net to the farthest pin was 45 buffers
-in series across the top (not counted again in runs top 19 and top 26). A
-change at ``scan_en`` therefore reaches the farthest SE pin 4.94 ns later at
+in series across the top (not counted again since). A
+change at ``scan_en`` therefore reaches the farthest SE pin 5.03 ns later at
 SS, and the chip must make it at least that long, plus the flop's setup time, ahead of the next clock edge that depends
 on it. At the 10 ns shift period one cycle is enough. Within one 888.8 ps
 functional cycle it cannot switch, and a launch from the last shift edge at
@@ -637,8 +636,8 @@ Power and supply
 ----------------
 
 The block has a single supply, and ``VDD`` and ``VSS`` carry the same current.
-The figures below are from ``scripts/idle_power.sh`` on run top 26 with tile
-11. It takes the final netlists of both levels with their SPEF files and the
+The figures below are from ``scripts/idle_power.sh`` on run top 29 with tile
+13. It takes the final netlists of both levels with their SPEF files and the
 activity of the ``workload`` run on those netlists, at TT (0.70 V). Full load
 is the window from 1,421 to 3,197 ns of that run and muted the window from
 3,339 to 4,671 ns.
@@ -650,29 +649,29 @@ is the window from 1,421 to 3,197 ns of that run and muted the window from
      - full load (mW)
      - muted (mW)
    * - eight tiles
-     - 246.0
+     - 242.5
      - 0.7
    * - top's logic
-     - 22.5
-     - 6.3
+     - 22.1
+     - 6.4
    * - top's clock tree
-     - 6.8
-     - 5.2
+     - 7.1
+     - 5.3
    * - standard cells
-     - 275.4
-     - 12.2
+     - 271.7
+     - 12.3
    * - eight SRAMs (estimate)
      - 25.4
      - 25.3
    * - block (estimate)
-     - 300.7
-     - 37.5
+     - 297.1
+     - 37.6
    * - current on each rail at 0.70 V (estimate)
-     - 430 mA
+     - 424 mA
      - 54 mA
 
-Muted standard-cell power is 4.44% of full load, against the specification's
-15%.
+Muted standard-cell power is 4.54% of full load, against the specification's
+15% (run top 26, before the feeder gate change of 7ab4c7f: 4.44%).
 
 The project's power figures count different windows and parts, and
 ``runs/power_breakdown.rst`` (runs top 13 and tile 5) rebuilds each from the
@@ -685,27 +684,27 @@ others. The table above uses the full-load and muted windows of
    * - figure
      - what it counts
      - source
-   * - 7.05 mW for each tile
+   * - 6.95 mW for each tile
      - one tile alone, average over the tile's ``workload`` run, TT
-     - ``signoff`` ``power``, runs tile 7 and tile 11
+     - ``signoff`` ``power``, run tile 13
    * - 314.9 mW for the block
      - average over the whole ``workload`` run (19,092 ns) at TT. The top's
        standard cells take 15.7 mW and the macros 299.2 mW. Each tile counts
        with 31.23 mW, the full load of the busiest tile, which leaves 49.4 mW
        for the SRAMs, from their Liberty view and the limits' 3 mW.
-     - ``signoff`` ``power``, run top 26
+     - ``signoff`` ``power``, run top 29
    * - 14 mW for each tile
      - the plan's estimate for the power map of the grid, which the tile's
        record says the top's IR analysis still used
      - ``runs/tile_signoff_1.rst``
-   * - 56.1 mW for the block (56.0 mW in run top 17, 57.1 mW in run top 13)
+   * - 56.8 mW for the block
      - the flow's static IR analysis at SS (0.63 V) on ``6_final``, before the
        ECO, with the tool's default activity. The tiles count zero in it,
        because their Liberty views hold no power tables.
-     - ``6_report.log`` of run top 26
-   * - 30.7 mW for each tile
+     - ``6_report.log`` of run top 29
+   * - 30.3 mW for each tile
      - the mean of the eight tiles in the full-load window above
-     - ``scripts/idle_power.sh``, run top 26 with tile 11
+     - ``scripts/idle_power.sh``, run top 29 with tile 13
 
 No report of run top 13 that was searched gives 14 mW for each tile.
 
@@ -713,7 +712,7 @@ Reconciled power breakdown
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A tile draws about 30 mW at full load. The tile's own sign-off figure
-(7.05 mW) is an average over the whole ``workload`` run, in which every lane
+(6.95 mW) is an average over the whole ``workload`` run, in which every lane
 is muted for about three quarters of the time and the root gate stops the
 tile's clock; built up from the flat full-load and muted windows, the same
 average comes within about 1% of it (``runs/power_breakdown.rst``, on runs
@@ -755,87 +754,94 @@ for the top, since their drops add.
      - 0.5%
      - 0.083% (0.58 mV)
      - 0.082% (0.57 mV)
-     - ``signoff`` ``ir``, runs tile 7 and tile 11
+     - ``signoff`` ``ir``, run tile 13
    * - ``dpd_top`` (estimate)
      - 2.5%
-     - 1.859% (13.0 mV, in tile 2)
-     - 1.914% (13.4 mV, in tile 4)
-     - ``signoff`` ``ir``, run top 26, each tile at 31.23 mW
+     - 1.820% (12.7 mV, in tile 2)
+     - 1.946% (13.6 mV, in tile 4)
+     - ``signoff`` ``ir``, run top 29, each tile at 31.23 mW
    * - both
      - 3%
-     - 1.94%
-     - 2.00%
+     - 1.90%
+     - 2.03%
      -
 
 Sign-off's drop is static, with ideal supplies at the source points, and its
 percentages are of 0.70 V. The flow's analysis of ``6_final`` at SS, in
-``6_report.log`` of run top 26, gave a worst drop of 11.8 mV on ``VDD`` and
-13.3 mV on ``VSS``, 1.88% and 2.11% of that corner's 0.63 V, with the tiles
-at zero power as noted above (run top 17: 1.89% and 2.11%; run top 13: 1.90%
-and 1.73%). Dynamic drop was not analysed.
+``6_report.log`` of run top 29, gave a worst drop of 8.73 mV on ``VDD`` and
+8.38 mV on ``VSS``, 1.39% and 1.33% of that corner's 0.63 V, with the tiles
+at zero power as noted above; it feeds the grid at the flow's own source
+points, not at the bumps. Dynamic drop was not analysed.
 
 Open rows and what was not checked
 ----------------------------------
 
-``signoff/pending`` is empty. The top's whole sign-off run on run top 26
+``signoff/pending`` is empty. The top's whole sign-off run on run top 29
 (``signoff run signoff/dpd_top.toml -j 5 --record``, in the top lane of
-``make signoff`` at commit 79c273d) gave SIGNOFF PASS with 29 checks passed,
+``make signoff`` at commit 37f21ce) gave SIGNOFF PASS with 29 checks passed,
 ``lock`` compared:
 
 * ``electrical``: no pin over the library's 320 ps slew at any corner or
-  mode; the worst is 302.3 ps at SS. The closing rounds gave small drivers a
-  larger size on the extracted wires and put repeaters on long nets, and the
-  threshold-voltage stage swapped the drivers of three nets over 305 ps to
-  SLVT.
-* ``clocks``: the worst clock pin slew is 49.6 ps at TT (60 ps allowed), after
-  the closing rounds split six leaves at the ends of the spread, and port
-  registers lie within 20.4 ps of the mean at SS and 28.7 ps at FF (44.4 ps
-  allowed).
+  mode; the worst is 308.4 ps at SS, at ``wire11064/A``. The closing rounds
+  gave small drivers a larger size on the extracted wires and put repeaters on
+  long nets, and the threshold-voltage stage swapped the driver of one net
+  over 305 ps to SLVT.
+* ``clocks``: the worst clock pin slew is 38.0 ps at TT (60 ps
+  allowed), and port registers lie within 15.5 ps of the mean at SS and
+  21.8 ps at FF (44.4 ps allowed).
 
-``scripts/flat_timing.sh`` passes on run top 26, with setup +9.4 ps at SS and
-hold +3.0 ps at FF, and every boundary path within the tile's port budgets.
-At TT, which the script runs only when asked, run top 26 gives setup
-+160.3 ps in func mode and +573.0 ps in shift mode, and hold +6.7 ps in both,
-with no failing endpoint (``runs/top26_flat_timing_tt.txt``); run top 13 had
-failed hold there (-4.3 ps on 14 endpoints inside tile 2).
+**Open: flat timing fails.** ``scripts/flat_timing.sh`` fails on run top 29
+in func mode at SS: setup -18.7 ps on 113 endpoints, 108 in tile 6 and 5 in
+tile 0. The paths start at the record's copies of the mute bits of lanes 6
+and 0 (``mute_copy``), run through the top's wires to the tiles' mute inputs
+and on through each tile's mute fan-out to its FIR and droop registers; the
+top's part arrives 6.1 ps after the tile's 400 ps input budget
+(``runs/top29_flat_timing.txt``). The top's own timing and sign-off, with the
+tile's Liberty views, pass. Until the flat check passes, the margin inside
+tiles 0 and 6 on these paths is not shown at SS. Func mode at FF passes with
+hold +5.1 ps, shift mode at SS and FF with hold +5.3 and +5.1 ps, and at
+TT, which the script runs only when asked, setup is +120.3 ps in func mode
+and +623.8 ps in shift mode and hold +9.8 and +5.7 ps, with no failing
+endpoint (``runs/top29_flat_timing_tt.txt``). A trial in flat sessions,
+outside the flow, swapped the 8 top cells on the failing paths to SLVT and
+gave +10.5 ps at SS and hold +5.1 ps at FF in both modes, with no failing
+endpoint (``runs/top_signoff_6.rst``); the block has not been laid out or
+signed off with it.
 
 These were not checked, or were checked only in part:
 
-* The figures of these notes come from run top 26, built from an empty build
-  folder with the flow that main holds, in its own clone at commit 79c273d;
-  its tile, run tile 11, was built at c27f5cd and its lane of ``make
-  signoff`` run at e049966 with the same commands, beside the top's flow
-  (``runs/signoff_tile11_top26.txt``). ``make signoff`` at commit 3069168,
-  which took the stage into main, ran on a copy of that build folder, kept
-  every build stage by its content stamp, and gave SIGNOFF PASS at both
-  levels and 24 passed, 0 failed, with the same figures
-  (``runs/full_run_7.txt``). The figures of these notes that come from other
-  scripts (views, Liberty arcs, the typical flat sessions, the ``scan_en``
-  sessions) were read on run top 26's own databases and views.
+* The figures of these notes come from run top 29, built at commit 37f21ce
+  with ``scripts/full_run.sh --top`` on the databases of run tile 13, whose
+  lane of ``make signoff`` ran with the same commands
+  (``runs/signoff_tile13.txt``, ``runs/full_run_8.txt``). The figures that
+  come from other scripts (Liberty arcs, the typical flat sessions, the
+  ``scan_en`` sessions) were read on run top 29's own databases and views.
 * The clock tree's own aims in the floorplan notes (about 50 ps of spread over
   the top's registers and SRAM clock pins at SS, every tile's register mean
-  within 15 ps of the top's) are met by this macro's tree on its routed
-  ``6_final`` without derates: 47.6 ps, and tile means within 2.7 ps of the
-  top's (``runs/top_clock_tree.rst``). No sign-off check holds these aims,
-  and they were not judged again after the repair rounds without derates; the
-  flat timing above, with derates, gives 42.7 ps over all ``core_clk``
-  registers at SS and tile means 0.0 to 4.0 ps after the top's.
-* Release 1.0 (df17bb4) carries the earlier clock tree. This macro has not
-  been run with ``signoff run --release``.
+  within 15 ps of the top's) were judged on the routed ``6_final`` without
+  derates: tile means -10.0 to +5.1 ps from the top's (met), and 87.4 ps of
+  spread (missed), from the 13 registers of one south leaf that arrive 54 ps
+  before the mean (``runs/top_signoff_6.rst``). That judge does not count the
+  two registers on the copy of the channel root, which arrive about 335 ps
+  before the mean; the tool step that made the copy was not found. No
+  sign-off check holds these aims, and they were not judged again after the
+  repair rounds without derates.
+* Release 1.0 (df17bb4) carries the RTL before 7ab4c7f and the earlier clock
+  tree. This macro has not been run with ``signoff run --release``.
 * The SRAM has no layout. DRC and LVS take it as its LEF pins, and its timing
   and power rest on a typical view.
 * ASAP7 has no LVS deck. Sign-off traced the GDS metal and vias to the cells'
   pins and extracted no device, and it traced the tiles to their pins only.
 * The DRC deck ran on 404 of the top's 2,016 windows and 36 of the tile's 121.
-  Markers in rules that stock blocks also break (250,070 at the top in run
-  top 26) are not judged. The kit has no antenna rules.
+  Markers in rules that stock blocks also break (248,479 at the top in run
+  top 29) are not judged. The kit has no antenna rules.
 * Equivalence was proved with ``scan_en`` at 0 only, and the ``scan_out``
   ports were not compared. The crossing check did not search shift mode.
 * ``scan_en`` is timed in no mode. Its delay above was measured for these
   notes and is not a check.
 * Power comes from simulation without cell delays, so glitch power is left
-  out. In the idle power run of run top 26, 3,918 of 912,403 leaf cells have a
-  driver without parasitics. The script lists them as 3,758 dummy clock loads
-  (3,448 in the tiles, 310 at the top) and 160 outputs that nothing reads.
+  out. In the idle power run of run top 29, 3,913 of 901,076 leaf cells have a
+  driver without parasitics. The script lists them as 3,753 dummy clock loads
+  (3,400 in the tiles, 353 at the top) and 160 outputs that nothing reads.
 * Only static IR drop was analysed, with ideal supplies at the bumps.
 * No ATPG was run, so the test coverage of the chains is not known.

@@ -505,3 +505,14 @@ top 27, which carry the RTL change of 7ab4c7f.
      - 113 (router, iteration 20)
      - not recorded
      - top28_route.rst, clock_trial/top28_cts.txt
+   * - top 29
+     - 37f21ce
+     - dpd_top
+     - the top from its floorplan on run tile 13's views, with a 0.5 um halo on the tile's macro grid: placement and clock tree stage as top 28 (4,436 hold buffers); global route without overflow; detailed route 0 violations in four passes (42.9 min); routed judge: tile means -10.0 to +5.1 ps, spread 87.4 ps; repair rounds and closing rounds (about 80 min) with no slew miss left; Vt stage 28 cells to SLVT; top lane of ``make signoff``: SIGNOFF PASS (29 passed, ``lock`` compared); flat timing FAIL at SS (setup -18.7 ps, 113 endpoints in tiles 6 and 0 behind the record's mute copies); idle power 4.54%, views, views check, scan shift, Vt mix and floorplan check passed
+     - -6.7 (6_final), +7.6 (7_eco), +6.9 (8_eco_setup), +1.3 (8_eco_close), +29.3 (9_eco_vt), +29.3 (sign-off), flat -18.7
+     - 0
+     - -15.8 (6_final), +9.8 (7_eco), +10.2 (8_eco_setup), +8.2 (8_eco_close), +7.5 (9_eco_vt), +2.3 at FF (sign-off), flat +5.1 at FF
+     - 0
+     - 0 (router); signoff's drc, lvs and routing pass
+     - 3,408.2 (sign-off record)
+     - top_signoff_6.rst, top28_route.rst, clock_trial/top29_routed.txt, top29_flat_timing.txt, top29_flat_timing_tt.txt, full_run_8.txt

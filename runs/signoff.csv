@@ -23,17 +23,17 @@ dpd_top,bench_lane_samples_per_cycle,32
 dpd_top,bench_latency_cycles,6
 dpd_top,bench_load_end_ns,3197
 dpd_top,bench_load_start_ns,1421
-dpd_top,cell_area_um2,3403.54
+dpd_top,cell_area_um2,3408.22
 dpd_top,core_area_um2,192820
 dpd_top,die_area_um2,198223
 dpd_top,excepted_endpoints,264
 dpd_top,exceptions,22
-dpd_top,hold_slack_ns,0.003445
+dpd_top,hold_slack_ns,0.002339
 dpd_top,lane_gsps,36.0036
 dpd_top,max_delays_ns,0.8888
 dpd_top,period_ns,0.8888
-dpd_top,power_mw,314.898
-dpd_top,setup_slack_ns,0.047849
-dpd_top,synth_cells,13336
+dpd_top,power_mw,314.949
+dpd_top,setup_slack_ns,0.02932
+dpd_top,synth_cells,13341
 dpd_top,timed_endpoints,23792
-dpd_top,wire_length_um,787497
+dpd_top,wire_length_um,810185

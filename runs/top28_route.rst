@@ -1,5 +1,5 @@
 Top 28: detailed route stuck at the upper tiles' south edge
-==========================================================
+===========================================================
 
 Run top 28 laid out the top from commit 19941ec on the views of run tile 13,
 the tile from the RTL change of 7ab4c7f. Synthesis, floorplan, placement, the
