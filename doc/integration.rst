@@ -776,7 +776,8 @@ points, not at the bumps. Dynamic drop was not analysed.
 Open rows and what was not checked
 ----------------------------------
 
-``signoff/pending`` is empty. The top's whole sign-off run on run top 29
+``signoff/pending`` lists one row, ``flat_timing``, for the flat timing
+miss described below. The top's whole sign-off run on run top 29
 (``signoff run signoff/dpd_top.toml -j 5 --record``, in the top lane of
 ``make signoff`` at commit 37f21ce) gave SIGNOFF PASS with 29 checks passed,
 ``lock`` compared:

@@ -38,8 +38,8 @@ commits. `signoff run ... --record` compared the lock at each level:
 The top's figures come from `scripts/full_run.sh --top`, the top half of
 `make signoff`, run on the standing tile; the tile's lane ran with the same
 commands for run tile 13. The records are runs/tile_signoff_3.rst and
-runs/top_signoff_6.rst. `signoff/pending` is empty, since flat timing is the
-project's own check. The clock tree stage left two of the top's registers on
+runs/top_signoff_6.rst. `signoff/pending` lists the flat timing miss under
+the key `flat_timing`, with its figure. The clock tree stage left two of the top's registers on
 a copy of the channel root driven straight from the clock root, about 335 ps
 before the other registers; timing is met with them, and the cause is not
 found (runs/top_signoff_6.rst).
