@@ -140,7 +140,7 @@ signoff-tile: tile-eco vectors
 signoff:
 	scripts/full_run.sh
 
-signoff-top: top-eco-vt vectors
+signoff-top: top-eco-flat vectors
 	signoff run signoff/dpd_top.toml --out build/signoff/dpd_top
 
 scan-shift:

@@ -434,8 +434,7 @@ each read the extraction of the one before:
   the limit that a fresh session and sign-off read at 332.6 ps, for a cause
   inside the working session that is not found. The next stage, in a
   session of its own, catches such pins.
-* ``make top-eco-vt`` (``eco_vt.tcl``, ``9_eco_vt``, the top's final
-  database) closes the last setup misses by a threshold-voltage swap. LVT
+* ``make top-eco-vt`` (``eco_vt.tcl``, ``9_eco_vt``) closes the last setup misses by a threshold-voltage swap. LVT
   and SLVT cells of ASAP7 share footprint and pins, so the swap moves no wire
   and works on the extraction that sign-off reads. Cells on paths within 5 ps
   of setup, clock cells excepted, go to SLVT, and a swap that would lower the
@@ -445,6 +444,19 @@ each read the extraction of the one before:
   the net's worst slew falls and hold holds as above. A long wire's own
   resistance is not helped by this, so such nets need the repeaters of the
   stage before.
+* ``make top-eco-flat`` (``eco_flat.sh``, ``10_eco_flat``, the top's final
+  database) swaps to SLVT the top's LVT cells on the paths that flat timing
+  across both levels shows within 5 ps of setup. Every stage before it times
+  the tiles through their Liberty views, which hold a tile input's setup arc
+  without the tile's own derates, so a top path into a tile's fan-out can
+  pass there and fail flat. A flat session of both netlists with their SPEF
+  (the flat check's own loading, ``flow/common/flat_load.tcl``), func mode at
+  SS, chooses the cells in rounds, clock cells and the tiles' cells excepted;
+  two sessions at FF, func and shift mode, make the same swaps and stop the
+  stage if they take the worst hold slack below 5 ps and below where it
+  stood. An OpenROAD session then makes the swaps on ``9_eco_vt``, checks the
+  top's own hold with the tile views by the same rule, and writes
+  ``10_eco_flat`` with the SPEF of ``9_eco_vt``, since no wire moves.
 
 The platform's dont-use list applies in every round, and the HB delay cells
 stay barred. Each round routes again only the nets of new, moved or resized

@@ -7,7 +7,7 @@ tile_results=build/dpd_tile/results/asap7/dpd_tile/base
 top_results=build/dpd_top/main/results/asap7/dpd_top/base
 export FLAT_TILE_NETLIST=${FLAT_TILE_NETLIST:-$tile_results/7_eco.v}
 export FLAT_TILE_SPEF=${FLAT_TILE_SPEF:-$tile_results/6_final.spef}
-top_stage=${TOP_FINAL_STAGE:-9_eco_vt}
+top_stage=${TOP_FINAL_STAGE:-10_eco_flat}
 export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_results/$top_stage.v}
 export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$top_results/$top_stage.spef}
 # Sessions are MODE:CORNER, the corner slow, typ or fast; by default the two corners of the hold check.

@@ -71,7 +71,7 @@ if [ "$top_only" = 0 ]; then
 fi
 
 # TOP
-step top-eco make --no-print-directory top-eco-vt
+step top-eco make --no-print-directory top-eco-flat
 [ -n "$tile_pid" ] && wait "$tile_pid"
 
 power_lane() {
@@ -88,7 +88,7 @@ checks_lane() {
   step views make --no-print-directory views
   step views-selftest make --no-print-directory views-selftest
   step check-floorplan-top make --no-print-directory check-floorplan-top
-  step vt-mix-top env VT_ODB=build/dpd_top/main/results/asap7/dpd_top/base/9_eco_vt.odb \
+  step vt-mix-top env VT_ODB=build/dpd_top/main/results/asap7/dpd_top/base/10_eco_flat.odb \
     openroad -exit -no_init -no_splash -threads 2 scripts/vt_mix.tcl
 }
 checks_lane &

@@ -17,7 +17,7 @@ coverage_limit=95
 # INPUTS
 top_results=build/dpd_top/main/results/asap7/dpd_top/base
 tile_results=build/dpd_tile/results/asap7/dpd_tile/base
-top_stage=${TOP_FINAL_STAGE:-9_eco_vt}
+top_stage=${TOP_FINAL_STAGE:-10_eco_flat}
 top_netlist=$top_results/$top_stage.v
 top_spef=$top_results/$top_stage.spef
 tile_netlist=$tile_results/7_eco.v

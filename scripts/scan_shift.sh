@@ -17,7 +17,7 @@ fi
 
 tile_netlist=${SCAN_TILE_NETLIST:-build/dpd_tile/results/asap7/dpd_tile/base/7_eco.v}
 tile_chains=${SCAN_TILE_CHAINS:-build/dpd_tile/reports/asap7/dpd_tile/base/scan_chains.txt}
-top_netlist=${SCAN_TOP_NETLIST:-build/dpd_top/main/results/asap7/dpd_top/base/${TOP_FINAL_STAGE:-9_eco_vt}.v}
+top_netlist=${SCAN_TOP_NETLIST:-build/dpd_top/main/results/asap7/dpd_top/base/${TOP_FINAL_STAGE:-10_eco_flat}.v}
 top_chains=${SCAN_TOP_CHAINS:-build/dpd_top/main/reports/asap7/dpd_top/base/scan_chains.txt}
 time_limit=${SCAN_SHIFT_TIMEOUT:-3600}
 checker=tests/scan_shift/scan_shift.py

@@ -1,5 +1,5 @@
 # SCAN ENABLE DELAY
-# Sourced by flat_timing.tcl when FLAT_SCAN_EN_DELAY is 1, after the constraints are read in
+# Sourced by flat_load.tcl when FLAT_SCAN_EN_DELAY is 1, after the constraints are read in
 # func mode. Both sign-off modes hold scan_en constant, so no check times it; this session lifts
 # the constant and measures the late delay from the scan_en port to the farthest SE pin of the
 # top's scan flops, of each tile's scan flops and of the root clock gates: the late arrival at

@@ -18,7 +18,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	NUM_CORES=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-clock-inputs top-clock-inputs-selftest top-grt top-route top-final top-eco top-eco-setup top-eco-close top-eco-vt top-early top-image top-bumps top-tile-views
+.PHONY: top-synth top-floorplan top-place top-cts top-clock-inputs top-clock-inputs-selftest top-grt top-route top-final top-eco top-eco-setup top-eco-close top-eco-vt top-eco-flat top-early top-image top-bumps top-tile-views
 
 # Each stage reruns when the content of its inputs, or the stage before it, has changed.
 TOP_COMMON = flow/dpd_top/config.mk flow/dpd_top/layer_rc.tcl constraints/dpd_top.sdc \
@@ -138,6 +138,26 @@ top-eco-vt: $(if $(filter 8_eco_close,$(TOP_ECO_VT_INPUT)),top-eco-close,top-eco
 	    -rd out_file=$(CURDIR)/$(TOP_RESULTS)/9_eco_vt.gds \
 	    -rd tech_file=$(CURDIR)/$(TOP_WORK)/objects/asap7/dpd_top/base/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_WORK)/eco_vt_gds.log 2>&1'
+
+# The top's own stages time the tiles through their views, which leave out the tiles' internal
+# derates, so a top path into a tile's fan-out can pass at the top and fail across both levels.
+# The flat stage swaps the top's LVT cells on the flat setup paths within its margin to SLVT,
+# checks hold with the swaps in flat sessions at the fast corner, and makes them on the routed top
+# (10_eco_flat, the top's final database). No wire moves, so the SPEF of 9_eco_vt holds.
+# Its flat sessions hold both levels, about 13 GB each, two at a time.
+TOP_FLAT_TILE = build/dpd_tile/results/asap7/dpd_tile/base
+top-eco-flat: top-eco-vt
+	@scripts/stage.sh $(TOP_WORK)/eco_flat.done $(TOP_WORK)/eco_vt.done $(TOP_COMMON) \
+	  $(TOP_FLAT_TILE)/7_eco.v $(TOP_FLAT_TILE)/6_final.spef flow/dpd_top/eco_flat.sh flow/dpd_top/eco_flat.tcl \
+	  flow/dpd_top/eco_flat_write.tcl flow/common/flat_load.tcl flow/common/check_summary.tcl -- \
+	  bash -c 'set -o pipefail && \
+	  flow/dpd_top/eco_flat.sh $(TOP_RESULTS) $(TOP_FLAT_TILE) $(TOP_WORK)/eco_flat \
+	    $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" 2>&1 | tee $(TOP_WORK)/eco_flat.log && \
+	  GDS_ALLOW_EMPTY="fakeram.*" KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=dpd_top \
+	    -rd in_def=$(CURDIR)/$(TOP_RESULTS)/10_eco_flat.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" \
+	    -rd out_file=$(CURDIR)/$(TOP_RESULTS)/10_eco_flat.gds \
+	    -rd tech_file=$(CURDIR)/$(TOP_WORK)/objects/asap7/dpd_top/base/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_WORK)/eco_flat_gds.log 2>&1'
 
 top-early: top-place
 	signoff run signoff/dpd_top.toml -j 6 --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early-top

@@ -142,8 +142,9 @@ content of its inputs has changed.
 | `make top-eco` | repair of slew, setup and hold on the routed extraction, with the clock network left alone, and its own database, SPEF and GDS (7_eco) |
 | `make top-eco-setup` | a second repair round on the extraction of 7_eco: slew and setup, then hold (8_eco_setup) |
 | `make top-eco-close` | closing rounds on the extraction of 8_eco_setup with SS, TT and FF loaded: drivers sized on the extracted wires, repeaters where no driver serves, clock leaves split and moved to their sinks, then hold; each round routes the touched nets, extracts a written copy in a session of its own, and counts again, until no miss is left or three rounds (8_eco_close) |
-| `make top-eco-vt` | the last setup misses, and the drivers of nets over 305 ps of slew, closed by a threshold-voltage swap that moves no wire (9_eco_vt, the top's final database, on 8_eco_close; `TOP_ECO_VT_INPUT=8_eco_setup` leaves the closing rounds out) |
-| `make signoff-top` | a whole `signoff run` of the top |
+| `make top-eco-vt` | the last setup misses, and the drivers of nets over 305 ps of slew, closed by a threshold-voltage swap that moves no wire (9_eco_vt, on 8_eco_close; `TOP_ECO_VT_INPUT=8_eco_setup` leaves the closing rounds out) |
+| `make top-eco-flat` | the top's LVT cells on the paths that flat timing of both levels shows within 5 ps of setup, swapped to SLVT: chosen in a flat session at SS, checked for hold in flat sessions at FF and in the top's own timing, and made on 9_eco_vt without moving a wire (10_eco_flat, the top's final database) |
+| `make signoff-top` | a whole `signoff run` of the top (on 10_eco_flat) |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, and SDC for each mode and corner (`VIEWS=` writes them elsewhere) |
 | `make views-selftest` | shows that the views' comparison refuses a fast Liberty view that repeats the slow one, and a `max_clock_tree_path` below `min_clock_tree_path` |
 | `make views-check`, `make views-check-selftest` | the top's views timed in a fresh OpenROAD session and compared, endpoint by endpoint, with the top's last sign-off run; the self-test breaks the tile's Liberty and the SPEF, and times the slow corner's SDC at FF |
@@ -152,7 +153,6 @@ content of its inputs has changed.
 | `make signoff` | both levels rebuilt to GDS, the command at each level, the views and the checks above (hours); `scripts/full_run.sh --top` runs its top half on a standing tile |
 | `make ci` | everything that CI runs |
 | `flow/dpd_top/clock_trial/run.sh` | clock tree trials and measurements of the top outside `make signoff`: the clock tree stage with other inputs, a judge of a tree on the estimate, a global route or an extraction, the tile's register mean, and `offsets`, which writes the routed offsets that `make top-cts` reads (runs/top_clock_tree.rst) |
-| `flow/dpd_top/flat_trial/swap_trial.tcl` | a trial outside `make signoff`: one flat session of both netlists, the top's cells on the failing setup paths swapped to SLVT in the session, and the slack counted again (runs/top_signoff_6.rst) |
 
 The test command is `make ci`. It prints one line for each check and ends with
 `N passed, M failed`. It runs the function checks beside the tile's and the
