@@ -16,6 +16,9 @@
 #                                   extract.tcl to WORK/5_2_route.spef
 #   run.sh eco WORK                 the flow's fill and final stages on WORK's 5_2_route, then its
 #                                   first repair round (flow/dpd_top/eco.tcl) to 7_eco, without GDS
+#   run.sh clone-probe WORK         clone_probe.tcl: pre_cts.tcl and the tree builder on WORK's
+#                                   3_place with the builder's clock gate cloning debug, and the
+#                                   copies of root buffers that it made; nothing is written
 #   run.sh tile-mean TILE_WORK      tile_mean.tcl on the tile's 7_eco with its 6_final extraction
 #   run.sh offsets ROUTED ESTIMATE OUT
 #                                   each group's routed mean minus its estimate, from two judge
@@ -68,6 +71,12 @@ case $command in
     CLOCK_ROUTE_ODB=$odb CLOCK_ROUTE_SDC=$sdc CLOCK_ROUTE_OUT="$(realpath "$work")/$out" \
       orfs_top "$work" run RUN_SCRIPT="$here/clock_route.tcl" RUN_LOG_NAME_STEM="clock_route_$out"
     ;;
+  clone-probe)
+    work=$(realpath "$1")
+    orfs_top "$work" $(make --no-print-directory -s top-clock-inputs) run RUN_SCRIPT="$here/clone_probe.tcl" \
+      RUN_LOG_NAME_STEM=clone_probe > /dev/null
+    grep '^\[DEBUG CTS-clock gate cloning\]\|^PROBE' "$work/logs/asap7/dpd_top/base/clone_probe.log"
+    ;;
   tile-mean)
     tile_work=$1
     results=$tile_work/results/asap7/dpd_tile/base
@@ -91,7 +100,7 @@ case $command in
     cat "$out"
     ;;
   *)
-    sed -n '2,25p' "$0"
+    sed -n '2,28p' "$0"
     exit 2
     ;;
 esac
