@@ -332,6 +332,16 @@ Structure:
   branches every 50 um with BUFx4, BUFx8 and BUFx12f. A single tree over all
   regions set its branch points over the tiles and ended in long wires, and
   its registers spread over 290 ps (run top 13).
+  The tree builder treats each region root as a clock gate and copies it
+  for a cluster of its registers that lies more than its threshold
+  (150,965 database units, about 151 um) from the rest. On run top 29's
+  placement it copied the channel root for two registers 160 um west of
+  the other 21 channel registers (``clone_1_clkroot_channel``,
+  runs/clock_trial/top29_clone_probe.txt). The copy's net is not among the
+  nets that the stage builds and balances, so those two registers are
+  clocked straight from the clock root, about 335 ps before the others.
+  Timing is met with them. The stage does not yet hang such registers back
+  on their region's tree.
 * Each trunk is a chain of BUFx12f at most 80 um apart along a fixed path:
   the south band, the side strips, the north strip and the channel between
   the tile rows take buffers, and a vertical channel between tile columns,

@@ -8,11 +8,16 @@ other) and two active-low resets. It contains the eight ``dpd_tile`` macros and
 the eight ``fakeram_256x64`` record SRAMs, and the chip places it as one
 macro.
 
-The figures below come from run top 29 (final database ``9_eco_vt``, built at
-commit 37f21ce) with the tile of run tile 13 (built at commit e0650a8),
-unless a line names another source. Both levels give SIGNOFF PASS on them
-(see the last section). Release 1.0, commit df17bb4, is the design before the
-RTL change of commit 7ab4c7f and passes ``signoff run --release`` at both
+The figures below come from run top 30 (final database ``10_eco_flat``) with
+the tile of run tile 13 (built at commit e0650a8), unless a line names
+another source. Run top 30 is run top 29's routed top (``9_eco_vt``, built at
+commit 37f21ce) after the flat threshold-voltage stage of commit 2f24cc2,
+which swapped eight cells from LVT to SLVT on internal paths and moved no
+wire, so the two share every placement, pin and wire; a figure read from the
+layout of run top 29 therefore holds for run top 30. Both levels give SIGNOFF
+PASS, and the project's own checks pass (see the last section).
+Release 1.0, commit df17bb4, is the design before the RTL change
+of commit 7ab4c7f and passes ``signoff run --release`` at both
 levels (``runs/release_1.rst``); this macro has not been run with
 ``--release``. The SRAM has a typical timing view only, and the figures that
 rest on it are marked as estimates.
@@ -28,9 +33,9 @@ SDC file come from a separate OpenROAD session
 Liberty views (``flow/common/compare_views.tcl``) and writes a checksum file. A
 stage runs again when one of its inputs has changed or one of its files has
 gone. ``make views`` stops with a message while the top's final database
-``9_eco_vt`` is missing. Run top 29's views were written by the top lane of
+``10_eco_flat`` is missing. Run top 30's views were written by the top lane of
 ``make signoff`` with their checksum files, and the GDS listed there is the
-``9_eco_vt.gds`` that sign-off read (same SHA-256).
+``10_eco_flat.gds`` that sign-off read (same SHA-256).
 The tile's views are needed only to time the block flat.
 
 .. list-table::
@@ -41,23 +46,23 @@ The tile's views are needed only to time the block flat.
      - written from
    * - ``dpd_top.gds``
      - layout, with the tile's GDS inside and no SRAM layout
-     - ``9_eco_vt.gds``
+     - ``10_eco_flat.gds``
    * - ``dpd_top.lef``
      - abstract with the signal pins, the supply straps on M9 and an
        obstruction on M1 to M9
-     - ``9_eco_vt.odb`` (``write_abstract_lef``)
+     - ``10_eco_flat.odb`` (``write_abstract_lef``)
    * - ``dpd_top_slow.lib``, ``dpd_top_typ.lib``, ``dpd_top_fast.lib``
      - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
        0 C)
-     - ``9_eco_vt.odb`` with its SPEF, the tile's view of the same corner and
+     - ``10_eco_flat.odb`` with its SPEF, the tile's view of the same corner and
        the SRAM's typical view (``write_timing_model``)
    * - ``dpd_top.v``
      - netlist
-     - ``9_eco_vt.v``
+     - ``10_eco_flat.v``
    * - ``dpd_top.spef``
      - parasitics of the routed top
-     - ``9_eco_vt.spef``, the extraction of ``8_eco_close``, since the
-       threshold-voltage swap moved no wire
+     - ``10_eco_flat.spef``, the extraction of ``8_eco_close``, since the
+       threshold-voltage stages moved no wire
    * - ``dpd_top_MODE_CORNER.sdc``, for ``func`` and ``shift`` at ``slow``,
        ``typ`` and ``fast``
      - ``constraints/dpd_top.sdc`` as sign-off reads it in that mode and corner
@@ -81,8 +86,8 @@ registers behind the root gates stay untimed.
 mode and corner and holds every endpoint's setup and hold slack within 0.5 ps
 of the top's last whole sign-off run. Both read the same netlist, parasitics
 and Liberty views, the tile's included, so only rounding separates them. On
-run top 29's views all six sessions matched sign-off's worst setup and hold
-to 0.1 ps (the top lane in ``runs/full_run_8.txt``; earlier runs in
+run top 30's views all six sessions matched sign-off's worst setup and hold
+to 0.1 ps (the top lane in ``runs/full_run_9.txt``; earlier runs in
 ``runs/views_check.rst``).
 
 The record SRAM's Liberty file has a typical view only. It stands in all three
@@ -106,7 +111,7 @@ die's south-west corner, along the edge, read from run top 29's LEF, which
 has 2,784 signal pins. The DAC and ``fr_data`` pins stand over the tile
 columns, so they move with the tile's outline: against run top 26's LEF
 (run tile 11's outline) they moved by up to 0.67 um. The floorplan check of
-run top 29 found every pin on its side and every bus in index order.
+run top 30 found every pin on its side and every bus in index order.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +160,7 @@ The DAC pins of lane N run west to east from bit 0 to bit 255, in lane order
 along the edge, and lanes 2p and 2p+1 stand above column p of the tile array.
 
 The block routes signals on M2 to M7. Sign-off's ``routing`` found no net above
-M7 (7,476 um of wire on M7 in run top 29, none on M8 or M9). Supply is a mesh on M8 and
+M7 (7,476 um of wire on M7 in run top 30, none on M8 or M9). Supply is a mesh on M8 and
 M9 over the whole die. Its M9 straps are the supply pins, 77 for ``VDD`` and 78
 for ``VSS`` in run top 29's LEF, 1.6 um wide at an 8 um pitch and running
 south to north over the full height. The LEF obstructs M1 to M9 over the
@@ -176,11 +181,12 @@ Neither clock is divided or generated inside.
 
 The insertion delay below is the midpoint of the early and late arrival at each
 register clock pin, as sign-off and ``scripts/flat_timing.sh`` count it, with
-5% OCV. All three columns are from ``scripts/flat_timing.sh`` on run top 29:
-SS and FF from its default sessions (``runs/top29_flat_timing.txt``), TT from
+5% OCV. All three columns are from ``scripts/flat_timing.sh`` on run top 30:
+SS and FF from its default sessions (``runs/top30_flat_timing.txt``), TT from
 its typical sessions (``FLAT_SESSIONS="func:typ shift:typ"``,
-``runs/top29_flat_timing_tt.txt``). Sign-off's ``clocks`` figures put the
-top's mean at 500.7 ps at SS, 372.4 ps at TT and 299.8 ps at FF in run top 29,
+``runs/top30_flat_timing_tt.txt``); they equal run top 29's to 0.1 ps.
+Sign-off's ``clocks`` figures put the
+top's mean at 500.7 ps at SS, 372.4 ps at TT and 299.8 ps at FF in run top 30,
 and the script's means agree with them at all three corners.
 
 .. list-table::
@@ -261,7 +267,7 @@ at FF they lie 2.4 ps before to 17.8 ps after it.
 
 The Liberty views give the same trees as early minimum and late maximum
 (``min_clock_tree_path`` and ``max_clock_tree_path``), without derates, each
-counted to the registers inside the tiles too. In the views of run top 29
+counted to the registers inside the tiles too. In the views of run top 30
 they are 150.0 and 534.4 ps for ``core_clk`` at SS, 131.0 and 403.0 ps at TT,
 and 120.3 and 330.2 ps at FF (rise). The minimum is set by the two registers
 that hang on a copy of the channel root (``u_clock_ctrl.tile_rst_n[2]`` and
@@ -280,7 +286,7 @@ view files, since ``make views`` prints only ``core_clk``'s arcs.
 The port budgets count from the mean arrival of their clock at the top's
 registers. Sign-off's ``clocks`` check holds each register on a port path
 within 5% of the period of that mean. The windows and the largest distance
-from the mean in run top 29 are below.
+from the mean in run top 30 are below.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +394,7 @@ with the Liberty views, which count from the clock pin. Their arcs are below,
 each the first entry of its table (the sharpest transition or the lightest
 load), and the larger of its rise and fall entries; setup and hold are the
 worst over a group's ports. A negative setup time means that data may arrive
-after the clock edge at the pin. The table is from run top 29's views, read by
+after the clock edge at the pin. The table is from run top 30's views, read by
 ``flow/common/view_arcs.py``.
 
 .. list-table::
@@ -425,20 +431,21 @@ after the clock edge at the pin. The table is from run top 29's views, read by
 
 The lanes of the lower tile row have the longest clock to output: up to
 876.8, 873.2, 839.4 and 825.7 ps at SS for lanes 1, 3, 5 and 7, against at
-most 700.6 ps for lanes 0, 2, 4 and 6 (read from run top 29's slow view).
+most 700.6 ps for lanes 0, 2, 4 and 6 (read from run top 29's slow view; run
+top 30's views give the same ranges in the table above).
 The lower row lies farther from the north edge; run top 29's routes were
 not read for the cause.
 
 The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input, clocks
 included, and 3 fF on each output, as the specification's limits give. A
 weaker driver or a larger load must be timed again with the Liberty views. The
-input pin capacitance in run top 29's ``dpd_top_typ.lib`` (``flow/common/view_arcs.py``)
+input pin capacitance in run top 30's ``dpd_top_typ.lib`` (``flow/common/view_arcs.py``)
 is 2.6 fF on ``core_clk``, 6.3 fF on ``mon_clk``, 0.7 to 3.8 fF on the
 ``fr_`` inputs, 0.9 to 2.4 fF on the ``obs_`` inputs, 2.0 fF on ``rst_n``,
 1.0 fF on ``mon_rst_n``, 12.1 fF on ``scan_en`` and 1.7 to 16.4 fF on
 ``scan_in``.
 
-Sign-off of run top 29 met setup and hold in both modes at all three corners.
+Sign-off of run top 30 met setup and hold in both modes at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -584,17 +591,17 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. The clock gates
 take ``scan_en`` as their test enable, and all scan flops are clocked in shift.
 A full load takes 1,199 shift cycles (12.0 us). SDFH has an inverted output,
 and a chain of odd length returns its input inverted.
-``scripts/scan_shift.sh top`` shifted all 52 chains of run top 29's netlist in
-Icarus for 1,359 cycles and passed (2,726 s for the step, beside the top's
+``scripts/scan_shift.sh top`` shifted all 52 chains of run top 30's netlist in
+Icarus for 1,359 cycles and passed (3,071 s for the step, beside the top's
 sign-off). The tile's six chains of run tile 13 shifted and passed. The
 script drives both clocks from one 100 MHz clock and holds both resets high. The phase between the two
 clocks in shift is free, because no chain mixes them.
 
 ``scan_en`` is held at 0 in func mode and at 1 in shift mode, and its net is
 timed in neither. No capture mode is defined. Its delay below is from flat
-sessions on run top 29 with tile 13 (``FLAT_SCAN_EN_DELAY=1`` of
+sessions on run top 30 with tile 13 (``FLAT_SCAN_EN_DELAY=1`` of
 ``flow/common/flat_timing.tcl``, one session a corner in func mode with the
-constant on ``scan_en`` lifted, ``runs/top29_scan_en_delay.txt``). Each figure
+constant on ``scan_en`` lifted, ``runs/top30_scan_en_delay.txt``). Each figure
 is the late arrival at the SE pin less the late arrival at the input pin on the
 port's net, behind the SDC's input delay and its ``BUFx2`` driver; the wire
 from the port to that pin is left out.
@@ -609,14 +616,14 @@ from the port to that pin is left out.
      - FF (ps)
    * - SE pin of the top's flops (``u_record.sram_write_data[23]``)
      - 3,833
-     - 5,025.0
-     - 3,761.0
-     - 3,189.2
+     - 5,025.1
+     - 3,761.1
+     - 3,189.3
    * - SE pin inside a tile (tile 0, the farthest at each corner)
      - 33,904
-     - 3,423.4
-     - 2,656.0
-     - 2,285.7
+     - 3,423.5
+     - 2,656.1
+     - 2,285.8
    * - test enable of a root clock gate (tile 7's)
      - 9
      - 2,251.4
@@ -636,7 +643,7 @@ Power and supply
 ----------------
 
 The block has a single supply, and ``VDD`` and ``VSS`` carry the same current.
-The figures below are from ``scripts/idle_power.sh`` on run top 29 with tile
+The figures below are from ``scripts/idle_power.sh`` on run top 30 with tile
 13. It takes the final netlists of both levels with their SPEF files and the
 activity of the ``workload`` run on those netlists, at TT (0.70 V). Full load
 is the window from 1,421 to 3,197 ns of that run and muted the window from
@@ -692,7 +699,7 @@ others. The table above uses the full-load and muted windows of
        standard cells take 15.7 mW and the macros 299.2 mW. Each tile counts
        with 31.23 mW, the full load of the busiest tile, which leaves 49.4 mW
        for the SRAMs, from their Liberty view and the limits' 3 mW.
-     - ``signoff`` ``power``, run top 29
+     - ``signoff`` ``power``, run top 30
    * - 14 mW for each tile
      - the plan's estimate for the power map of the grid, which the tile's
        record says the top's IR analysis still used
@@ -704,7 +711,7 @@ others. The table above uses the full-load and muted windows of
      - ``6_report.log`` of run top 29
    * - 30.3 mW for each tile
      - the mean of the eight tiles in the full-load window above
-     - ``scripts/idle_power.sh``, run top 29 with tile 13
+     - ``scripts/idle_power.sh``, run top 30 with tile 13
 
 No report of run top 13 that was searched gives 14 mW for each tile.
 
@@ -759,7 +766,7 @@ for the top, since their drops add.
      - 2.5%
      - 1.820% (12.7 mV, in tile 2)
      - 1.946% (13.6 mV, in tile 4)
-     - ``signoff`` ``ir``, run top 29, each tile at 31.23 mW
+     - ``signoff`` ``ir``, run top 30, each tile at 31.23 mW
    * - both
      - 3%
      - 1.90%
@@ -776,10 +783,9 @@ points, not at the bumps. Dynamic drop was not analysed.
 Open rows and what was not checked
 ----------------------------------
 
-``signoff/pending`` lists one row, ``flat_timing``, for the flat timing
-miss described below. The top's whole sign-off run on run top 29
+``signoff/pending`` is empty. The top's whole sign-off run on run top 30
 (``signoff run signoff/dpd_top.toml -j 5 --record``, in the top lane of
-``make signoff`` at commit 37f21ce) gave SIGNOFF PASS with 29 checks passed,
+``make signoff`` at commit 2f24cc2) gave SIGNOFF PASS with 29 checks passed,
 ``lock`` compared:
 
 * ``electrical``: no pin over the library's 320 ps slew at any corner or
@@ -791,32 +797,33 @@ miss described below. The top's whole sign-off run on run top 29
   allowed), and port registers lie within 15.5 ps of the mean at SS and
   21.8 ps at FF (44.4 ps allowed).
 
-**Open: flat timing fails.** ``scripts/flat_timing.sh`` fails on run top 29
-in func mode at SS: setup -18.7 ps on 113 endpoints, 108 in tile 6 and 5 in
-tile 0. The paths start at the record's copies of the mute bits of lanes 6
-and 0 (``mute_copy``), run through the top's wires to the tiles' mute inputs
-and on through each tile's mute fan-out to its FIR and droop registers; the
-top's part arrives 6.1 ps after the tile's 400 ps input budget
-(``runs/top29_flat_timing.txt``). The top's own timing and sign-off, with the
-tile's Liberty views, pass. Until the flat check passes, the margin inside
-tiles 0 and 6 on these paths is not shown at SS. Func mode at FF passes with
-hold +5.1 ps, shift mode at SS and FF with hold +5.3 and +5.1 ps, and at
-TT, which the script runs only when asked, setup is +120.3 ps in func mode
-and +623.8 ps in shift mode and hold +9.8 and +5.7 ps, with no failing
-endpoint (``runs/top29_flat_timing_tt.txt``). A trial in flat sessions,
-outside the flow, swapped the 8 top cells on the failing paths to SLVT and
-gave +10.5 ps at SS and hold +5.1 ps at FF in both modes, with no failing
-endpoint (``runs/top_signoff_6.rst``); the block has not been laid out or
-signed off with it.
+``scripts/flat_timing.sh`` passes on run top 30 (``runs/top30_flat_timing.txt``):
+setup +10.5 ps at SS in func mode, inside tile 0, and hold +5.1 ps at FF,
+inside tile 4, with no failing endpoint in any of its four sessions. The
+worst path from the top into a tile at SS has +26.2 ps, and the top's part of
+it arrives 369.5 ps after the tile's mean clock against the tile's 400 ps
+input budget. The typical sessions give setup +120.3 ps in func mode and
++623.8 ps in shift mode, and hold +9.8 and +5.7 ps
+(``runs/top30_flat_timing_tt.txt``). On run top 29, before the flat
+threshold-voltage stage, the same check failed at SS with -18.7 ps on 113
+endpoints behind the record's copies of the mute bits of lanes 6 and 0: the
+top's own timing with the tile's Liberty views does not see the tiles'
+internal derates on such paths. The stage swaps the top's cells on paths
+that the flat sessions show within 5 ps of setup (floorplan notes, "Repair
+on the routed top").
 
 These were not checked, or were checked only in part:
 
-* The figures of these notes come from run top 29, built at commit 37f21ce
-  with ``scripts/full_run.sh --top`` on the databases of run tile 13, whose
-  lane of ``make signoff`` ran with the same commands
-  (``runs/signoff_tile13.txt``, ``runs/full_run_8.txt``). The figures that
-  come from other scripts (Liberty arcs, the typical flat sessions, the
-  ``scan_en`` sessions) were read on run top 29's own databases and views.
+* The figures of these notes come from run top 30, built at commit 2f24cc2
+  with ``scripts/full_run.sh --top`` on the databases of run tile 13 and of
+  run top 29 up to ``9_eco_vt``, which the content stamps kept
+  (``runs/full_run_9.txt``); the tile's lane of ``make signoff`` ran with the
+  same commands (``runs/signoff_tile13.txt``). The figures that come from
+  other scripts (Liberty arcs, the typical flat sessions, the ``scan_en``
+  sessions) were read on run top 30's own databases and views. The LEF pin
+  positions, the stitch reports, the clock to output of each lane and the
+  flow's ``6_report.log`` were read on run top 29, whose layout run top 30
+  shares.
 * The clock tree's own aims in the floorplan notes (about 50 ps of spread over
   the top's registers and SRAM clock pins at SS, every tile's register mean
   within 15 ps of the top's) were judged on the routed ``6_final`` without
@@ -824,7 +831,8 @@ These were not checked, or were checked only in part:
   spread (missed), from the 13 registers of one south leaf that arrive 54 ps
   before the mean (``runs/top_signoff_6.rst``). That judge does not count the
   two registers on the copy of the channel root, which arrive about 335 ps
-  before the mean; the tool step that made the copy was not found. No
+  before the mean; the tree builder's clock gate cloning made the copy
+  (``runs/clock_trial/top29_clone_probe.txt``). No
   sign-off check holds these aims, and they were not judged again after the
   repair rounds without derates.
 * Release 1.0 (df17bb4) carries the RTL before 7ab4c7f and the earlier clock
@@ -835,13 +843,13 @@ These were not checked, or were checked only in part:
   pins and extracted no device, and it traced the tiles to their pins only.
 * The DRC deck ran on 404 of the top's 2,016 windows and 36 of the tile's 121.
   Markers in rules that stock blocks also break (248,479 at the top in run
-  top 29) are not judged. The kit has no antenna rules.
+  top 30) are not judged. The kit has no antenna rules.
 * Equivalence was proved with ``scan_en`` at 0 only, and the ``scan_out``
   ports were not compared. The crossing check did not search shift mode.
 * ``scan_en`` is timed in no mode. Its delay above was measured for these
   notes and is not a check.
 * Power comes from simulation without cell delays, so glitch power is left
-  out. In the idle power run of run top 29, 3,913 of 901,076 leaf cells have a
+  out. In the idle power run of run top 30, 3,913 of 901,076 leaf cells have a
   driver without parasitics. The script lists them as 3,753 dummy clock loads
   (3,400 in the tiles, 353 at the top) and 160 outputs that nothing reads.
 * Only static IR drop was analysed, with ideal supplies at the bumps.

@@ -5,7 +5,7 @@ One line for each run that decided something. Timing is at SS with 5% OCV;
 before the clock tree it uses ideal clocks and the flow's parasitic estimate.
 Areas are standard-cell areas from the flow's reports. The RTL was frozen at
 f93bcf1; runs after it change only the flow and the ECO, up to runs tile 12 and
-top 27, which carry the RTL change of 7ab4c7f.
+top 27, which carry the RTL change of 7ab4c7f, as do the runs after them.
 
 .. list-table::
    :header-rows: 1
@@ -516,3 +516,14 @@ top 27, which carry the RTL change of 7ab4c7f.
      - 0 (router); signoff's drc, lvs and routing pass
      - 3,408.2 (sign-off record)
      - top_signoff_6.rst, top28_route.rst, clock_trial/top29_routed.txt, top29_flat_timing.txt, top29_flat_timing_tt.txt, full_run_8.txt
+   * - top 30
+     - 2f24cc2
+     - dpd_top
+     - run top 29's ``9_eco_vt`` with the flat Vt stage (``make top-eco-flat``, ``10_eco_flat``): flat sessions chose 8 top cells on setup paths within 5 ps at SS and checked hold at FF in both modes; swapped to SLVT, no wire moved; top lane of ``make signoff``: SIGNOFF PASS (29 passed, ``lock`` compared, ``signoff.csv`` unchanged); flat timing PASS (setup +10.5 ps at SS, hold +5.1 ps at FF); idle power 4.54%, views, views check, scan shift, Vt mix (0.62%) and floorplan check passed
+     - flat -18.7 (9_eco_vt), flat +10.5 (10_eco_flat), +29.3 (sign-off)
+     - 0
+     - +2.3 at FF (sign-off), flat +5.1 at FF
+     - 0
+     - 0 (router); signoff's drc, lvs and routing pass
+     - 3,408.2 (sign-off record)
+     - top_signoff_7.rst, top30_eco_flat.txt, top30_eco_flat_guard.txt, top30_flat_timing.txt, top30_flat_timing_tt.txt, top30_scan_en_delay.txt, full_run_9.txt

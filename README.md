@@ -10,26 +10,25 @@ crossing and the eight record SRAMs.
 
 ![Routed top: eight tiles in two rows, SRAM columns on the sides](runs/top_routed.png)
 
-The picture is the routed top of run top 29 (`9_eco_vt`, built at commit
-37f21ce), with the M8 and M9 supply mesh hidden. The top's own cells sit in
-the south band, in the side strips beside the SRAMs and in the channels.
+The picture is the routed top of run top 30 (`10_eco_flat`, built at commit
+2f24cc2), with the M8 and M9 supply mesh hidden; `make top-image` draws the
+same file for it as for run top 29's `9_eco_vt`, since the last stage moves
+no shape. The top's own cells sit in the south band, in the side strips
+beside the SRAMs and in the channels.
 
-**Both levels of main's design give SIGNOFF PASS, but the flat timing
-across both levels fails at SS, so the design is not closed.** The tile was
-built at commit e0650a8 as run tile 13, and the top at commit 37f21ce as run
-top 29 on that tile's views; no input of the tile changed between the two
+**Main's design is signed off: both levels give SIGNOFF PASS, and the
+project's own checks pass on the final netlists.** The tile was built at
+commit e0650a8 as run tile 13. The top is run top 30: run top 29's routed top
+(built at commit 37f21ce on run tile 13's views) with the flat
+threshold-voltage stage of commit 2f24cc2, which swapped 8 of the top's cells
+to SLVT and moved no wire. No input of the tile changed between these
 commits. `signoff run ... --record` compared the lock at each level:
 
 - `dpd_tile`: SIGNOFF PASS, 27 passed (runs/signoff_tile13.txt);
-- `dpd_top`: SIGNOFF PASS, 29 passed (runs/full_run_8.txt);
+- `dpd_top`: SIGNOFF PASS, 29 passed (runs/full_run_9.txt);
 - `scripts/flat_timing.sh`, which times both netlists as one design with
-  their SPEF: **FAIL** in func mode at SS, setup -18.7 ps on 113 endpoints
-  in tiles 6 and 0, on paths from the record's copies of the mute bits
-  through the top's wires into the tiles' mute fan-out
-  (runs/top29_flat_timing.txt). Its other three sessions pass. A trial in
-  flat sessions swapped the 8 top cells on these paths to SLVT and gave
-  +10.5 ps at SS and +5.1 ps of hold at FF with no failing endpoint; it is
-  not in the flow (runs/top_signoff_6.rst);
+  their SPEF: PASS, setup +10.5 ps at SS and hold +5.1 ps at FF
+  (runs/top30_flat_timing.txt);
 - the project's other checks on the final netlists, each with the self-test
   that must fail on a broken input, passed: idle power, scan shift at both
   levels, four-state, the reset runs from random flop states, the views and
@@ -38,11 +37,12 @@ commits. `signoff run ... --record` compared the lock at each level:
 The top's figures come from `scripts/full_run.sh --top`, the top half of
 `make signoff`, run on the standing tile; the tile's lane ran with the same
 commands for run tile 13. The records are runs/tile_signoff_3.rst and
-runs/top_signoff_6.rst. `signoff/pending` lists the flat timing miss under
-the key `flat_timing`, with its figure. The clock tree stage left two of the top's registers on
-a copy of the channel root driven straight from the clock root, about 335 ps
-before the other registers; timing is met with them, and the cause is not
-found (runs/top_signoff_6.rst).
+runs/top_signoff_7.rst (with runs/top_signoff_6.rst for the layout of run top
+29). `signoff/pending` is empty. The tree builder's clock gate cloning left
+two of the top's registers on a copy of the channel root driven straight from
+the clock root, about 335 ps before the other registers; timing is met with
+them, and the clock tree stage does not yet hang them back on the channel
+tree (runs/clock_trial/top29_clone_probe.txt).
 
 Release 1.0 (commit df17bb4) is the design before the RTL change of
 7ab4c7f. `signoff run --release` gave SIGNOFF PASS at both levels there
@@ -60,32 +60,33 @@ about 50 ps, 39.2 ps from the 1st to the 99th percentile: the 13 registers of
 one south leaf, which the stage fed anew and padded, arrive 54 ps before the
 mean (runs/top_signoff_6.rst). No sign-off check holds these aims. Flat
 timing with derates puts the tile register means at SS between 497.8 and
-512.7 ps, against 500.7 ps at the top's registers (runs/top29_flat_timing.txt).
+512.7 ps, against 500.7 ps at the top's registers (runs/top30_flat_timing.txt).
 
 ## Targets and results
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +10.5 ps; top: +29.3 ps, met at every corner and mode; flat across both levels: **-18.7 ps at SS, 113 endpoints (FAIL)** | tile 13 (e0650a8); top 29 (37f21ce) |
-| hold | 8 ps uncertainty, SS and FF | tile: +2.1 ps; top: +2.3 ps, met at every corner and mode; flat: +5.1 ps at FF | tile 13 (e0650a8); top 29 (37f21ce) |
-| slew, capacitance | the library's limits (320 ps) at every corner and mode | no pin over at either level; tile's worst 259.7 ps, top's worst 308.4 ps at SS | tile 13 (e0650a8); top 29 (37f21ce) |
-| clocks | clock pin slew at most 60 ps at TT; port registers within 5% of the period of the mean arrival | top: worst clock pin 38.0 ps at TT; port registers within 15.5 ps of the mean at SS and 21.8 ps at FF (44.4 ps allowed) | top 29 (37f21ce) |
-| throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL; sign-off bench of top 29 |
-| symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL; sign-off bench of top 29 |
-| idle power | at most 15% of full load, standard cells | 4.54% (12.336 mW muted over 271.704 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`); run top 26, before the feeder gate change: 4.44% | top 29 with tile 13 (37f21ce) |
-| SLVT share | at most 32% of cells | tile 0.62% (335 of 53,900), top 0.59% (149 of 25,220), `scripts/vt_mix.tcl` on the final databases | tile 13 (e0650a8); top 29 (37f21ce) |
+| core clock, setup | 888.8 ps at SS with OCV, 27 ps uncertainty | tile: +10.5 ps; top: +29.3 ps, met at every corner and mode; flat across both levels: +10.5 ps at SS (run top 29, before the flat stage: -18.7 ps) | tile 13 (e0650a8); top 30 (2f24cc2) |
+| hold | 8 ps uncertainty, SS and FF | tile: +2.1 ps; top: +2.3 ps, met at every corner and mode; flat: +5.1 ps at FF | tile 13 (e0650a8); top 30 (2f24cc2) |
+| slew, capacitance | the library's limits (320 ps) at every corner and mode | no pin over at either level; tile's worst 259.7 ps, top's worst 308.4 ps at SS | tile 13 (e0650a8); top 30 (2f24cc2) |
+| clocks | clock pin slew at most 60 ps at TT; port registers within 5% of the period of the mean arrival | top: worst clock pin 38.0 ps at TT; port registers within 15.5 ps of the mean at SS and 21.8 ps at FF (44.4 ps allowed) | top 30 (2f24cc2) |
+| throughput | 32 samples per cycle per lane (36 GSa/s) | 32.000 per cycle in the workload run | bench on the RTL; sign-off bench of top 30 |
+| symbol-to-DAC latency | at most 14 cycles | 6 cycles | bench on the RTL; sign-off bench of top 30 |
+| idle power | at most 15% of full load, standard cells | 4.54% (12.336 mW muted over 271.705 mW at full load, TT, final netlists with SPEF, `scripts/idle_power.sh`); run top 26, before the feeder gate change: 4.44% | top 30 with tile 13 (2f24cc2) |
+| SLVT share | at most 32% of cells | tile 0.62% (335 of 53,900), top 0.62% (157 of 25,220), `scripts/vt_mix.tcl` on the final databases | tile 13 (e0650a8); top 30 (2f24cc2) |
 | tile outline | square, 58% starting utilization | 105.08 x 105.03 um core, 58.1% | tile 13 (e0650a8) |
-| top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 51.7% with tile 13's outline | top 29 (37f21ce) |
-| channels between tiles | at most 12 um | 11.646 um between columns, 11.916 um between rows | top 29 (37f21ce) |
-| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 13 (e0650a8); top 29 (37f21ce) |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.083% VDD, 0.082% VSS at its own power; top: 1.82% VDD, 1.95% VSS with every tile at 31.23 mW, the full load of the busiest tile (signoff's `ir`) | tile 13 (e0650a8); top 29 (37f21ce) |
-| routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs`, `parasitics` and `drc` pass at both | tile 13 (e0650a8); top 29 (37f21ce) |
-| cells | about 25,000 per tile, 12,000 of the top's own | tile 52,347 after synthesis (four taps), 53,900 placed; top 13,341 after synthesis (the eight tiles and SRAMs among them), 25,380 placed | tile 13 (e0650a8); top 29 (37f21ce) |
+| top outline | 2:1, 52% starting utilization | 621.0 x 310.5 um core, 51.7% with tile 13's outline | top 30 (2f24cc2) |
+| channels between tiles | at most 12 um | 11.646 um between columns, 11.916 um between rows | top 30 (2f24cc2) |
+| scan | chains of at most about 1,500 flops, one clock each | tile: 6 chains of 706 and 707; top: 3 `core_clk` chains of 1,198 and 1,199 and one `mon_clk` chain of 237; all 52 shift in the final netlists (`scripts/scan_shift.sh`) | tile 13 (e0650a8); top 30 (2f24cc2) |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile: 0.083% VDD, 0.082% VSS at its own power; top: 1.82% VDD, 1.95% VSS with every tile at 31.23 mW, the full load of the busiest tile (signoff's `ir`) | tile 13 (e0650a8); top 30 (2f24cc2) |
+| routing layers | tile to M6, top to M7, supply on M8 and M9 | both levels routed with no router violation on their layers; signoff's `routing`, `lvs`, `parasitics` and `drc` pass at both | tile 13 (e0650a8); top 30 (2f24cc2) |
+| cells | about 25,000 per tile, 12,000 of the top's own | tile 52,347 after synthesis (four taps), 53,900 placed; top 13,341 after synthesis (the eight tiles and SRAMs among them), 25,380 placed | tile 13 (e0650a8); top 30 (2f24cc2) |
 
 The tile is twice the planned size. Four taps, the smallest count that the
 specification accepts, came nearest to it (run tile 1 has the five-tap
 figure). The run table and the record of each run are in `runs/`, and
-`runs/signoff.csv` holds the recorded figures of runs tile 13 and top 29.
+`runs/signoff.csv` holds the recorded figures of runs tile 13 and top 30
+(`--record` left it unchanged from run top 29).
 
 ## RTL freeze
 
@@ -96,9 +97,11 @@ the top are closed by the ECO on the routed database.
 
 One change has come in since, at commit 7ab4c7f, for two failing bench
 cases. Both levels were laid out again from that RTL and are signed off
-(runs tile 13 and top 29). No ECO script or metal patch of an earlier layout
+(runs tile 13 and top 30). No ECO script or metal patch of an earlier layout
 is kept outside the flow: the repair stages of both levels are flow stages
-and ran on the new layout.
+and ran on the new layout. The trial of flat threshold-voltage swaps on run
+top 29, which the flat stage replaced, is at commit f91366e
+(`flow/dpd_top/flat_trial/swap_trial.tcl`).
 
 | case | fault | change |
 |---|---|---|
@@ -110,7 +113,7 @@ and ran on the new layout.
 - `doc/spec.rst`: the specification of the tile's function and clock gating
 - `doc/interface.rst`: ports, registers, packets, resets and what happens when requests meet
 - `doc/floorplan.rst`: sizes, pins, grid, port budgets and the clock tree specification of both levels
-- `doc/integration.rst`: what chip integration needs to place, power, clock, time and test the block (figures of run top 29)
+- `doc/integration.rst`: what chip integration needs to place, power, clock, time and test the block (figures of run top 30)
 - `doc/verification.rst`: the testbench runs, what each covers, and the mutants
 - `doc/design_review.rst`: the findings of the plan reviews and what covers each
 
