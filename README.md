@@ -160,7 +160,7 @@ content of its inputs has changed.
 The test command is `make ci`. It prints one line for each check and ends with
 `N passed, M failed`. It runs the function checks beside the tile's and the
 top's layout checks. `.ci/run` on a clean clone with an empty HOME took
-958 s (19 passed, 0 failed) at commit 4e847eb on an otherwise idle machine,
+1,140 s (19 passed, 0 failed) at commit 4764feb on an otherwise idle machine,
 and about 20 minutes on commit fa4aa6c (19 passed, 0 failed) at the lowest
 CPU priority beside the top's detailed route on 12 threads.
 
