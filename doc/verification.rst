@@ -172,10 +172,16 @@ Merging two of the older runs would have changed their stimulus.
        one after a step of lane 1.
      - R5, S2
    * - ``dc_saturation``
-     - 1,700
+     - 3,800
      - k = 15, coefficients of 511 (even lanes) and -512 (odd lanes), runs
        of +3, -3 and +3 of 547, 400 and 200 cycles, gain 8000 driven into
-       saturation by the LMS.
+       saturation at 8191 by the LMS. From edge 1700 constant +3 symbols, one
+       tap of 100 (even lanes) or -100 (odd lanes), k = 6 and ``LMS_MU`` = 0,
+       a ``GAIN`` write of -8000 at edge 2700 and samples from a plant gain
+       of -9000, so the LMS drives every gain to -8192 by edge 3401, and the
+       apply at 3657 would take it further. ``GAIN`` is read five times
+       from edge 2800. The vectors of the first 1,700 cycles are the same as
+       those of the first part alone.
      - R6
    * - ``config``
      - 1,000
@@ -455,7 +461,8 @@ reset runs added), and its survivors are mutants 8, 13 and 27 of the first
 draw and 105 of the second. The counts and survivors stayed the same when
 ``gaps`` took over the scenarios of ``mute_feeder`` and ``apply_gap`` at the
 top. Each targeted change was also applied by hand to a copy of the RTL, and the
-run named below failed with it.
+run named below failed with it. The row for ``dpd_tile_regs.sv`` line 106 is a
+change outside the draw, at the gain's negative limit (runs/bench_gain_limit.txt).
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +481,14 @@ run named below failed with it.
        cleared
      - ``mute_phase``. After a single-edge mute the running edge moves the
        partial sum into the target, and DAC sample 6 shows it.
+   * - tile
+     - ``dpd_tile_regs.sv`` line 106: an apply that passes the gain's
+       negative limit gives -8191 (``14'h2001``) instead of -8192
+     - ``dc_saturation``, at both levels. Its second part drives every gain
+       to -8192; with the change, the DAC words of lane 6 differ from edge
+       2893, where that lane first reaches the limit, and so do the ``GAIN``
+       reads. The like change at the positive limit (line 105, 8190 for
+       8191) fails the same run at the ``GAIN`` reads from edge 1670.
    * - tile
      - ``dpd_tile_regs.sv`` line 90: bit 2 of ``LMS_MU`` stuck at 0
      - ``config``, which writes 6 to lane 0 and reads it back.
