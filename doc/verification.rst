@@ -57,8 +57,11 @@ Names of runs may follow to build only those. The generator is deterministic
 (seeds come from the run names) and writes ``core_in.hex``, ``mon_in.hex``,
 ``core_exp.hex`` and ``meta.hex`` for each run. Fields are packed from bit 0
 and the spare top bits of each line are zero. Word 7 of ``meta.hex`` is the half
-period of ``mon_clk`` in ps, which the bench applies. All fourteen runs take
-about 40 s, of which ``fifo_full`` takes 19 s and ``reset_both`` 13 s.
+period of ``mon_clk`` in ps, which the bench applies. In CI at commit 18acffc
+all fourteen runs took 79 s, of which ``fifo_full`` took 37 s and ``reset_both``
+23 s. The bench's runs of the same CI took 39.0 s together at the top and 18.6 s
+at the tile, by Verilator's own walltimes, against the 40 s that the sign-off
+command asks for.
 
 The command allows a bench twelve runs, so each level runs twelve of the
 fourteen:
@@ -460,9 +463,11 @@ of 30 and 19 of 20 (``--only mutants`` on f28c3f1 with ``fifo_full`` and the
 reset runs added), and its survivors are mutants 8, 13 and 27 of the first
 draw and 105 of the second. The counts and survivors stayed the same when
 ``gaps`` took over the scenarios of ``mute_feeder`` and ``apply_gap`` at the
-top. Each targeted change was also applied by hand to a copy of the RTL, and the
-run named below failed with it. The row for ``dpd_tile_regs.sv`` line 106 is a
-change outside the draw, at the gain's negative limit (runs/bench_gain_limit.txt).
+top. CI at commit 18acffc, with the second part of ``dc_saturation``, gave the
+same counts and survivors at both levels. Each targeted change was also applied
+by hand to a copy of the RTL, and the run named below failed with it. The row
+for ``dpd_tile_regs.sv`` line 106 is a change outside the draw, at the gain's
+negative limit (runs/bench_gain_limit.txt).
 
 .. list-table::
    :header-rows: 1

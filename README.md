@@ -44,6 +44,12 @@ the clock root, about 335 ps before the other registers; timing is met with
 them, and the clock tree stage does not yet hang them back on the channel
 tree (runs/clock_trial/top29_clone_probe.txt).
 
+The bench's `dc_saturation` run has had a second part since commit 18acffc,
+which drives the gain to its negative limit of -8192 (the verification plan,
+under Mutants). Both sign-offs above ran the bench as it was before that
+commit. The longer run has passed on the RTL at both levels in CI, but it has
+not been run on the netlists (the command's `gatesim`) or in a whole sign-off.
+
 Release 1.0 (commit df17bb4) is the design before the RTL change of
 7ab4c7f. `signoff run --release` gave SIGNOFF PASS at both levels there
 (runs/release_1.rst); main has not been run with `--release`. Liberty views
@@ -160,7 +166,8 @@ content of its inputs has changed.
 The test command is `make ci`. It prints one line for each check and ends with
 `N passed, M failed`. It runs the function checks beside the tile's and the
 top's layout checks. `.ci/run` on a clean clone with an empty HOME took
-1,140 s (19 passed, 0 failed) at commit 4764feb on an otherwise idle machine,
+1,508 s (19 passed, 0 failed) at commit 18acffc on an otherwise idle machine,
+1,140 s at commit 4764feb on an earlier machine of the same kind,
 and about 20 minutes on commit fa4aa6c (19 passed, 0 failed) at the lowest
 CPU priority beside the top's detailed route on 12 threads.
 
