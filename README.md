@@ -46,9 +46,14 @@ tree (runs/clock_trial/top29_clone_probe.txt).
 
 The bench's `dc_saturation` run has had a second part since commit 18acffc,
 which drives the gain to its negative limit of -8192 (the verification plan,
-under Mutants). Both sign-offs above ran the bench as it was before that
-commit. The longer run has passed on the RTL at both levels in CI, but it has
-not been run on the netlists (the command's `gatesim`) or in a whole sign-off.
+under Mutants). The longer run has passed on the RTL at both levels in CI.
+The tile was then rebuilt from an empty build folder at commit 4256af5 as run
+tile 14 and gave SIGNOFF PASS, 27 passed, with its gate-level runs of the
+longer run among them; its figures are the same as run tile 13's, and
+`lock` was compared in a run of its own (runs/signoff_tile14.txt). The top's
+sign-off, run top 30, ran the bench as it was before 18acffc: the longer run
+has not been run on the top's netlists (the command's `gatesim`), which needs
+the top rebuilt (more than 6 hours with its sign-off).
 
 Release 1.0 (commit df17bb4) is the design before the RTL change of
 7ab4c7f. `signoff run --release` gave SIGNOFF PASS at both levels there
