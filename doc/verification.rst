@@ -175,7 +175,7 @@ Merging two of the older runs would have changed their stimulus.
        one after a step of lane 1.
      - R5, S2
    * - ``dc_saturation``
-     - 3,800
+     - 5,520
      - k = 15, coefficients of 511 (even lanes) and -512 (odd lanes), runs
        of +3, -3 and +3 of 547, 400 and 200 cycles, gain 8000 driven into
        saturation at 8191 by the LMS. From edge 1700 constant +3 symbols, one
@@ -183,8 +183,10 @@ Merging two of the older runs would have changed their stimulus.
        a ``GAIN`` write of -8000 at edge 2700 and samples from a plant gain
        of -9000, so the LMS drives every gain to -8192 by edge 3401, and the
        apply at 3657 would take it further. ``GAIN`` is read five times
-       from edge 2800. The vectors of the first 1,700 cycles are the same as
-       those of the first part alone.
+       from edge 2800. From edge 3860 the state leaves each of its limits
+       and the LMS sums pass theirs, as given under Saturation limits. The
+       vectors of the first 3,800 cycles are the same as those of the first
+       two parts alone.
      - R6
    * - ``config``
      - 1,000
@@ -200,8 +202,10 @@ Merging two of the older runs would have changed their stimulus.
        sample on every monitor edge fill the FIFO, and exact samples between
        them move the gains. The counters are read as sums after each burst.
        Then lane 6 alone gets a sample on every edge for 70,500 cycles, and
-       ``DROP_FULL`` must read 16,383. A clear of the three sample counters,
-       one more burst and a sum read follow.
+       ``DROP_FULL`` must read 16,383. In the same cycles 16,399 packets
+       with a bad CRC, one per cycle, take ``CRC_ERRORS`` to 16,383, which
+       it must read after them and at the end. A clear of the three sample
+       counters, one more burst and a sum read follow.
      - R4
    * - ``mute_feeder``
      - 1,500
@@ -233,7 +237,8 @@ follows an idle gap, and the gain moves by an LMS step inside checked cycles
 of ``workload``, ``reset_both``, ``reset_start``, ``fifo_full``,
 ``mute_access``, ``dc_saturation``, ``apply_gap`` and ``gaps``. It also checks
 that every sample that a case names exists and has exactly the stated outcome
-(the first samples after a monitor reset in ``reset_mon`` and ``reset_start``).
+(the first samples after a monitor reset in ``reset_mon`` and ``reset_start``,
+and the samples of the LMS sums in ``dc_saturation``, which must be accepted).
 
 What is compared
 ----------------
@@ -287,9 +292,16 @@ has its lookup range, plus 4 cycles for the count, across e. Bad CRCs are
 counted within 10 cycles of the packet. The bench's monitor pauses around every
 read of the sample counters.
 
-The accumulators saturate at 22 bits, so the order of lookups could change a
-sum. The model refuses a run in which the magnitudes of the nonzero steps
-added to one accumulator reach 2^21. It also refuses an ``LMS_MU`` write while
+The accumulators saturate at 22 bits, so the order in which observations
+reach a tile could change a sum. The interface bounds that order: an
+observation reaches its tile after its port edge and at most 48 + 12 cycles
+after it (the lookup bound and the delivery bound), which the model widens by
+its 2 cycles of lookup margin. Steps of one sign give the same saturated sum
+in any order, since either order of two of them from any value in range gives
+the value plus both, clamped to the same limit. So the model refuses a run
+only when the magnitudes of the nonzero steps added to one accumulator reach
+2^21 and two steps of opposite signs into it have delivery windows that meet.
+Below 2^21 no order can saturate the sum. It also refuses an ``LMS_MU`` write while
 a sample that could be accepted for that lane may still reach the tile, 12
 cycles after its lookup.
 
@@ -364,7 +376,11 @@ stimulus. A tile that samples mute 1 at edges u-3 and u-1 only must take an
 observation sampled at u-2 through the stopped edge u-1, and must apply the
 epoch sampled at u once, at u+2. A late sample is delivered at an edge that a
 lookup within the bounds allows, and refused at an edge past the delivery bound
-or after its record's overwrite. The last run gave 16 passed, 0 failed.
+or after its record's overwrite. One test takes an accumulator to 2^21 - 1 with
+80 rising steps and then one falling step: the sum must be 2,064,384 when the
+falling step's window comes after the others, and the model must refuse it
+when the two windows meet. The last run gave 17 passed, 0 failed.
+
 
 Resets
 ------
@@ -452,6 +468,102 @@ its reset; ``reset_start`` must pass from zeros and fail from seed 1. The
 script's last run, on f28c3f1 with these runs added, gave 21 passed, 0 failed,
 and its self-test 2 passed, 0 failed.
 
+Saturation limits
+-----------------
+
+Every value that the specification and the interface saturate is driven to
+each of its limits, and the run then shows a limit that is one step short, or
+of the other sign, at the ports. A value held at its limit can hide its last
+bit: at the state's positive limit, 2^23 - 1 and 2^23 - 2 give the same
+correction (G x s) >>> 22 for every gain, the same LMS step and the same
+``STATE``. So the runs move the value off its limit along a path on which
+the one-step difference stays and then shows. Each limit was changed in turn,
+one line at a time, in a copy of the RTL, and ``scripts/bench_probe.sh`` ran
+the bench of both levels on it (runs/bench_saturation.txt). Each change in
+the last column fails at least one run at the top, and at the tile too
+unless it is in a top register, except the two of the last row.
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 46 24
+
+   * - value
+     - limits
+     - run, and how the limit shows
+     - changes that fail
+   * - DAC word, sat_8
+     - 127, -128
+     - ``config`` and ``dc_saturation`` saturate the words both ways,
+       ``gaps`` and ``apply_gap`` upwards.
+     - ``dpd_tile.sv`` line 140: a limit of 126 or of -127; line 139: an
+       overflow test on bits 13:8
+   * - droop state, sat_24
+     - 2^23 - 1
+     - ``dc_saturation`` from edge 3860, lanes 0 to 3: from the limit, the
+       block sums -6,000, -5,000 six times, 2,200 and then 254 (k = 15, a = 64
+       and b = 1 on tap 0) end at 8,352,768, a fixed point and a multiple of
+       1024, so ``STATE`` reads 8157 there and 8156 from a limit one lower.
+     - ``dpd_droop.sv`` line 73: 2^23 - 2 (``STATE`` at edge 3982), or
+       -2^23
+   * - droop state, sat_24
+     - -2^23
+     - The same, lanes 4 to 7: 1,000, 5,600 twelve times, 4,000 and then
+       -254 end at -8,312,833, where ``STATE`` reads -8119, and -8118 from
+       a limit one higher.
+     - line 74: -2^23 + 1 (``STATE`` at edge 3986), or 2^23 - 1
+   * - LMS sum, sat_22
+     - 2^21 - 1
+     - ``dc_saturation``, lane 0: 72 steps of +32,767 into one epoch's sum,
+       which saturates from the 65th, then one of -32,767 that must reach
+       the tile after them, so the apply at edge 5449 adds 2,064,384 >>> 8 =
+       8064 to a gain of 0. A limit one lower gives 8063. With a limit of
+       the other sign the gain goes negative, and the lane's DAC words
+       differ from edge 5453.
+
+     - ``dpd_lms.sv`` line 67: 2^21 - 2 (``GAIN`` at edge 5470), or -2^21
+   * - LMS sum, sat_22
+     - -2^21
+     - The same, lane 3, with steps of -32,767 and then +32,767: -2,064,385
+       >>> 8 = -8065, and -8064 from a limit one higher.
+     - line 68: -2^21 + 1 (``GAIN`` at edge 5473), or 2^21 - 1
+   * - gain, sat_14
+     - 8191
+     - ``dc_saturation``, first part: the LMS drives a gain of 8000 past
+       the limit.
+     - ``dpd_tile_regs.sv`` line 105: 8190 (``GAIN`` at edge 1670), or
+       -8192
+   * - gain, sat_14
+     - -8192
+     - ``dc_saturation``, second part: every gain reaches -8192 by edge
+       3401, and the apply at 3657 would take it further.
+     - line 106: -8191 (DAC words of lane 6 from edge 2893), or 8191
+   * - ``DROP_FULL``
+     - 16,383
+     - ``fifo_full``: at least 16,580 refusals in the overload, read
+       exactly.
+     - ``dpd_cfg_engine.sv`` line 147, the counters' shared limit, at
+       16,382; line 160, this counter's increment stopped at 16,382
+   * - ``CRC_ERRORS``
+     - 16,383
+     - ``fifo_full``: 16,399 packets with a bad CRC during the overload,
+       read after them and at the end.
+     - line 147; line 162, this counter's increment stopped at 16,382
+   * - ``ACCEPTED``, ``DROP_LOOKUP``
+     - 16,383
+     - Not reached. Their counts are exact only at the specified 250 MHz,
+       where a sample comes at most every 4.5 core cycles, so reaching
+       16,383 takes about 73,700 core cycles for each counter, about 9 s
+       more of the top's bench each, against its 25 s now and the 40 s
+       that the command asks for all runs together. Under the faster clock
+       of ``fifo_full`` the interface does not fix how many samples the
+       lookup takes, only how many it refuses. Their limit is the shared
+       one of line 147, which the two counters above reach.
+     - none: line 161 or 163, the increment of ``DROP_LOOKUP`` or
+       ``ACCEPTED`` alone stopped at 16,382, passes every run (a miss)
+
+No limit was found whose change no output can show.
+
 Mutants
 -------
 
@@ -465,9 +577,8 @@ draw and 105 of the second. The counts and survivors stayed the same when
 ``gaps`` took over the scenarios of ``mute_feeder`` and ``apply_gap`` at the
 top. CI at commit 18acffc, with the second part of ``dc_saturation``, gave the
 same counts and survivors at both levels. Each targeted change was also applied
-by hand to a copy of the RTL, and the run named below failed with it. The row
-for ``dpd_tile_regs.sv`` line 106 is a change outside the draw, at the gain's
-negative limit (runs/bench_gain_limit.txt).
+by hand to a copy of the RTL, and the run named below failed with it. Changes
+at the saturation limits, outside the draw, are under Saturation limits.
 
 .. list-table::
    :header-rows: 1
@@ -486,14 +597,6 @@ negative limit (runs/bench_gain_limit.txt).
        cleared
      - ``mute_phase``. After a single-edge mute the running edge moves the
        partial sum into the target, and DAC sample 6 shows it.
-   * - tile
-     - ``dpd_tile_regs.sv`` line 106: an apply that passes the gain's
-       negative limit gives -8191 (``14'h2001``) instead of -8192
-     - ``dc_saturation``, at both levels. Its second part drives every gain
-       to -8192; with the change, the DAC words of lane 6 differ from edge
-       2893, where that lane first reaches the limit, and so do the ``GAIN``
-       reads. The like change at the positive limit (line 105, 8190 for
-       8191) fails the same run at the ``GAIN`` reads from edge 1670.
    * - tile
      - ``dpd_tile_regs.sv`` line 90: bit 2 of ``LMS_MU`` stuck at 0
      - ``config``, which writes 6 to lane 0 and reads it back.

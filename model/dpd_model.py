@@ -195,6 +195,7 @@ class Tiles:
         "select", "history", "v2", "multiple", "partial", "v3", "target", "v4",
         "dac", "dac_valid", "block_part", "block_sum", "state", "product1",
         "product2", "corr", "rec_valid", "rec_target", "rec_state", "acc", "acc_load",
+        "acc_rise", "acc_fall", "acc_crossed",
     )
 
     def __init__(self):
@@ -235,8 +236,15 @@ class Tiles:
 
         # Sum of |t| of the nonzero steps taken into each accumulator since it was cleared.
         # Below 2^21 the saturation of the sum cannot act, so the order of the observations
-        # is free.
+        # is free. From 2^21 on the sum is still fixed if no two steps of opposite signs can
+        # reach the tile in either order, since steps of one sign give the same saturated sum
+        # in any order. acc_rise and acc_fall hold the first and last edges at which the
+        # rising and the falling steps so far may reach the tile ((0, 0) for none), and
+        # acc_crossed is set once a step's window meets one of the other sign.
         self.acc_load = np.zeros((LANES, EPOCH_SLOTS), np.int64)
+        self.acc_rise = np.zeros((LANES, EPOCH_SLOTS, 2), np.int64)
+        self.acc_fall = np.zeros((LANES, EPOCH_SLOTS, 2), np.int64)
+        self.acc_crossed = np.zeros((LANES, EPOCH_SLOTS), bool)
 
     def read_register(self, lane, register):
         if register < COEF_B:
@@ -302,7 +310,9 @@ class Tiles:
         """One edge of clk at every tile.
 
         reset, mute: bool per lane. levels: (LANES, 2, SAMPLES) rail levels.
-        access: {lane: (write, register, data)}. lms: [(lane, epoch, target, state, sample)].
+        access: {lane: (write, register, data)}. lms: [(lane, epoch, target, state, sample,
+        window)], window being the first and last edges at which the observation may reach the
+        tile.
         apply_epoch: None or the epoch sent with lms_apply.
         Returns the lanes whose gain an apply changed.
         """
@@ -327,23 +337,35 @@ class Tiles:
 
         # LMS
         acc, acc_load = self.acc, self.acc_load
+        acc_rise, acc_fall, acc_crossed = self.acc_rise, self.acc_fall, self.acc_crossed
         if lms or (held_apply >= 0).any():
             acc, acc_load = acc.copy(), acc_load.copy()
-        for lane, epoch, lms_target, lms_state, sample in lms:
+            acc_rise, acc_fall, acc_crossed = acc_rise.copy(), acc_fall.copy(), acc_crossed.copy()
+        for lane, epoch, lms_target, lms_state, sample, window in lms:
             error = sample - (lms_target >> 2)
             step = lms_state >> (8 + int(self.lms_mu[lane]))
-            acc[lane, epoch] = clamp(int(acc[lane, epoch]) - sign(error) * step, 22)
-            if error:
-                acc_load[lane, epoch] += abs(step)
-            if acc_load[lane, epoch] >= 1 << 21:
-                raise StimulusError(f"lane {lane} epoch {epoch}: the accumulator could saturate, "
-                                    "so its sum would depend on the order of lookups")
+            delta = -sign(error) * step
+            acc[lane, epoch] = clamp(int(acc[lane, epoch]) + delta, 22)
+            if delta:
+                acc_load[lane, epoch] += abs(delta)
+                same, other = (acc_rise, acc_fall) if delta > 0 else (acc_fall, acc_rise)
+                if other[lane, epoch, 1] and window[0] <= other[lane, epoch, 1] \
+                        and window[1] >= other[lane, epoch, 0]:
+                    acc_crossed[lane, epoch] = True
+                if same[lane, epoch, 1]:
+                    same[lane, epoch] = (min(same[lane, epoch, 0], window[0]),
+                                         max(same[lane, epoch, 1], window[1]))
+                else:
+                    same[lane, epoch] = window
+            if acc_load[lane, epoch] >= 1 << 21 and acc_crossed[lane, epoch]:
+                raise StimulusError(f"lane {lane} epoch {epoch}: the accumulator could saturate while "
+                                    "steps of opposite signs may reach it in either order")
         gain = self.gain
         applied = np.zeros(LANES, bool)
         applying = held_apply >= 0
         if applying.any():
             apply_epoch = int(held_apply[applying][0])
-            if any(epoch == apply_epoch for _, epoch, _, _, _ in lms):
+            if any(item[1] == apply_epoch for item in lms):
                 raise AssertionError("observation and apply for one epoch at one edge")
             moved = saturate(self.gain + (self.acc[:, apply_epoch] >> 8), 14)
             take = applying & (self.lms_enable == 1)
@@ -351,6 +373,9 @@ class Tiles:
             gain = np.where(take, moved, gain)
             acc[applying, apply_epoch] = 0
             acc_load[applying, apply_epoch] = 0
+            acc_rise[applying, apply_epoch] = 0
+            acc_fall[applying, apply_epoch] = 0
+            acc_crossed[applying, apply_epoch] = False
         else:
             apply_epoch = None
 
@@ -385,6 +410,9 @@ class Tiles:
             new = self._advance(sym_valid, levels, rec_take)
             new["acc"] = acc
             new["acc_load"] = acc_load
+            new["acc_rise"] = acc_rise
+            new["acc_fall"] = acc_fall
+            new["acc_crossed"] = acc_crossed
         if running.all():
             for name in self.DATAPATH:
                 setattr(self, name, new[name])
@@ -692,7 +720,7 @@ class Top:
         era, number = record
         log = self.logs[era]
         return (lane, epoch_of_index(number % INDEX_MODULO), int(log.target[number][lane]),
-                int(log.state[number][lane]), observation.sample)
+                int(log.state[number][lane]), observation.sample, (delivered, delivered))
 
     def _resolve(self, edge):
         deliveries = []
@@ -758,7 +786,9 @@ class Top:
                 log = self.logs[era]
                 deliveries.append((observation.lane, epoch_of_index(number % INDEX_MODULO),
                                    int(log.target[number][observation.lane]),
-                                   int(log.state[number][observation.lane]), observation.sample))
+                                   int(log.state[number][observation.lane]), observation.sample,
+                                   (observation.first - LOOKUP_MARGIN,
+                                    observation.last + LOOKUP_MARGIN + DELIVERY_BOUND)))
                 self.accepted_windows.append((observation.lane, observation.first,
                                               observation.last + LOOKUP_MARGIN + DELIVERY_BOUND))
             if outcome != IGNORED:

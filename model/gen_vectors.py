@@ -30,6 +30,23 @@ MIN_RESET = 48
 MIN_MON_RESET = 12
 
 
+def rail_levels(total):
+    """Levels of the SAMPLES symbols of one rail whose sum is `total` (even, at most 3 x SAMPLES
+    in size): +1 everywhere, then +3 or -3 (and one -1) until the sum is reached."""
+    if total % 2 or abs(total) > 3 * SAMPLES:
+        raise ValueError(f"no block of {SAMPLES} levels sums to {total}")
+    levels = [1] * SAMPLES
+    rest = total - SAMPLES
+    for position in range(SAMPLES):
+        if rest >= 2:
+            levels[position], rest = 3, rest - 2
+        elif rest <= -4:
+            levels[position], rest = -3, rest + 4
+        elif rest == -2:
+            levels[position], rest = -1, 0
+    return levels
+
+
 def coefficients(lane, scale=None):
     """Duobinary pair with a bandwidth-extension post-tap on the lane's own rail."""
     main = 192 + 2 * lane if scale is None else scale
@@ -68,6 +85,7 @@ class Run:
         self.gain_change = None
         self.expected_samples = {}
         self.late_samples = {}
+        self.exact_samples = {}
 
     # RESETS
 
@@ -111,6 +129,12 @@ class Run:
     def constant(self, start, end, level_i, level_q, polarizations=range(POLARIZATIONS)):
         self.fr_valid[start:end] = True
         self.codes[start:end, list(polarizations)] = RAIL_CODE[level_i] | RAIL_CODE[level_q] << 2
+
+    def block(self, edge, sum_i, sum_q, polarizations=range(POLARIZATIONS)):
+        """One valid block whose I levels add up to sum_i and whose Q levels add up to sum_q."""
+        self.fr_valid[edge] = True
+        codes = [RAIL_CODE[i] | RAIL_CODE[q] << 2 for i, q in zip(rail_levels(sum_i), rail_levels(sum_q))]
+        self.codes[edge, list(polarizations)] = codes
 
     def gap(self, edge, length):
         self.fr_valid[edge:edge + length] = False
@@ -216,6 +240,12 @@ class Run:
         `delivered`. The interface leaves that edge free within its bounds, so the case takes
         it from the RTL's lookup pipeline and the model checks it against the bounds."""
         self.late_samples[mon_edge] = (lane, number, offset, delivered)
+
+    def exact_sample(self, mon_edge, lane, number, sample):
+        """A sample of value `sample` for record `number` at this monitor edge, which must be
+        accepted, and exactly so."""
+        self.exact_samples[mon_edge] = (lane, number, sample)
+        self.expected_samples[mon_edge] = ACCEPT
 
     def pause(self, start, end):
         self.pauses.append((start, end))
@@ -420,6 +450,12 @@ class MonitorSource:
         mon_rst_n = bool(run.mon_rst_n[mon_edge])
         if mon_edge in run.late_samples:
             self._late(mon_edge, mon_rst_n)
+            return
+        if mon_edge in run.exact_samples:
+            lane, number, sample = run.exact_samples[mon_edge]
+            index = number % INDEX_MODULO
+            self.samples[mon_edge] = self.top.observe(mon_edge, mon_rst_n, True, lane, index, sample)
+            self.lines[mon_edge] = (mon_rst_n, 1, lane, index, sample)
             return
         choice = None
         traffic = self._active(core_edge_after(mon_time(mon_edge)))

@@ -211,13 +211,42 @@ def test_apply_once_across_stopped_edge():
     for offset in range(-4, 4):
         mute = NO_LANES.copy()
         mute[0] = offset in (-3, -1)
-        lms = [(0, 2, 0, 1 << 22, 5)] if offset == -2 else []
+        lms = [(0, 2, 0, 1 << 22, 5, (offset, offset))] if offset == -2 else []
         tiles.edge(NO_LANES, mute, False, levels, {}, False, lms, 2 if offset == 0 else None)
         gains[offset] = int(tiles.gain[0])
     # acc[2] = -(2^22 >>> 8) = -16384, which moves the gain by -64
     assert [gains[offset] for offset in range(-4, 4)] == [1000] * 6 + [936, 936]
     assert tiles.acc[0, 2] == 0
 
+
+
+def accumulate(steps):
+    """Lane 0's epoch 2 sum after the given (error sign, window) observations, one per edge,
+    each with a saturated state, so that every step is 2^23 - 1 >>> 8 = 32,767."""
+    tiles = tiles_with((0,) * TAPS)
+    levels = np.zeros((LANES, 2, SAMPLES), np.int64)
+    for error, window in steps:
+        lms = [(0, 2, 0, (1 << 23) - 1, error, window)]
+        tiles.edge(NO_LANES, NO_LANES, False, levels, {}, False, lms, None)
+        tiles.edge(NO_LANES, NO_LANES, False, levels, {}, False, [], None)
+    return int(tiles.acc[0, 2])
+
+
+def test_accumulator_saturation_order():
+    # 80 rising steps saturate the sum at 2^21 - 1 from the 65th on; a falling step that can
+    # only come after them leaves 2^21 - 1 - 32,767 = 2,064,384.
+    rising = [(-1, (10 * n, 10 * n + 64)) for n in range(80)]
+    assert accumulate(rising) == (1 << 21) - 1
+    assert accumulate(rising + [(1, (865, 929))]) == 2064384
+    # A falling step that may reach the tile before the last rising one leaves the sum open.
+    try:
+        accumulate(rising + [(1, (850, 914))])
+    except StimulusError:
+        pass
+    else:
+        raise AssertionError("open saturated sum accepted")
+    # Below 2^21 the order is free.
+    assert accumulate(rising[:63] + [(1, (620, 684))]) == 62 * 32767
 
 def late_sample(mon_edge, index, delivered, edges=1120):
     top = Top()

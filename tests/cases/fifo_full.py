@@ -1,4 +1,4 @@
-from dpd_model import ACCEPTED, DROP_FULL, DROP_LOOKUP, GAIN, UNIT_TOP
+from dpd_model import ACCEPTED, COUNTER_MAX, CRC_ERRORS, DROP_FULL, DROP_LOOKUP, GAIN, MUTE, UNIT_TOP
 
 # Stress condition outside the specification's operating range: mon_clk runs at 1.11 GHz
 # (0.9 ns) instead of 250 MHz. The lookup serves at most three samples in four core cycles,
@@ -7,6 +7,7 @@ from dpd_model import ACCEPTED, DROP_FULL, DROP_LOOKUP, GAIN, UNIT_TOP
 MON_HALF_PS = 450
 
 OVERLOAD = (3000, 73500)        # samples for lane 6 alone, on every monitor edge
+BAD_PACKETS = (3100, 3100 + COUNTER_MAX + 16)   # a packet with a bad CRC on every cycle
 CYCLES = 75000
 
 
@@ -23,6 +24,14 @@ def build(run):
     run.write(OVERLOAD[0] - 60, UNIT_TOP, DROP_FULL, 0)
     run.burst(OVERLOAD[0], OVERLOAD[1], lanes=[6])
     run.read(OVERLOAD[1] + 80, UNIT_TOP, DROP_FULL, check="saturated")
+
+    # CRC_ERRORS TO ITS LIMIT
+    # Every counter saturates at 16,383. During the overload, 16,399 packets with a bad CRC,
+    # one per cycle, take CRC_ERRORS there, and it is read after them and after the clear of
+    # the other counters below.
+    for edge in range(*BAD_PACKETS):
+        run.read(edge, UNIT_TOP, MUTE, crc_error=True)
+    run.read(BAD_PACKETS[1] + 20, UNIT_TOP, CRC_ERRORS)
 
     # AFTER A CLEAR
     run.sequence(OVERLOAD[1] + 90, [("w", UNIT_TOP, counter, 0) for counter in (DROP_FULL, DROP_LOOKUP, ACCEPTED)])
