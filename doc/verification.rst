@@ -57,11 +57,13 @@ Names of runs may follow to build only those. The generator is deterministic
 (seeds come from the run names) and writes ``core_in.hex``, ``mon_in.hex``,
 ``core_exp.hex`` and ``meta.hex`` for each run. Fields are packed from bit 0
 and the spare top bits of each line are zero. Word 7 of ``meta.hex`` is the half
-period of ``mon_clk`` in ps, which the bench applies. In CI at commit 18acffc
-all fourteen runs took 79 s, of which ``fifo_full`` took 37 s and ``reset_both``
-23 s. The bench's runs of the same CI took 39.0 s together at the top and 18.6 s
-at the tile, by Verilator's own walltimes, against the 40 s that the sign-off
-command asks for.
+period of ``mon_clk`` in ps, which the bench applies. In CI at commit d8a2d0e
+all fourteen runs took 62 s, of which ``fifo_full`` took 30 s and ``reset_both``
+18 s. The bench's runs of the same CI took 31.6 s together at the top and 16.1 s
+at the tile, by Verilator's own walltimes (the command's ``rtl_simulation_s``),
+against the 40 s that the sign-off command asks for. On an otherwise idle
+machine the top's runs of the same bench took 25.0 s. The time depends on the
+machine's load: in CI at 18acffc the top's runs took 39.0 s.
 
 The command allows a bench twelve runs, so each level runs twelve of the
 fourteen:
@@ -483,7 +485,6 @@ the bench of both levels on it (runs/bench_saturation.txt). Each change in
 the last column fails at least one run at the top, and at the tile too
 unless it is in a top register, except the two of the last row.
 
-
 .. list-table::
    :header-rows: 1
    :widths: 16 14 46 24
@@ -520,12 +521,11 @@ unless it is in a top register, except the two of the last row.
        8064 to a gain of 0. A limit one lower gives 8063. With a limit of
        the other sign the gain goes negative, and the lane's DAC words
        differ from edge 5453.
-
      - ``dpd_lms.sv`` line 67: 2^21 - 2 (``GAIN`` at edge 5470), or -2^21
    * - LMS sum, sat_22
      - -2^21
-     - The same, lane 3, with steps of -32,767 and then +32,767: -2,064,385
-       >>> 8 = -8065, and -8064 from a limit one higher.
+     - The same, lane 3, with steps of -32,767 and then +32,767:
+       -2,064,385 >>> 8 = -8065, and -8064 from a limit one higher.
      - line 68: -2^21 + 1 (``GAIN`` at edge 5473), or 2^21 - 1
    * - gain, sat_14
      - 8191
@@ -552,17 +552,23 @@ unless it is in a top register, except the two of the last row.
    * - ``ACCEPTED``, ``DROP_LOOKUP``
      - 16,383
      - Not reached. Their counts are exact only at the specified 250 MHz,
-       where a sample comes at most every 4.5 core cycles, so reaching
+       with at most one sample every 4.5 core cycles, so reaching
        16,383 takes about 73,700 core cycles for each counter, about 9 s
-       more of the top's bench each, against its 25 s now and the 40 s
-       that the command asks for all runs together. Under the faster clock
-       of ``fifo_full`` the interface does not fix how many samples the
-       lookup takes, only how many it refuses. Their limit is the shared
-       one of line 147, which the two counters above reach.
+       more of the top's bench each, against its 25 s on an idle machine
+       and the 40 s that the command asks for all runs together. Under the
+       faster clock of ``fifo_full`` the interface does not fix how many
+       samples the lookup takes, only how many it refuses. Their limit is
+       the shared one of line 147, which the two counters above reach.
      - none: line 161 or 163, the increment of ``DROP_LOOKUP`` or
        ``ACCEPTED`` alone stopped at 16,382, passes every run (a miss)
 
 No limit was found whose change no output can show.
+
+These runs pass on the RTL of both levels and on the tile's two netlists of
+run tile 14 (``signoff run --only gatesim``, runs/tile14_gatesim.txt). They
+have not run on the top's netlists: the gate-level runs of run top 30, the
+top's recorded sign-off, used the bench from before the second part of
+``dc_saturation``.
 
 Mutants
 -------
@@ -575,8 +581,10 @@ of 30 and 19 of 20 (``--only mutants`` on f28c3f1 with ``fifo_full`` and the
 reset runs added), and its survivors are mutants 8, 13 and 27 of the first
 draw and 105 of the second. The counts and survivors stayed the same when
 ``gaps`` took over the scenarios of ``mute_feeder`` and ``apply_gap`` at the
-top. CI at commit 18acffc, with the second part of ``dc_saturation``, gave the
-same counts and survivors at both levels. Each targeted change was also applied
+top. CI at commit d8a2d0e, with the third part of ``dc_saturation`` and the
+bad packets of ``fifo_full``, gave the same counts and survivors at both
+levels. Each targeted change was also applied
+
 by hand to a copy of the RTL, and the run named below failed with it. Changes
 at the saturation limits, outside the draw, are under Saturation limits.
 

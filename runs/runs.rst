@@ -497,14 +497,14 @@ top 27, which carry the RTL change of 7ab4c7f, as do the runs after them.
    * - tile 14
      - 4256af5
      - dpd_tile
-     - run tile 13's inputs rebuilt from an empty build folder on another machine of the same kind (``make tile-eco``, 6,187 s), then ``signoff run`` with the bench whose ``dc_saturation`` run reaches the gain's negative limit: SIGNOFF PASS (27 passed; gatesim 24 of 24; ``record`` compared with ``signoff.csv``, 20 of 20; ``lock`` compared with ``--only lock``); the figures line is the same as run tile 13's
+     - run tile 13's inputs rebuilt from an empty build folder on another machine of the same kind (``make tile-eco``, 6,187 s), then ``signoff run`` with the bench whose ``dc_saturation`` run reaches the gain's negative limit: SIGNOFF PASS (27 passed; gatesim 24 of 24; ``record`` compared with ``signoff.csv``, 20 of 20; ``lock`` compared with ``--only lock``); the figures line is the same as run tile 13's; with the bench of d8a2d0e, ``signoff run --only gatesim`` on its two netlists: 24 of 24 passed
      - +10.5 (sign-off)
      - not recorded
      - +2.1 (sign-off)
      - 0
      - 0 (router); signoff's drc, lvs and routing pass
      - 6,632.1 (sign-off)
-     - signoff_tile14.txt
+     - signoff_tile14.txt, tile14_gatesim.txt
    * - top 28
      - 19941ec
      - dpd_top

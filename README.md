@@ -44,16 +44,27 @@ the clock root, about 335 ps before the other registers; timing is met with
 them, and the clock tree stage does not yet hang them back on the channel
 tree (runs/clock_trial/top29_clone_probe.txt).
 
-The bench's `dc_saturation` run has had a second part since commit 18acffc,
-which drives the gain to its negative limit of -8192 (the verification plan,
-under Mutants). The longer run has passed on the RTL at both levels in CI.
-The tile was then rebuilt from an empty build folder at commit 4256af5 as run
-tile 14 and gave SIGNOFF PASS, 27 passed, with its gate-level runs of the
-longer run among them; its figures are the same as run tile 13's, and
-`lock` was compared in a run of its own (runs/signoff_tile14.txt). The top's
-sign-off, run top 30, ran the bench as it was before 18acffc: the longer run
-has not been run on the top's netlists (the command's `gatesim`), which needs
-the top rebuilt (more than 6 hours with its sign-off).
+The bench has grown twice since the gate-level runs of the recorded
+sign-offs. Since commit 18acffc `dc_saturation` drives the gain to its
+negative limit of -8192. Since commit d8a2d0e it also takes the droop state
+off both of its limits and two lanes' LMS sums through theirs, and
+`fifo_full` takes `CRC_ERRORS` to 16,383, so that a limit one step short, or
+of the other sign, fails a run (the verification plan, under Saturation
+limits, and runs/bench_saturation.txt). No run takes `ACCEPTED` or
+`DROP_LOOKUP` to 16,383, which would need about 73,700 more cycles each at
+the specified monitor clock; a limit moved in one of them alone passes every
+run, and is listed there as a miss. The benches of both levels pass the
+bench of d8a2d0e on the RTL in CI.
+
+On the netlists: the tile was rebuilt from an empty build folder at commit
+4256af5 as run tile 14 and gave SIGNOFF PASS, 27 passed, with the bench of
+18acffc in its gate-level runs and the same figures as run tile 13; `lock`
+was compared in a run of its own (runs/signoff_tile14.txt). Its two netlists
+then passed the bench of d8a2d0e in `signoff run --only gatesim`, 24 of 24
+(runs/tile14_gatesim.txt). The top's sign-off, run top 30, ran the bench as
+it was before 18acffc: neither later bench has run on the top's netlists (the
+command's `gatesim`), which needs the top rebuilt (more than 6 hours with its
+sign-off).
 
 Release 1.0 (commit df17bb4) is the design before the RTL change of
 7ab4c7f. `signoff run --release` gave SIGNOFF PASS at both levels there
@@ -171,7 +182,7 @@ content of its inputs has changed.
 The test command is `make ci`. It prints one line for each check and ends with
 `N passed, M failed`. It runs the function checks beside the tile's and the
 top's layout checks. `.ci/run` on a clean clone with an empty HOME took
-1,508 s (19 passed, 0 failed) at commit 18acffc on an otherwise idle machine,
+1,184 s (19 passed, 0 failed) at commit d8a2d0e on an otherwise idle machine,
 1,140 s at commit 4764feb on an earlier machine of the same kind,
 and about 20 minutes on commit fa4aa6c (19 passed, 0 failed) at the lowest
 CPU priority beside the top's detailed route on 12 threads.
